@@ -1,0 +1,132 @@
+Design review
+=============
+
+The plan was reviewed before any RTL was written, by reading it against the requirements and
+working concrete cases through it. A second reading later added cases S1 to S3. Each row gives the
+case that failed, how serious it was, what changed in the plan, and the test or run that covers it.
+Test names are runs of the top-level testbench (``test=NAME``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - Reading a dwell only after all of it was written put consecutive dwells 2,049 to 2,057
+       cycles apart, so pc_ready fell once per dwell.
+     - Serious
+     - The reader starts a dwell in the cycle after its last sample is accepted. Sample i of a
+       dwell is accepted only once read i of the previous dwell has been issued.
+     - ``FIGURE dwell_cycles`` in ``workload`` (goal 2,048), gaps at every position near a dwell
+       boundary in ``markers``.
+   * - R2
+     - With the sum registered, the map write lands at t+3, so an update reading the same word
+       at t+3 lost the first update. Forwarding covered only t+1 and t+2.
+     - Serious
+     - Write at t+3 from a register, forward the sum from the youngest of three updates in
+       flight, and do not issue the colliding read.
+     - Murphi model of the read-modify-write pipeline, ``hazards`` (same word 1 to 4 cycles
+       apart in every bank).
+   * - R3
+     - The delay-feedback FFT releases a frame only while the next one enters, so the last
+       frame of a dwell stayed inside and a tile drain deadlocked.
+     - Serious
+     - The FFT and everything after it run one frame of invalid samples after each dwell's
+       last read.
+     - A one-dwell tile followed by idle in ``workload`` and ``drain``.
+   * - R4
+     - Holding the next dwell's read for a 512-beat drain put its last map write about 2,690
+       cycles after its last sample, against 2,150.
+     - Serious
+     - The next tile's first dwell is held at the south port so that its read starts when its
+       last sample arrives (about 580 cycles with md_ready high).
+     - ``FIGURE drain_cycles`` in ``workload`` (goal 2,150), which includes a one-dwell tile
+       right after a drain.
+   * - R5
+     - Intake, reader and back-end tail can hold three dwells at once, so two configuration
+       sets gave the oldest dwell's last cells the next dwell's settings.
+     - Serious
+     - Three live sets selected by a 2-bit dwell tag that travels with the data.
+     - ``commit`` (a COMMIT before every dwell changing every field).
+   * - R6
+     - Full-scale samples wrapped in 12 bits, and the model wrapped the same way.
+     - Serious
+     - Every rounding to 12 bits saturates, in the RTL and the model.
+     - ``fullscale`` (45 degree derotation, alternating signs into the FFT), model unit tests.
+   * - R7
+     - A proc_clk reset alone left the proc_clk side on reset values and dropped a pending
+       COMMIT.
+     - Serious
+     - On leaving reset the proc_clk side requests the committed set and holds pc_ready low
+       until it has it. COMMIT and FLUSH get wait states during the reset.
+     - ``resets``.
+   * - R8
+     - A synchronizer on hresetn kept the slave in reset through the first address phase, and
+       that write was lost.
+     - Serious
+     - The hclk domain uses hresetn directly. It is synchronized only into proc_clk.
+     - ``resets`` (a write and a read in the first cycle after hresetn).
+   * - R9
+     - hresetn in the middle of a configuration copy left a mix of new and reset values on the
+       proc_clk side.
+     - Serious
+     - A copy that overlaps an hclk reset is discarded and the previous set stays.
+     - ``resets`` (hresetn during a COMMIT copy).
+   * - R10
+     - Backpressure from a full write queue came 8 samples too late.
+     - Lesser
+     - A full queue stalls the front-end pipeline, and an RTL assertion checks the bound of two
+       entries in every run.
+     - The assertion in every run, the queue study in the model, the Murphi model of the write
+       queues.
+   * - R11
+     - The drain's clear collided with its own read on the two-port macro.
+     - Lesser
+     - The clear comes at least one edge after the read.
+     - Every drain checked against the model.
+   * - R12
+     - The NCO word had two owners.
+     - Lesser
+     - The clutter lock owns it, and a COMMIT loads it only with LOAD_NCO.
+     - ``lock``.
+   * - R13
+     - About 450 SRAM inputs need 0.85 to 1.05 ns of hold at the slow corner.
+     - Lesser
+     - About 1,500 hold cells are in the cell estimate.
+     - Hold report into the SRAM inputs at placement.
+   * - R14
+     - Metal5 runs parallel to the Metal1 rails, so it cannot feed them.
+     - Lesser
+     - Rails reach TopMetal1 through via stacks, and Metal5 is used over the SRAMs only.
+     - Static IR-drop run.
+   * - R15
+     - A drain cut by a proc_clk reset had no defined end.
+     - Lesser
+     - The drain ends without md_last and TILE_LOST is recorded.
+     - ``resets``.
+   * - S1
+     - A host flush during back-to-back dwells had no defined last dwell. Ending the tile with
+       the dwell being read pushed the following dwell's last map write about 2,630 cycles past
+       its last sample, and ending it later changed the tile's contents.
+     - Serious
+     - A flush ends the tile after the newest dwell whose first sample has been accepted, if
+       that dwell is still live. The next dwell is held as after a counted tile. With no dwell
+       live the drain starts at once.
+     - ``drain`` (flush in mid-dwell and with no dwell live), checked against the model.
+   * - S2
+     - After a proc_clk reset the copy read the staging registers, so a half-written,
+       uncommitted configuration became live.
+     - Serious
+     - COMMIT copies the staging registers into a committed set on the hclk side. Every copy to
+       proc_clk, the one after reset included, reads only the committed set.
+     - ``resets`` (staging registers changed but not committed before proc_rst_n).
+   * - S3
+     - Clutter-lock steps pending when a LOAD_NCO took effect had no defined outcome.
+     - Lesser
+     - LOAD_NCO takes priority at its dwell and cancels every step decided by earlier dwells,
+       including those whose sums are not finished yet.
+     - ``lock``, model unit tests.

@@ -1,0 +1,308 @@
+Seaboard-GMP interface
+======================
+
+This document gives what is seen at the ports and registers of ``seaboard_gmp``, fully enough to
+verify the block from outside. The arithmetic behind the map values is in the specification's
+Processing section, and the reference model follows it bit for bit.
+
+Ports
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 8 8 12 50
+
+   * - Port
+     - Dir
+     - Width
+     - Clock
+     - Meaning
+   * - ``proc_clk``
+     - in
+     - 1
+     -
+     - Processing clock, 115 MHz (8.695 ns). 25 MHz in scan shift.
+   * - ``proc_rst_n``
+     - in
+     - 1
+     - async
+     - Processing reset, active low. Asserted asynchronously, released through a synchronizer.
+   * - ``pc_valid``
+     - in
+     - 1
+     - proc_clk
+     - A sample is offered.
+   * - ``pc_ready``
+     - out
+     - 1
+     - proc_clk
+     - The block takes the offered sample at this edge.
+   * - ``pc_data``
+     - in
+     - 48
+     - proc_clk
+     - Σ I [47:36], Σ Q [35:24], Δ I [23:12], Δ Q [11:0], 12-bit two's complement each.
+   * - ``pc_pulse_start``
+     - in
+     - 1
+     - proc_clk
+     - The sample is the first of a pulse.
+   * - ``pc_dwell_start``
+     - in
+     - 1
+     - proc_clk
+     - The sample is the first of a dwell (and of its first pulse).
+   * - ``md_valid``
+     - out
+     - 1
+     - proc_clk
+     - A drain beat is offered.
+   * - ``md_ready``
+     - in
+     - 1
+     - proc_clk
+     - The map memory controller takes the beat at this edge.
+   * - ``md_data``
+     - out
+     - 128
+     - proc_clk
+     - Word b of map banks 0 to 3 in bits [31:0], [63:32], [95:64] and [127:96].
+   * - ``md_last``
+     - out
+     - 1
+     - proc_clk
+     - Marks beat 511, the last of a tile.
+   * - ``hclk``
+     - in
+     - 1
+     -
+     - Register clock, 50 MHz, asynchronous to proc_clk.
+   * - ``hresetn``
+     - in
+     - 1
+     - hclk
+     - Register reset, active low, released in step with hclk as AHB requires.
+   * - ``ahb_hsel``, ``ahb_haddr[11:0]``, ``ahb_htrans[1:0]``, ``ahb_hwrite``, ``ahb_hsize[2:0]``,
+       ``ahb_hwdata[31:0]``, ``ahb_hready``
+     - in
+     -
+     - hclk
+     - AHB-Lite slave inputs. Bursts are taken as single transfers.
+   * - ``ahb_hreadyout``, ``ahb_hresp``, ``ahb_hrdata[31:0]``
+     - out
+     -
+     - hclk
+     - AHB-Lite slave outputs, all from registers.
+   * - ``dwell_irq``
+     - out
+     - 1
+     - hclk
+     - Level interrupt, high while any enabled event is pending.
+   * - ``scan_en``, ``test_mode``
+     - in
+     - 1
+     - both
+     - Scan shift enable and test mode. Both must be 0 in functional operation.
+   * - ``scan_in[7:0]``, ``scan_out[7:0]``
+     - in, out
+     - 8
+     - both
+     - Eight scan chains. ``scan_out`` reads 0 in functional operation.
+
+Samples
+-------
+
+A dwell is ``DOPPLER_BINS`` pulses of 2048 / ``DOPPLER_BINS`` range gates, 2,048 samples in all
+(16 pulses of 128 gates as built). A sample is transferred in a cycle where both ``pc_valid`` and
+``pc_ready`` are high. The source holds data and markers while ``pc_ready`` is low.
+
+The first sample of a dwell carries ``pc_dwell_start``, and the first sample of every other pulse
+carries ``pc_pulse_start``. Streams that break this rule are repaired as follows, and each repair
+sets an event bit.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 50 18
+
+   * - Case
+     - Outcome
+     - Event
+   * - Pulse marker before the pulse has all its gates
+     - The rest of the pulse is filled with zeros, with ``pc_ready`` low, and the marked sample
+       starts the next pulse. If the short pulse was the dwell's last, the dwell is then complete
+       and the marked sample is dropped as below.
+     - SHORT_PULSE
+   * - A pulse's gates are complete and the next sample has no marker
+     - That sample and all that follow are dropped until the next marker.
+     - LONG_PULSE, once per pulse
+   * - Dwell marker before the dwell has 2,048 samples
+     - The rest of the dwell is filled with zeros, with ``pc_ready`` low, and the marked sample
+       starts the new dwell.
+     - SHORT_DWELL
+   * - Samples after a dwell's 2,048th without a dwell marker
+     - Dropped, pulse markers included.
+     - LONG_DWELL, once per dwell
+   * - Samples before the first dwell marker after ``proc_rst_n``
+     - Dropped.
+     - none
+
+A dropped sample is still transferred (``pc_ready`` high) and has no effect. Zero filling takes one
+cycle per missing sample.
+
+``pc_ready`` is low while the processing side is in reset, until it holds a configuration set after
+reset, while zero filling, while the first dwell of a new tile is held (see Tile drain), and while
+sample i of a dwell waits for read i of the previous dwell. In back-to-back operation the last case
+never stalls: the first samples of consecutive dwells of one tile are exactly 2,048 cycles apart.
+
+Tile drain
+----------
+
+The block accumulates dwells into a 64 x 32 tile of 32-bit saturating accumulators. A tile ends
+after ``DWELLS_PER_TILE`` dwells or after a FLUSH command. Once the tile's last map write has
+landed, the tile leaves on the north port as 512 beats of 128 bits. Beat b carries word b of the
+four map banks, and map cell (x, y) lies in bank 2·y[0] + x[0] at word 32·y[4:1] + x[5:1]. Every
+word is cleared as it is drained, so the next tile starts from zero.
+
+The first beat follows the tile's last sample by at most 2,150 cycles with ``md_ready`` high. The
+first dwell of the next tile is held at the south port until about 580 cycles after the previous
+tile's last sample, so that its own read starts as soon as its last sample arrives. When
+``md_ready`` is low the drain waits, and the next tile's read waits for the drain to end.
+
+Registers
+---------
+
+The registers are 32-bit words on the AHB-Lite slave, at byte offsets from the block's base.
+Read-write registers reset to 0 on ``hresetn``, and unused bits read 0.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 16 10 64
+
+   * - Offset
+     - Name
+     - Access
+     - Fields
+   * - 0x000
+     - ID
+     - RO
+     - 0x5347_0000 plus ``DOPPLER_BINS`` (0x5347_0010 as built).
+   * - 0x004
+     - CTRL
+     - RW
+     - [0] LOCK_EN enables the clutter lock. [1] LOAD_NCO loads NCO_WORD at the set's first dwell.
+   * - 0x008
+     - NCO_WORD
+     - RW
+     - [23:0] NCO phase step per pulse, in units of 2^-24 of a turn.
+   * - 0x00C
+     - LOCK
+     - RW
+     - [15:0] LOCK_STEP, the NCO step of one lock decision. [23:16] LOCK_FRACTION, the imbalance
+       threshold in 1/256 of the total power.
+   * - 0x010
+     - THRESHOLD
+     - RW
+     - [23:0] |Σ|² threshold. Cells below it skip the ratio and the map.
+   * - 0x014
+     - ANGLE
+     - RW
+     - [11:0] BORESIGHT, in 1/4096 of a turn. [27:16] SLOPE, signed, angle units per unit ratio.
+   * - 0x018
+     - RANGE
+     - RW
+     - [15:0] RANGE_START and [23:16] RANGE_STEP, in 1/16 map cell.
+   * - 0x01C
+     - ORIGIN
+     - RW
+     - [15:0] ORIGIN_X and [31:16] ORIGIN_Y, signed, in 1/16 map cell.
+   * - 0x020
+     - TILE
+     - RW
+     - [7:0] DWELLS_PER_TILE (0 acts as 1).
+   * - 0x024
+     - COMMAND
+     - WO
+     - [0] COMMIT, [1] FLUSH. Write 1 to act. Reads 0.
+   * - 0x028
+     - STATUS
+     - RO
+     - [0] COMMIT_BUSY, [1] PROC_IN_RESET, [2] FLUSH_BUSY.
+   * - 0x02C
+     - EVENTS
+     - RW1C
+     - [0] DWELL_DONE, [1] TILE_DONE, [2] SHORT_PULSE, [3] LONG_PULSE, [4] SHORT_DWELL,
+       [5] LONG_DWELL, [6] PROC_RESET, [7] TILE_LOST.
+   * - 0x030
+     - IRQ_ENABLE
+     - RW
+     - Same bits as EVENTS.
+   * - 0x034
+     - NCO_CURRENT
+     - RO
+     - [23:0] NCO word of the newest dwell begun.
+   * - 0x038
+     - DWELL_COUNT
+     - RO
+     - [15:0] DWELL_DONE events since ``hresetn``, wrapping.
+   * - 0x03C
+     - TILE_COUNT
+     - RO
+     - [15:0] TILE_DONE events since ``hresetn``, wrapping.
+
+CTRL to TILE are staging registers. They take effect only through COMMIT, which copies all of
+them at once into the committed set on the hclk side and then hands that set to the processing
+side. The set takes effect at the first sample of the next dwell and stays with that dwell to the
+end of its processing, so a dwell is always processed with one complete committed set.
+
+DWELL_DONE is set when a dwell's last map write has landed. TILE_DONE is set when the beat with
+``md_last`` is taken. PROC_RESET is set when ``proc_rst_n`` is asserted, and TILE_LOST when that
+reset cut a drain short. ``dwell_irq`` is high while ``EVENTS & IRQ_ENABLE`` is not zero.
+
+Transfers
+---------
+
+A transfer with no error completes with no wait state, except for the COMMAND writes below. An
+ERROR response takes two cycles (HRESP high with HREADYOUT low, then with HREADYOUT high) and
+the access has no effect. The following give ERROR:
+
+- an offset of 0x040 or more, or one that is not a multiple of 4,
+- HSIZE other than a word,
+- a write to ID, STATUS, NCO_CURRENT, DWELL_COUNT or TILE_COUNT.
+
+Requests that meet
+------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - Case
+     - Outcome
+   * - COMMIT while the previous copy is still in progress
+     - The write gets wait states until the copy is acknowledged, then starts a new copy.
+   * - COMMIT or FLUSH while the processing side is in reset
+     - The write gets wait states until the reset has ended and, for COMMIT, until the copy that
+       follows reset has been acknowledged.
+   * - Staging write during a copy
+     - Taken at once. The copy reads the committed set, not the staging registers, so the write
+       only affects the next COMMIT.
+   * - Two updates of one map word in consecutive cycles, or up to three cycles apart
+     - Both land. The later one adds to the earlier one's sum.
+   * - FLUSH while a dwell is being taken in, read or processed
+     - The tile ends after the newest dwell whose first sample has been accepted. The next dwell
+       starts a new tile and is held at the south port as after a counted tile.
+   * - FLUSH with no dwell of the current tile in flight
+     - The drain starts at once. A tile with no dwell drains 512 beats of zeros.
+   * - LOAD_NCO in a set while clutter-lock steps are pending
+     - The loaded word takes priority at its dwell, and every step decided by an earlier dwell is
+       cancelled, including steps whose sums are not finished yet.
+   * - ``proc_rst_n`` alone
+     - The processing side returns to reset, ``pc_ready`` and ``md_valid`` fall, and the map is
+       cleared. A drain in progress ends without ``md_last`` and sets TILE_LOST. The registers
+       keep their values. On release, the processing side fetches the committed set, keeps
+       ``pc_ready`` low until it has it, and drops samples until the next dwell marker.
+   * - ``hresetn`` alone
+     - The registers, the committed set and the counters return to reset. The processing side
+       keeps its configuration, its NCO word, the map and the stream. A copy in progress is
+       discarded and the processing side keeps the set it had. The first transfer after release
+       is taken.

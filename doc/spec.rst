@@ -1,0 +1,374 @@
+Seaboard-GMP specification
+==========================
+
+Seaboard-GMP is the monopulse ground-map processor of an airborne weather and terrain radar SoC.
+It sits between the pulse compressor and the map memory controller and turns each radar dwell into
+updates of a Cartesian map tile, at one Doppler cell per cycle. Samples arrive on the south edge,
+one Σ/Δ pair per cycle, pulse after pulse. We derotate them against the clutter Doppler, store the
+dwell, read it back gate by gate through two Doppler FFTs, form the monopulse ratio of every
+Doppler cell, and accumulate each cell's power into a 64 x 32 tile with bilinear weights. Finished
+tiles leave on the north edge. A host programs and watches the block over AHB-Lite on the west
+edge.
+
+The block is one flat level, ``seaboard_gmp``, closed as an IHP SG13G2 hard macro at 115 MHz.
+The ports, registers and host-visible outcomes are in the interface document. This document covers
+the processing, the microarchitecture, clocking, floorplan and power grid, and how they were sized.
+
+Dwell geometry
+--------------
+
+``DOPPLER_BINS`` (N) is the top-level parameter. A dwell is N pulses of G = 2048 / N range gates,
+so it always holds 2,048 samples and the stream is always one cell per cycle. N may be 8, 16 or 32.
+The first synthesis of the full RTL at N = 16 gives the cell count in the runs record, and N is
+kept at the value that comes nearest 32,000 placed cells.
+
+Within a dwell, sample k = pulse · G + gate has an 11-bit index. Widths follow from N:
+log2(N) bits of pulse and bin, 11 - log2(N) bits of gate.
+
+Processing
+----------
+
+All arithmetic is two's complement. Rounding is always ``rnd(x, s) = (x + 2^(s-1)) >>> s``, that
+is, add half an LSB and shift arithmetically. Every result that is rounded to 12 bits saturates to
+-2048..2047, so full-scale returns cannot wrap. The reference model in ``model/`` follows every
+step below bit for bit, and the sine and twiddle tables of the RTL are generated from the model's
+own table functions.
+
+Sine table
+~~~~~~~~~~
+
+One quarter-wave table serves the NCO and the scatter stage. T[i] = floor(2047 · sin(π i / 512) +
+0.5) for i = 0 to 256. For a 10-bit phase m with quadrant q = m[9:8] and index i = m[7:0], SIN(m) is
+T[i], T[256 - i], -T[i] or -T[256 - i] for q = 0, 1, 2, 3, and COS(m) = SIN(m + 256 mod 1024).
+
+Derotation
+~~~~~~~~~~
+
+Each dwell uses one NCO word W of 24 bits. Pulse p of the dwell is derotated by the phase
+p · W mod 2^24, whose top ten bits give m. With c = COS(m) and s = SIN(m), each of Σ and Δ becomes
+
+.. code-block:: text
+
+   yi = sat12(rnd(xi·c + xq·s, 11))
+   yq = sat12(rnd(xq·c - xi·s, 11))
+
+Dwell buffer
+~~~~~~~~~~~~
+
+Four single-port banks hold exactly one dwell, so the buffer is an in-place corner turn. The
+reader fetches the dwell gate by gate: read j takes gate j div N of pulse j mod N. Each new dwell
+is written in the order in which the previous one is read. For dwell d, counted from the first
+dwell after a processing reset, sample k lives at the 11-bit address A = k rotated left by
+d · log2(G) mod 11. This works because read j of dwell d - 1 and write j of dwell d fall on the
+same address, and a rotate needs no table.
+
+The bank of an address is {b1, b0}, where b0 is the XOR of the even address bits and b1 the XOR of
+the odd ones, and the word is A[10:2]. This spreads both the write order and the read order over
+the four banks. The reader has priority. Each bank has a write queue of three entries, and a write
+waits while its bank is being read. The queue study in the model runs all eleven rotations at 8,
+16 and 32 bins, back to back and with random input gaps, and never sees more than two entries in a
+queue. An RTL assertion checks that bound in every simulation. If a queue ever fills, the front end
+stalls and ``pc_ready`` falls with it.
+
+A sample of dwell d is accepted only in a cycle in which read i of dwell d - 1 has been issued, so
+a write can never pass the read of its address. The reader starts a dwell in the cycle after its
+last sample is accepted, once the previous read has ended. In back-to-back operation the first
+samples of consecutive dwells are then exactly 2,048 cycles apart.
+
+Doppler FFT
+~~~~~~~~~~~
+
+Each of Σ and Δ has a streaming radix-2 FFT with single-path delay feedback, decimation in
+frequency. A frame is the N pulses of one gate in pulse order. Stage s (0 to log2(N) - 1) pairs
+elements L = N / 2^(s+1) apart:
+
+.. code-block:: text
+
+   sum  = sat12(rnd(a + c, 1))        per component
+   diff = sat12(rnd(a - c, 1))        per component
+   out  = sum, diff · W_N^(j · 2^s)   j = position within the pair block
+
+The twiddle W_N^e comes from a 32-entry table of 13-bit values, wr = floor(2048 cos(2π t / 32) +
+0.5) and wi = floor(-2048 sin(2π t / 32) + 0.5) at t = e · 32 / N. The product is
+``re = sat12(rnd(zr·wr - zi·wi, 11))`` and ``im = sat12(rnd(zr·wi + zi·wr, 11))``. Output position p
+of a frame holds bin bitrev(p), so bins leave in bit-reversed order with their natural number
+alongside.
+
+A delay-feedback stage releases a frame only while the next one enters. The FFT state therefore
+advances on every valid input and, after the last frame of each dwell, for one more frame of
+invalid samples, so no frame is left behind when the stream pauses.
+
+Monopulse ratio and angle
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+For each Doppler cell we form P = |Σ|² = ΣI² + ΣQ² (24 bits, unsigned) and R = Re(ΔΣ*) = ΔI·ΣI +
+ΔQ·ΣQ (25 bits, signed). A cell passes when P ≥ THRESHOLD and P ≠ 0. Cells that fail skip the
+divider and the scatter, and the operands of those units are held so that they do not toggle.
+Every cell, passing or not, feeds the clutter lock.
+
+The divider gives ratio = clamp(floor((R · 2^12 + P) / (2P)), -2048, 2047), that is R / P rounded
+half up in 11 fraction bits and saturated. The angle is (BORESIGHT + rnd(SLOPE · ratio, 11)) mod
+4096, where a full turn is 4096.
+
+Scatter
+~~~~~~~
+
+The cell's range is r = RANGE_START + gate · RANGE_STEP, in 1/16 of a map cell. With m = angle[11:2],
+the map position is px = ORIGIN_X + rnd(r · SIN(m), 11) and py = ORIGIN_Y + rnd(r · COS(m), 11),
+again in 1/16 cell. The integer parts ix = px >>> 4 and iy = py >>> 4 and the fractions fx, fy
+(the low four bits) give four neighbours:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Neighbour
+     - Weight (sum 256)
+   * - (ix, iy)
+     - (16 - fx)(16 - fy)
+   * - (ix + 1, iy)
+     - fx (16 - fy)
+   * - (ix, iy + 1)
+     - (16 - fx) fy
+   * - (ix + 1, iy + 1)
+     - fx · fy
+
+Each neighbour inside the tile (0 ≤ x ≤ 63, 0 ≤ y ≤ 31) receives u = (P · w + 128) >> 8. The
+neighbour's bank is 2·y[0] + x[0] and its word is 32·y[4:1] + x[5:1], so the four neighbours of a
+cell always fall in four different banks, and every bank takes one update per cycle.
+
+Map banks
+~~~~~~~~~
+
+Each of the four two-port banks holds 512 saturating 32-bit accumulators. Port A reads and port B
+writes. An update reads its word at edge t, captures the data at t + 1, registers the saturated
+sum at t + 2 and writes it at t + 3. The sum cannot drive the macro's write data directly, since
+the macro needs about 1 ns of hold. An update that reads the same word at t + 1, t + 2 or t + 3
+takes the forwarded sum of the youngest update in flight. At t + 3 the read would collide with
+the write, which the macro does not resolve, so that read is not issued at all. Saturating
+addition of non-negative values does not depend on order, so the model can add a dwell's updates
+in any order.
+
+Tiles
+~~~~~
+
+A tile collects dwells until one of them is the ``DWELLS_PER_TILE``-th of the tile, counted at
+each dwell's first sample with that dwell's own set, or until a FLUSH. A flush ends the tile after
+the newest dwell whose first sample has been accepted, if that dwell is still in flight. Otherwise
+the drain starts at once.
+
+The drain starts once the tile's last map write has landed. It reads word b of all four banks
+for beat b, offers the beats through a skid buffer, and clears each word on port B at least one
+edge after reading it. No update of the next tile may start before the drain ends. The next tile's
+first dwell is therefore held at the south port, for a fixed number of cycles after the previous
+tile's last sample, so that with ``md_ready`` high its read can start as soon as its own last sample
+arrives. If ``md_ready`` falls, the drain waits, and the read of the next tile's first dwell waits
+for the drain. After a processing reset all four banks are cleared before the first read.
+
+Clutter lock
+~~~~~~~~~~~~
+
+Over each dwell the clutter lock sums P of all cells into a total, of bins 1 to N/2 - 1 into P+,
+and of bins N/2 + 1 to N - 1 into P-. Bins 0 and N/2 count only toward the total. When the dwell's
+LOCK_EN is set and |P+ - P-| · 256 > LOCK_FRACTION · total, the dwell decides a step of +LOCK_STEP
+if P+ is heavier and -LOCK_STEP otherwise.
+
+In back-to-back operation a dwell's sums finish after the next dwell has started, so a step
+decided by dwell d always takes effect at dwell d + 3, whatever the gaps. The clutter lock owns the
+NCO word. At the first sample of dwell e, W becomes NCO_WORD if e's set has LOAD_NCO, and otherwise
+W plus the step of dwell e - 3. A LOAD_NCO also cancels every step decided by dwells before e,
+including those whose sums are not finished yet. W is 0 after a processing reset.
+
+Configuration
+~~~~~~~~~~~~~
+
+The host writes staging registers and then COMMIT, which copies them at once into a committed set
+on the hclk side and asks the processing side to copy that set. The processing side copies it into
+its pending set within a few cycles of seeing the synchronized request, and acknowledges. The
+pending set takes effect at the next dwell's first sample. Up to three dwells are live at once
+(intake, reader and the back end's tail), so three live sets are held, and a 2-bit dwell tag on
+the data selects each unit's set.
+
+Microarchitecture and latency
+-----------------------------
+
+The processing stream never stalls after the dwell buffer, so no unit needs a global enable.
+Backpressure exists only at the south port and at the north port. Each unit's latency below is a
+budget, in proc_clk cycles.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 26 52
+
+   * - Unit
+     - Module
+     - Latency and job
+   * - Intake
+     - ``gmp_intake``
+     - 2. South port, pulse and gate counters, marker checks, zero fill.
+   * - NCO and derotation
+     - ``gmp_nco``, ``gmp_derotate``
+     - 4. Phase per pulse, sine table, complex multiply of Σ and Δ.
+   * - Dwell buffer
+     - ``gmp_dwell_buffer``
+     - 2 to write, 6 to read. Corner turn over four single-port banks.
+   * - Doppler FFT
+     - ``gmp_fft`` (two)
+     - 25 at 16 bins, 41 at 32.
+   * - Monopulse
+     - ``gmp_monopulse``
+     - 3. |Σ|², Re(ΔΣ*), threshold test, operand isolation.
+   * - Divider
+     - ``gmp_divider``
+     - 13. Pipelined, saturated 12-bit ratio.
+   * - Angle
+     - ``gmp_angle``
+     - 2. Boresight plus slope times ratio.
+   * - Scatter
+     - ``gmp_scatter``
+     - 10. Range, sine table, map position, weights, bank swizzle.
+   * - Map banks
+     - ``gmp_map_bank`` (four)
+     - 4. Read-modify-write with forwarding, drain read and clear.
+   * - Tile drain
+     - ``gmp_tile_drain``
+     - 3 to the first beat. Tile control, drain sequencer, skid buffer.
+   * - Clutter lock
+     - ``gmp_clutter_lock``
+     - Off the stream. Power sums, imbalance test, NCO word.
+   * - Registers
+     - ``gmp_regs``
+     - hclk. AHB-Lite slave, staging and committed sets, events.
+   * - Crossings
+     - ``gmp_cdc``
+     - Configuration handshake, events and status between the clocks.
+   * - Configuration sets
+     - ``gmp_config_sets``
+     - Pending set and the three live sets.
+
+The dwell drain bound fixes the budget. The read of a dwell starts in the cycle after its last
+sample and takes 2,048 cycles, so 2,150 - 2,048 - 1 = 101 cycles remain from the dwell buffer's last
+read to the first drain beat. Read, FFT, monopulse, divider, angle, scatter, map bank and drain
+start add up to 6 + 25 + 3 + 13 + 2 + 10 + 4 + 3 = 66 cycles at 16 bins and 82 at 32, which leaves
+35 and 19 cycles of margin. Intake and write latency do not count, because the samples still in
+flight are read more than 1,700 reads later.
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Period
+     - Setup / hold uncertainty
+     - Domain
+   * - ``proc_clk``
+     - 8.695 ns (115 MHz), 40 ns in shift
+     - 0.25 / 0.05 ns
+     - everything but the registers
+   * - ``hclk``
+     - 20 ns (50 MHz), 40 ns in shift
+     - 0.50 / 0.05 ns
+     - AHB slave, staging and committed sets, events
+
+The two clocks are asynchronous in the functional mode ``func``. In scan shift (``shift``) the tester
+drives both at 25 MHz from one source, so they are timed together. Every crossing goes through a
+two-flop synchronizer, as a request and acknowledge handshake that qualifies held data, or as a
+toggle for an event. Crossing paths are bounded by a maximum delay of one period of the faster
+clock instead of being cut.
+
+``proc_rst_n`` is asserted asynchronously and released through ``gmp_reset_sync``. ``hresetn`` is
+already released in step with hclk, so the hclk domain uses it directly and takes the first transfer
+after it. It is synchronized only where it enters proc_clk, and ``proc_rst_n`` likewise where it
+enters hclk. ``test_mode`` bypasses the reset synchronizers so that scan controls the resets. Either
+reset alone returns its own domain to reset and clears both halves of every handshake that crosses
+to the other. The outcomes seen from outside are listed in the interface document.
+
+Clock gating and isolation
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Gating is fine-grained. Every pipeline register group loads only when its stage's valid is set,
+and synthesis turns those enables into integrated clock gates (sg13g2_slgcp_1). Each unit also has
+a gate that closes when no dwell is in flight, and the SRAM clocks are gated with their enables.
+Multiplier and divider inputs hold when their stage is idle or the cell is below threshold. The goal
+is no more than 10% of flops on ungated clocks. The test enable of every gate is ``scan_en``, so
+that shift reaches every flop.
+
+Scan
+~~~~
+
+Scan is inserted by the flow after the floorplan: every flop becomes its scan twin, and after a
+first global placement the flops are stitched by location into eight chains balanced within 10% of
+the longest. A chain that passes from hclk to proc_clk flops goes through a lockup latch, and no
+chain ends on a synchronizer's first stage. The scan ports are declared in the RTL, with
+``scan_out`` tied low until insertion.
+
+Memories
+--------
+
+The kit has no 512 x 48 single-port macro, so each dwell bank is an RM_IHPSG13_1P_512x64_c2_bm_bist
+with 48 of its 64 columns used. The unused columns are never written, since their bit-mask bits are
+0. The map uses RM_IHPSG13_2P_512x32_c2_bm_bist. A_DLY and B_DLY are tied to 1 and the BIST inputs
+are tied off.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Role
+     - Instances
+     - Macro
+     - Size (um)
+   * - Dwell bank
+     - ``u_dwell_bank0`` to ``3``
+     - 1P_512x64
+     - 784.48 x 191.34
+   * - Map bank
+     - ``u_map_bank0`` to ``3``
+     - 2P_512x32
+     - 685.49 x 219.77
+
+The eight macros cover 1.203 mm². The read clock-to-output is 6.42 ns (1P) and 6.56 ns (2P) at the
+slow corner, against an 8.695 ns period. Read data is therefore captured in flops beside the macro's
+pins and used one cycle later, and address, control and write data come straight from flops, also
+beside the pins. The macros' inputs need 0.85 to 1.05 ns of hold at the slow corner, so the flow
+adds hold buffers on about 450 inputs.
+
+Floorplan
+---------
+
+The block is a 3:1 strip between the pulse compressor to the south and the map memory controller
+to the north. Utilization counts cells and macros over the core, as the sign-off figure does, and
+starts at 52%. The outline is derived from the first full synthesis in the runs record and is fixed
+at RTL freeze.
+
+The four dwell banks form a row along the south edge, mirrored so that their pins face north. The
+four map banks form a row along the north edge with their pins facing south. Data flows south to
+north through the middle band. The south port pins come in through a channel of at least 80 um
+between dwell banks 1 and 2, and the north port pins leave between map banks 1 and 2. The AHB
+port, hclk and the scan pins are on the west edge within the middle band. Intake, dwell control and
+the FFTs sit at the centre-south, the divider and scatter at the centre, and each map bank's
+read-modify-write beside its macro. The long runs along the strip (dwell read data, the scatter's
+swizzle to the map banks, drain data) each get a register stage near the far bank.
+
+Signals route on Metal1 to Metal5. TopMetal2 belongs to the chip.
+
+Power grid
+~~~~~~~~~~
+
+The grid is Metal1 rails, Metal5 straps over the SRAMs across their vertical Metal4 supply pins, and
+vertical TopMetal1 straps, which are the block's supply pins. Metal5 runs horizontally like the
+rails, so over the logic the rails reach TopMetal1 through via stacks, and the TopMetal1 pitch sets
+the drop. The limit is 3% static drop per rail, taken over the whole block because it is one level.
+The drop analysis feeds each rail at the TopMetal1 straps where the chip's TopMetal2 straps would
+cross them, at the pitch given in the integration notes.
+
+Verification
+------------
+
+The reference model is bit-exact per map word, drain beat and status register. The top-level
+testbench drives the ports only and checks every drain beat and the event counts against the model.
+Its runs are listed in the testbench's own notes. The full-load run ``workload`` prints two figures:
+``dwell_cycles``, the largest interval between the first samples of consecutive dwells of one tile
+(goal 2,048), and ``drain_cycles``, the largest time from the last sample of a tile's last dwell to
+that tile's first drain beat with ``md_ready`` high (goal 2,150). The map read-modify-write pipeline
+and the dwell buffer's write queues are model-checked in Murphi (``make model``).
