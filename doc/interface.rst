@@ -292,7 +292,13 @@ Requests that meet
      - The tile ends after the newest dwell whose first sample has been accepted. The next dwell
        starts a new tile and is held at the south port as after a counted tile.
    * - FLUSH with no dwell of the current tile in flight
-     - The drain starts at once. A tile with no dwell drains 512 beats of zeros.
+     - The drain starts at once. A tile with no dwell drains 512 beats of zeros, after any drain
+       in progress.
+   * - FLUSH while the current tile is still empty and the previous tile's last dwell is in
+       flight
+     - No effect. The newest dwell already ends a tile.
+   * - FLUSH in the cycle in which a dwell's first sample is taken
+     - The tile ends before that dwell.
    * - LOAD_NCO in a set while clutter-lock steps are pending
      - The loaded word takes priority at its dwell, and every step decided by an earlier dwell is
        cancelled, including steps whose sums are not finished yet.
