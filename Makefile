@@ -1,0 +1,139 @@
+# Seaboard-GMP build: synthesis, layout, checks and sign-off runs
+
+SHELL := bash
+.DELETE_ON_ERROR:
+.DEFAULT_GOAL := place
+
+FLOW_DIR ?= build/flow
+FLOW_THREADS ?= 8
+SIGNOFF_CORES ?= 8
+SIGNOFF_CONFIG := signoff/seaboard_gmp.toml
+
+-include tools/tools.mk
+-include model/model.mk
+
+# Content stamps
+# A stamp is rewritten only when the digest of its inputs changes, so a fresh
+# checkout with new file dates does not rebuild what it already has.
+ifndef content_stamp
+define content_stamp
+	@mkdir -p $(@D)
+	@sha256sum $(filter-out FORCE,$^) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+endif
+
+FORCE:
+.PHONY: FORCE
+
+# Layout
+# Each stage is one session of the place-and-route tool (PNR, from the tools'
+# make include) that reads the previous stage's database and writes its own
+# as .odb, .def and netlist.
+LAYOUT_SCRIPTS := flow/seaboard_gmp
+LAYOUT_COMMON := flow/lib/flow.tcl $(LAYOUT_SCRIPTS)/setup.tcl constraints/seaboard_gmp.sdc
+export FLOW_RESULTS := $(FLOW_DIR)
+export FLOW_THREADS
+
+define run_layout
+	@test -n "$(PNR)" || { echo "PNR, the place-and-route command, is not set by tools/tools.mk"; exit 1; }
+	@mkdir -p $(FLOW_DIR)/logs
+	@rm -f $@
+	@start=$$(date +%s); \
+	$(PNR) $(LAYOUT_SCRIPTS)/$(1).tcl > $(FLOW_DIR)/logs/$(2).log 2>&1 \
+		|| { tail -n 30 $(FLOW_DIR)/logs/$(2).log; exit 1; }; \
+	echo "$(2): $$(( $$(date +%s) - start )) s"
+	@test -f $@ || { echo "$(2) wrote no $@"; exit 1; }
+endef
+
+$(FLOW_DIR)/stamps/floorplan.sha: $(FLOW_DIR)/1_synth.v $(LAYOUT_COMMON) $(LAYOUT_SCRIPTS)/floorplan.tcl FORCE
+	$(content_stamp)
+
+$(FLOW_DIR)/2_1_floorplan.odb: $(FLOW_DIR)/stamps/floorplan.sha
+	$(call run_layout,floorplan,2_1_floorplan)
+	@grep -h "^floorplan:" $(FLOW_DIR)/logs/2_1_floorplan.log
+
+$(FLOW_DIR)/stamps/pdn.sha: $(FLOW_DIR)/2_1_floorplan.odb $(LAYOUT_COMMON) $(LAYOUT_SCRIPTS)/pdn.tcl FORCE
+	$(content_stamp)
+
+$(FLOW_DIR)/2_2_pdn.odb: $(FLOW_DIR)/stamps/pdn.sha
+	$(call run_layout,pdn,2_2_pdn)
+
+$(FLOW_DIR)/stamps/place.sha: $(FLOW_DIR)/2_2_pdn.odb $(LAYOUT_COMMON) $(LAYOUT_SCRIPTS)/place.tcl FORCE
+	$(content_stamp)
+
+$(FLOW_DIR)/3_place.odb: $(FLOW_DIR)/stamps/place.sha
+	$(call run_layout,place,3_place)
+	@grep -h "^scan:\|^timing:" $(FLOW_DIR)/logs/3_place.log
+
+$(FLOW_DIR)/2_1_floorplan.def $(FLOW_DIR)/2_1_floorplan.v: $(FLOW_DIR)/2_1_floorplan.odb ;
+$(FLOW_DIR)/3_place.def $(FLOW_DIR)/3_place.v $(FLOW_DIR)/3_place.scan: $(FLOW_DIR)/3_place.odb ;
+
+.PHONY: floorplan place
+floorplan: $(FLOW_DIR)/2_2_pdn.odb
+place: $(FLOW_DIR)/3_place.odb
+
+# Layout picture for the README
+$(FLOW_DIR)/stamps/picture.sha: $(FLOW_DIR)/3_place.def flow/picture.tcl FORCE
+	$(content_stamp)
+
+doc/layout.png: $(FLOW_DIR)/stamps/picture.sha
+	@mkdir -p $(FLOW_DIR)/logs
+	QT_QPA_PLATFORM=offscreen openroad -exit flow/picture.tcl > $(FLOW_DIR)/logs/picture.log 2>&1 \
+		|| { tail -n 20 $(FLOW_DIR)/logs/picture.log; exit 1; }
+	magick $(FLOW_DIR)/layout.png +dither -colors 32 $@
+	@test $$(stat -c %s $@) -lt 300000 || { echo "$@ is over 300 KB"; exit 1; }
+
+.PHONY: picture
+picture: doc/layout.png
+
+# Floorplan and scan targets
+# The second run takes a small layout with planted faults, and passes only if
+# the check finds each of them.
+.PHONY: check-floorplan check-floorplan-bad
+check-floorplan: $(FLOW_DIR)/2_1_floorplan.def $(FLOW_DIR)/3_place.def
+	python3 scripts/check_floorplan.py --floorplan $(FLOW_DIR)/2_1_floorplan.def --placed $(FLOW_DIR)/3_place.def
+
+check-floorplan-bad:
+	@mkdir -p $(FLOW_DIR)
+	@if python3 scripts/check_floorplan.py --floorplan tests/cases/floorplan_bad.def \
+		--placed tests/cases/floorplan_bad.def > $(FLOW_DIR)/check_floorplan_bad.txt 2>&1; then \
+		cat $(FLOW_DIR)/check_floorplan_bad.txt; echo "the bad floorplan passed"; exit 1; fi
+	@for fault in $$(sed -n 's/^# fault: //p' tests/cases/floorplan_bad.def); do \
+		grep -q "^FAIL $$fault" $(FLOW_DIR)/check_floorplan_bad.txt \
+			|| { cat $(FLOW_DIR)/check_floorplan_bad.txt; echo "the check missed $$fault"; exit 1; }; \
+	done
+	@echo "the bad floorplan failed as expected:"
+	@grep "^FAIL" $(FLOW_DIR)/check_floorplan_bad.txt
+
+# Sign-off runs
+# Each writes to a folder of its own, so that they can run side by side.
+.PHONY: early bench
+early: $(FLOW_DIR)/3_place.def
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --early $< --out build/signoff/early
+
+bench:
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --only lock,design,bench --out build/signoff/bench
+
+ifeq ($(wildcard model/model.mk),)
+.PHONY: model
+model:
+	@echo "model/model.mk is missing"; exit 1
+endif
+
+# Continuous integration
+# Every step runs even after one has failed, so that one run shows all that is
+# broken. The synthesis is part of the layout steps.
+CI_STEPS := bench place check-floorplan check-floorplan-bad eqcheck early
+
+.PHONY: ci
+ci:
+	@passed=0; failed=0; broken=""; \
+	for step in $(CI_STEPS); do \
+		echo "== $$step"; \
+		if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
+		else failed=$$((failed + 1)); broken="$$broken $$step"; fi; \
+	done; \
+	[ -z "$$broken" ] || echo "failed:$$broken"; \
+	echo "$$passed passed, $$failed failed"; \
+	[ $$failed -eq 0 ]

@@ -1,0 +1,183 @@
+# Stage procedures shared by the layout scripts
+
+proc flow_setting {name default} {
+    if {[info exists ::env($name)] && $::env($name) ne ""} {
+        return $::env($name)
+    }
+    return $default
+}
+
+proc flow_stop {message} {
+    error "flow stopped: $message"
+}
+
+# Views
+
+# A macro's view is taken from the first folder that has it, in the order that sign-off searches.
+proc macro_view {master pattern} {
+    foreach folder $::macro_folders {
+        set found [lsort [glob -nocomplain [file join $folder [string map [list @ $master] $pattern]]]]
+        if {[llength $found]} {
+            return [lindex $found 0]
+        }
+    }
+    flow_stop "no view $pattern for $master"
+}
+
+proc read_physical_views {} {
+    read_lef $::tech_lef
+    read_lef $::cell_lef
+    foreach master $::macro_masters {
+        read_lef [macro_view $master lef/@.lef]
+    }
+}
+
+proc read_timing_views {} {
+    define_corners {*}[dict keys $::corners]
+    dict for {corner suffix} $::corners {
+        read_liberty -corner $corner [file join $::platform lib sg13g2_stdcell_$suffix.lib]
+        set role [lindex [split $suffix _] 0]
+        foreach master $::macro_masters {
+            read_liberty -corner $corner [macro_view $master lib/@_${role}_*.lib]
+        }
+    }
+}
+
+proc read_netlist {file} {
+    read_physical_views
+    read_timing_views
+    read_verilog $file
+    link_design $::design
+}
+
+proc read_stage {name} {
+    read_timing_views
+    read_db [file join $::results $name.odb]
+}
+
+# Constraints
+
+# Every name in the SDC must match something, so the object queries fail on an empty match while it is read.
+proc read_constraints {} {
+    set queries {get_ports get_pins get_cells get_nets get_clocks get_lib_cells}
+    set ::flow_unmatched {}
+    foreach query $queries {
+        rename ::$query ::flow_loose_$query
+        proc ::$query {args} [string map [list @ $query] {
+            set result [::flow_loose_@ {*}$args]
+            if {[lsearch -exact $args -quiet] < 0 && [lsearch -exact $args -of_objects] < 0} {
+                set flags {}
+                set patterns {}
+                for {set i 0} {$i < [llength $args]} {incr i} {
+                    set word [lindex $args $i]
+                    if {$word in {-filter -hsc}} {
+                        lappend flags $word [lindex $args [incr i]]
+                    } elseif {[string match -* $word]} {
+                        lappend flags $word
+                    } else {
+                        lappend patterns {*}$word
+                    }
+                }
+                foreach pattern $patterns {
+                    if {![llength [::flow_loose_@ -quiet {*}$flags $pattern]]} {
+                        lappend ::flow_unmatched "@ $pattern"
+                    }
+                }
+            }
+            return $result
+        }]
+    }
+    # Scan pins stay free, so that shift paths are placed and repaired too
+    set ::env(TEST_PINS_FREE) 1
+    set failed [catch {read_sdc $::sdc_file} message]
+    foreach query $queries {
+        rename ::$query {}
+        rename ::flow_loose_$query ::$query
+    }
+    if {$failed} {
+        flow_stop "constraints: $message"
+    }
+    if {[llength $::flow_unmatched]} {
+        flow_stop "constraints match nothing: [join $::flow_unmatched {, }]"
+    }
+    source [file join $::platform setRC.tcl]
+}
+
+# Stages
+
+proc save_stage {name} {
+    file mkdir $::results
+    set base [file join $::results $name]
+    write_db $base.odb
+    write_def $base.def
+    write_verilog $base.v
+}
+
+# Checks that stop the flow
+
+proc check_supplies {{stage placed}} {
+    set block [ord::get_db_block]
+    set open {}
+    foreach inst [$block getInsts] {
+        foreach iterm [$inst getITerms] {
+            set type [[$iterm getMTerm] getSigType]
+            if {$type ni {POWER GROUND}} continue
+            set net [$iterm getNet]
+            set wanted [expr {$type eq "POWER" ? $::power_net : $::ground_net}]
+            if {$net eq "NULL" || [$net getName] ne $wanted} {
+                lappend open "[$inst getName]/[[$iterm getMTerm] getName]"
+            }
+        }
+    }
+    if {[llength $open]} {
+        flow_stop "[llength $open] supply pins off their net, such as [lrange $open 0 4]"
+    }
+    foreach net [list $::power_net $::ground_net] {
+        if {$stage eq "floorplan"} {
+            check_power_grid -net $net -floorplanning
+        } else {
+            check_power_grid -net $net
+        }
+    }
+}
+
+proc check_macros {} {
+    set block [ord::get_db_block]
+    set grid [[ord::get_db_tech] getManufacturingGrid]
+    set die [$block getDieArea]
+    set boxes {}
+    foreach inst [$block getInsts] {
+        if {![[$inst getMaster] isBlock]} continue
+        set name [$inst getName]
+        if {[$inst getPlacementStatus] ni {FIRM LOCKED COVER}} {
+            flow_stop "macro $name is not fixed"
+        }
+        set box [$inst getBBox]
+        set corners [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        lassign [$inst getOrigin] x y
+        if {$x % $grid || $y % $grid} {
+            flow_stop "macro $name lies off the manufacturing grid"
+        }
+        lassign $corners x0 y0 x1 y1
+        if {$x0 < [$die xMin] || $y0 < [$die yMin] || $x1 > [$die xMax] || $y1 > [$die yMax]} {
+            flow_stop "macro $name leaves the die"
+        }
+        foreach {other box} $boxes {
+            lassign $box u0 v0 u1 v1
+            if {$x0 < $u1 && $u0 < $x1 && $y0 < $v1 && $v0 < $y1} {
+                flow_stop "macros $name and $other overlap"
+            }
+        }
+        lappend boxes $name $corners
+    }
+}
+
+proc check_constraints {} {
+    sta::with_output_to_variable report {
+        check_setup -verbose -unconstrained_endpoints -no_clock -generated_clocks -loops
+    }
+    if {[regexp {\S} $report]} {
+        puts $report
+        flow_stop "the constraints leave endpoints, registers or loops untimed"
+    }
+}

@@ -1,0 +1,286 @@
+# Clock trees, then setup and hold repair at both corners
+
+source [file join [file dirname [info script]] setup.tcl]
+read_stage 3_place
+read_constraints
+set block [ord::get_db_block]
+set_dont_use $dont_use_cells
+set scenes [dict keys $corners]
+
+# Clock network
+# Nets from a clock port down through buffers, inverters and clock gates, each
+# with a flag that tells whether a clock gate lies above it.
+proc clock_network {port} {
+    set nets {}
+    set front [list [[$::block findBTerm $port] getNet] 0]
+    while {[llength $front]} {
+        set front [lassign $front net gated]
+        lappend nets $net $gated
+        foreach iterm [$net getITerms] {
+            set mterm [$iterm getMTerm]
+            if {[$mterm getIoType] ne "INPUT"} continue
+            set inst [$iterm getInst]
+            set master [[$inst getMaster] getName]
+            if {$master in $::clock_gate_cells && [$mterm getName] eq $::clock_gate_clock_pin} {
+                set below 1
+            } elseif {[regexp {_(buf|inv)_[0-9]+$} $master]} {
+                set below $gated
+            } else {
+                continue
+            }
+            foreach other [$inst getITerms] {
+                if {[[$other getMTerm] getIoType] eq "OUTPUT" && [$other getNet] ne "NULL"} {
+                    lappend front [$other getNet] $below
+                }
+            }
+        }
+    }
+    return $nets
+}
+
+# Late arrival of a clock's rising edge at a pin, in one scene
+proc clock_arrival {pin clock scene} {
+    with_output_to_variable text [list report_arrival -scene $scene -digits 4 $pin]
+    set head "($clock ^) r "
+    set at [string first $head $text]
+    if {$at < 0 || [scan [string range $text [expr {$at + [string length $head]}] end] %f:%f early late] != 2} {
+        return ""
+    }
+    return $late
+}
+
+# Arrivals at every register and macro clock pin of one clock, gates left out
+proc sink_arrivals {clock scene} {
+    set found {}
+    foreach pin [all_registers -clock $clock -rise_clock $clock -edge_triggered -clock_pins] {
+        set master [get_property [get_cells -of_objects $pin] ref_name]
+        if {$master in $::clock_gate_cells} continue
+        set time [clock_arrival $pin $clock $scene]
+        if {$time ne ""} {
+            dict set found [get_full_name $pin] $time
+        }
+    }
+    return $found
+}
+
+proc mean {values} { expr {[tcl::mathop::+ {*}$values] / [llength $values]} }
+
+# Tree
+# Each leaf drives at most eight pins, the kit's fanout limit, and the leaf
+# slew is aimed at 0.15 ns at the slow corner so that it stays well under the
+# 0.15 ns that sign-off allows at the typical one. The strip is long, so the
+# skew bound keeps the tree builder from trading skew for slack on the far
+# ends. The builder sets the distance between repeaters itself: a fixed
+# distance strung the 1.6 mm arms with repeaters and added 0.6 ns of insertion.
+set clock_fanout 8
+set clock_max_slew 0.15
+set clock_max_skew 0.10
+set clock_root_cell sg13g2_buf_16
+set clock_buffer_cells {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+estimate_parasitics -placement
+clock_tree_synthesis -root_buf $clock_root_cell -buf_list $clock_buffer_cells \
+    -sink_clustering_size $clock_fanout -max_slew $clock_max_slew -max_skew $clock_max_skew
+
+# Trees balanced for scan shift
+# In scan shift one tester source drives both clock pins, and every path
+# between the domains is timed, the synchronizer inputs and the scan chains
+# among them. The hclk tree serves the west end alone and comes out far
+# shorter than the proc_clk tree across the strip, so buffers go in ahead of
+# its root. Wire is a larger share of the proc_clk tree, which therefore
+# shrinks less at the fast corner, so no count of buffers matches both
+# corners: we stop at the count that leaves the smaller of the two gaps.
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+set balance_cell sg13g2_buf_2
+set balance_tolerance 0.05
+set balance_limit 40
+set targets [lmap scene $scenes { mean [dict values [sink_arrivals proc_clk $scene]] }]
+proc balance_gaps {} {
+    lmap scene $::scenes target $::targets { expr {$target - [mean [dict values [sink_arrivals hclk $scene]]]} }
+}
+proc widest {gaps} { tcl::mathfunc::max {*}[lmap gap $gaps { expr {abs($gap)} }] }
+
+set host_net [[$block findBTerm hclk] getNet]
+set root [lmap value [[[lindex [$host_net getITerms] 0] getInst] getLocation] { expr {double($value) / [$block getDefUnits]} }]
+set gaps [balance_gaps]
+set step {}
+set stages 0
+while {[tcl::mathfunc::max {*}$gaps] > $balance_tolerance} {
+    if {[llength $step] && [widest [lmap gap $gaps delay $step { expr {$gap - $delay} }]] >= [widest $gaps]} {
+        break
+    }
+    if {[incr stages] > $balance_limit} {
+        flow_stop "hclk is still short of proc_clk after $balance_limit buffers"
+    }
+    insert_buffer -buffer_cell $balance_cell -net [get_nets [$host_net getName]] -location $root \
+        -buffer_name hclk_balance -net_name hclk_balance
+    estimate_parasitics -placement
+    set next [balance_gaps]
+    set step [lmap gap $gaps after $next { expr {$gap - $after} }]
+    set gaps $next
+}
+puts "clock: $stages buffers ahead of the hclk tree, which then ends [join [lmap scene $scenes gap $gaps { format "%.3f ns before proc_clk at %s" $gap $scene }] {, }]"
+
+# Fanout within the kit's limit
+# Idle power is mostly the part of the tree above the clock gates, so its
+# buffers and the registers that it reaches directly are counted too.
+set clock_ports {proc_clk hclk}
+set tree_report {}
+foreach port $clock_ports {
+    set wide {}
+    set buffers {0 0}
+    set sinks {0 0}
+    set gates 0
+    foreach {net gated} [clock_network $port] {
+        set loads 0
+        foreach iterm [$net getITerms] {
+            set mterm [$iterm getMTerm]
+            if {[$mterm getIoType] ne "INPUT"} continue
+            incr loads
+            set master [[[$iterm getInst] getMaster] getName]
+            if {[regexp {_(buf|inv)_[0-9]+$} $master]} {
+                lset buffers $gated [expr {[lindex $buffers $gated] + 1}]
+            } elseif {$master in $clock_gate_cells} {
+                incr gates
+            } else {
+                lset sinks $gated [expr {[lindex $sinks $gated] + 1}]
+            }
+        }
+        if {$loads > $clock_fanout} {
+            lappend wide "[$net getName] ($loads)"
+        }
+    }
+    set line [format "%-8s tree: %4d buffers above the clock gates and %4d below, %3d gates, %5d sinks ungated and %5d gated" \
+        $port [lindex $buffers 0] [lindex $buffers 1] $gates [lindex $sinks 0] [lindex $sinks 1]]
+    puts "clock: $line"
+    lappend tree_report $line
+    if {[llength $wide]} {
+        flow_stop "clock nets over the fanout of $clock_fanout: [lrange $wide 0 9]"
+    }
+}
+
+# Constraints again
+# The port budgets count from the mean arrival at the port registers, which
+# the trees have only now fixed.
+set ::clock_tree_built 1
+read_constraints
+estimate_parasitics -placement
+
+# Hold margins
+# The SRAM inputs need 0.85 to 1.05 ns of hold, and the general margin did not
+# carry them through extraction, so their clock pins get more hold uncertainty
+# while hold is repaired. It is taken off again before the reports, which show
+# the constraints as written.
+set hold_margin 0.05
+set sram_hold_margin 0.10
+set clock_hold_uncertainty 0.05
+set sram_clock_pins [get_pins -of_objects [get_cells -filter "ref_name =~ RM_IHPSG13_*" *] -filter "is_register_clock"]
+set_clock_uncertainty -hold [expr {$clock_hold_uncertainty + $sram_hold_margin - $hold_margin}] $sram_clock_pins
+
+# Repair at both corners
+repair_timing -setup
+repair_timing -hold -hold_margin $hold_margin
+unset_clock_uncertainty -hold $sram_clock_pins
+detailed_placement
+check_placement -verbose
+
+# Checks
+global_connect
+check_supplies
+check_macros
+check_constraints
+
+# Reports
+# Skew and insertion delay per clock and corner over the register and macro
+# clock pins, and worst and total slack per path group for setup and hold.
+estimate_parasitics -placement
+set clock_report [open [file join $results 4_cts.clock] w]
+foreach line $tree_report {
+    puts $clock_report $line
+}
+foreach clock {proc_clk hclk} {
+    foreach scene $scenes {
+        set times [dict values [sink_arrivals $clock $scene]]
+        set line [format "%-8s %-5s sinks %5d  insertion %6.3f to %6.3f ns  mean %6.3f ns  skew %6.3f ns" \
+            $clock $scene [llength $times] [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times] \
+            [mean $times] [expr {[tcl::mathfunc::max {*}$times] - [tcl::mathfunc::min {*}$times]}]]
+        puts "clock: $line"
+        puts $clock_report $line
+    }
+}
+
+# SRAM clocks against their flops
+# Each macro clock pin is held to the flops that drive its inputs and capture
+# its read data. A macro that the tree clocks late loses hold margin on every
+# input and read time on every output.
+set sram_balance_limit 0.10
+foreach macro [get_cells -filter "ref_name =~ RM_IHPSG13_*" *] {
+    set name [get_full_name $macro]
+    set clock_pins [get_pins -of_objects $macro -filter "is_register_clock"]
+    set inputs [get_pins -of_objects $macro -filter "direction == input && !is_register_clock"]
+    set outputs [get_pins -of_objects $macro -filter "direction == output"]
+    set flops [concat \
+        [get_fanin -to $inputs -startpoints_only -only_cells -flat] \
+        [get_fanout -from $outputs -endpoints_only -only_cells -flat]]
+    set flop_pins {}
+    foreach flop $flops {
+        if {[get_property $flop is_macro]} continue
+        lappend flop_pins {*}[get_pins -of_objects $flop -filter "is_register_clock"]
+    }
+    foreach scene $scenes {
+        set flop_times [lsearch -all -inline -not -exact [lmap pin $flop_pins { clock_arrival $pin proc_clk $scene }] {}]
+        if {![llength $flop_times]} continue
+        set flop_mean [mean $flop_times]
+        foreach pin $clock_pins {
+            set time [clock_arrival $pin proc_clk $scene]
+            if {$time eq ""} continue
+            set offset [expr {$time - $flop_mean}]
+            set line [format "%-28s %-6s %-5s macro %6.3f ns  flops %6.3f ns (%4d)  offset %+6.3f ns" \
+                $name [get_property $pin lib_pin_name] $scene $time $flop_mean [llength $flop_times] $offset]
+            puts "clock: $line"
+            puts $clock_report $line
+            if {abs($offset) > $sram_balance_limit} {
+                flow_stop "[get_full_name $pin] is clocked [format %+.3f $offset] ns from its flops at $scene"
+            }
+        }
+    }
+}
+close $clock_report
+
+proc slack_line {group scene delay} {
+    set ends [find_timing_paths -path_group [list $group] -path_delay $delay -scenes $scene \
+        -group_path_count 100000 -endpoint_path_count 1 -sort_by_slack]
+    if {![llength $ends]} {
+        return ""
+    }
+    set total 0.0
+    set failing 0
+    foreach end $ends {
+        set slack [get_property $end slack]
+        if {$slack < 0} {
+            set total [expr {$total + $slack}]
+            incr failing
+        }
+    }
+    format "%-5s %-12s %-5s worst %7.3f ns  total %9.3f ns  failing %5d of %5d" \
+        [expr {$delay eq "max" ? "setup" : "hold"}] $group $scene \
+        [get_property [lindex $ends 0] slack] $total $failing [llength $ends]
+}
+
+set timing_report [open [file join $results 4_cts.timing] w]
+foreach delay {max min} {
+    foreach scene $scenes {
+        foreach group [sta::path_group_names] {
+            if {$group eq "unconstrained"} continue
+            set line [slack_line $group $scene $delay]
+            if {$line eq ""} continue
+            puts "timing: $line"
+            puts $timing_report $line
+        }
+    }
+}
+close $timing_report
+report_checks -path_delay max -scenes slow -group_path_count 3 > [file join $results 4_cts.paths]
+report_checks -path_delay min -group_path_count 3 >> [file join $results 4_cts.paths]
+
+save_stage 4_cts

@@ -1,0 +1,159 @@
+# Global and detailed routing, fill, and the final views
+
+source [file join [file dirname [info script]] setup.tcl]
+read_stage 4_cts
+set ::clock_tree_built 1
+read_constraints
+set block [ord::get_db_block]
+set_dont_use $dont_use_cells
+set scenes [dict keys $corners]
+
+proc worst_slack {delay {scene ""}} {
+    set options [list -path_delay $delay]
+    if {$scene ne ""} {
+        lappend options -scenes $scene
+    }
+    get_property [lindex [find_timing_paths {*}$options] 0] slack
+}
+
+# Tracks
+# The platform's own tracks miss the cells' pin grid of 0.48 um across and
+# 0.42 um up, which made detailed routing three times as slow. The floorplan
+# lays them on that grid, and we check that here.
+set tech [ord::get_db_tech]
+foreach {layer pitch} {Metal2 0.48 Metal3 0.42 Metal4 0.48 Metal5 0.42} {
+    set grid [$block findTrackGrid [$tech findLayer $layer]]
+    if {$grid eq "NULL"} {
+        flow_stop "$layer has no tracks"
+    }
+    if {[[$tech findLayer $layer] getDirection] eq "VERTICAL"} {
+        set lines [$grid getGridX]
+    } else {
+        set lines [$grid getGridY]
+    }
+    set step [expr {double([lindex $lines 1] - [lindex $lines 0]) / [$block getDefUnits]}]
+    if {abs($step - $pitch) > 1e-6} {
+        flow_stop "$layer tracks have a pitch of $step um, not $pitch um"
+    }
+}
+
+# Global routing
+# Metal2 is cut hardest, since it carries most of the pin access and the
+# detailed router slows down sharply when it is crowded.
+set_routing_layers -signal $signal_bottom_layer-$signal_top_layer
+set layer_adjustments {Metal2 0.65 Metal3 0.50 Metal4 0.15 Metal5 0.15}
+foreach {layer adjustment} $layer_adjustments {
+    set_global_routing_layer_adjustment $layer $adjustment
+}
+set congestion_report [file join $results 5_1_global_route.congestion]
+if {[catch {global_route -congestion_report_file $congestion_report} message]} {
+    flow_stop "global routing overflows ($message); see $congestion_report"
+}
+
+# Repair on global routes
+# The SRAM inputs keep their extra hold margin, as after the tree.
+estimate_parasitics -global_routing
+set hold_margin 0.05
+set sram_hold_margin 0.10
+set clock_hold_uncertainty 0.05
+set sram_clock_pins [get_pins -of_objects [get_cells -filter "ref_name =~ RM_IHPSG13_*" *] -filter "is_register_clock"]
+global_route -start_incremental
+repair_design
+repair_timing -setup
+set_clock_uncertainty -hold [expr {$clock_hold_uncertainty + $sram_hold_margin - $hold_margin}] $sram_clock_pins
+repair_timing -hold -hold_margin $hold_margin
+unset_clock_uncertainty -hold $sram_clock_pins
+detailed_placement
+if {[catch {global_route -end_incremental -congestion_report_file $congestion_report} message]} {
+    flow_stop "global routing overflows after repair ($message); see $congestion_report"
+}
+
+# Setup is read about 0.6 ns pessimistic on global routes against extracted
+# wires, and detailed routing cannot recover a larger miss, so a miss of more
+# than 0.3 ns stops the flow ahead of it.
+estimate_parasitics -global_routing
+set setup_limit -0.30
+set setup_worst [worst_slack max slow]
+puts [format "global route: setup worst %.3f ns, hold worst %.3f ns" $setup_worst [worst_slack min]]
+write_db [file join $results 5_1_global_route.odb]
+if {$setup_worst < $setup_limit} {
+    flow_stop [format "setup misses by %.3f ns on global routes" [expr {-$setup_worst}]]
+}
+
+# Antennas
+set diode_cell sg13g2_antennanp
+repair_antennas $diode_cell -ratio_margin 30
+detailed_placement
+check_placement -verbose
+
+# Detailed routing
+# The thread count is pinned in the settings, because the routes depend on it.
+set drc_report [file join $results 5_route.drc]
+detailed_route -bottom_routing_layer $signal_bottom_layer -top_routing_layer $signal_top_layer \
+    -output_drc $drc_report -verbose 1
+set violations 0
+if {[file exists $drc_report]} {
+    set file [open $drc_report]
+    set violations [regexp -all -line {^\s*violation type} [read $file]]
+    close $file
+}
+set antennas [check_antennas]
+puts "route: $violations router violations, $antennas antenna violations"
+if {$violations} {
+    flow_stop "$violations router violations; see $drc_report"
+}
+if {$antennas} {
+    flow_stop "$antennas nets break the antenna rules after detailed routing"
+}
+save_stage 5_route
+
+# Fill
+# Decap cells break the Metal1 rule M1.b next to routed pins, so the rows get
+# plain fill cells only.
+set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+filler_placement $fill_cells
+global_connect
+check_placement -verbose
+check_supplies
+check_macros
+
+# The database and DEF are written before extraction, which drops the router's
+# patches. The netlist leaves out the fill cells, which have no signal pins.
+set final [file join $results 6_final]
+write_db $final.odb
+write_def $final.def
+write_verilog -remove_cells $fill_cells $final.v
+
+# Timing on extracted wires
+# One extraction serves both corners here, so this summary reads slightly
+# differently from sign-off, which extracts the slow corner with maximum and
+# the fast one with minimum RC.
+extract_parasitics -for_timing -ext_model_file [file join $platform rcx_patterns.rules]
+set timing_report [open [file join $results 6_final.timing] w]
+foreach delay {max min} {
+    foreach scene $scenes {
+        foreach group [sta::path_group_names] {
+            if {$group eq "unconstrained"} continue
+            set ends [find_timing_paths -path_group [list $group] -path_delay $delay -scenes $scene \
+                -group_path_count 100000 -endpoint_path_count 1 -sort_by_slack]
+            if {![llength $ends]} continue
+            set worst [get_property [lindex $ends 0] slack]
+            set total 0.0
+            set failing 0
+            foreach end $ends {
+                set slack [get_property $end slack]
+                if {$slack < 0} {
+                    set total [expr {$total + $slack}]
+                    incr failing
+                }
+            }
+            set line [format "%-5s %-12s %-5s worst %7.3f ns  total %9.3f ns  failing %5d of %5d" \
+                [expr {$delay eq "max" ? "setup" : "hold"}] $group $scene $worst $total $failing [llength $ends]]
+            puts "timing: $line"
+            puts $timing_report $line
+        }
+    }
+}
+close $timing_report
+report_checks -path_delay max -scenes slow -group_path_count 3 > [file join $results 6_final.paths]
+report_checks -path_delay min -group_path_count 3 >> [file join $results 6_final.paths]
