@@ -8,6 +8,7 @@ FLOW_DIR ?= build/flow
 FLOW_THREADS ?= 8
 SIGNOFF_CORES ?= 8
 SIGNOFF_CONFIG := signoff/seaboard_gmp.toml
+SIGNOFF_OUT ?= build/signoff
 
 -include tools/tools.mk
 -include model/model.mk
@@ -73,6 +74,9 @@ $(FLOW_DIR)/3_place.def $(FLOW_DIR)/3_place.v $(FLOW_DIR)/3_place.scan: $(FLOW_D
 floorplan: $(FLOW_DIR)/2_2_pdn.odb
 place: $(FLOW_DIR)/3_place.odb
 
+# Clock trees, routing, final views and GDS
+-include flow/backend.mk
+
 # Layout picture for the README
 $(FLOW_DIR)/stamps/picture.sha: $(FLOW_DIR)/3_place.def flow/picture.tcl FORCE
 	$(content_stamp)
@@ -106,14 +110,22 @@ check-floorplan-bad:
 	@echo "the bad floorplan failed as expected:"
 	@grep "^FAIL" $(FLOW_DIR)/check_floorplan_bad.txt
 
+# Project checks: four-state reset check and scan shift simulation
+-include tests/fourstate/fourstate.mk
+-include tests/scan/scan.mk
+
+.PHONY: model-test
+model-test:
+	python3 -m pytest -q model/test_model.py
+
 # Sign-off runs
 # Each writes to a folder of its own, so that they can run side by side.
 .PHONY: early bench
 early: $(FLOW_DIR)/3_place.def
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --early $< --out build/signoff/early
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --early $< --out $(SIGNOFF_OUT)/early
 
 bench:
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --only lock,design,bench --out build/signoff/bench
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --only lock,design,bench,mutants --out $(SIGNOFF_OUT)/bench
 
 ifeq ($(wildcard model/model.mk),)
 .PHONY: model
@@ -121,19 +133,58 @@ model:
 	@echo "model/model.mk is missing"; exit 1
 endif
 
-# Continuous integration
-# Every step runs even after one has failed, so that one run shows all that is
-# broken. The synthesis is part of the layout steps.
-CI_STEPS := bench place check-floorplan check-floorplan-bad eqcheck early
-
-.PHONY: ci
-ci:
-	@passed=0; failed=0; broken=""; \
-	for step in $(CI_STEPS); do \
+# $(call run_steps,BUILD,CHECKS,OTHERS) makes BUILD, then each check of what
+# it built, then the other steps, and goes on after a failure so that one run
+# shows all that is broken. If BUILD fails, its checks are counted as failed
+# without a run, because each would only rebuild the same broken layout.
+define run_steps
+	@passed=0; failed=0; broken=""; built=0; \
+	for step in $(1) $(2) $(3); do \
+		start=$$(date +%s); \
 		echo "== $$step"; \
-		if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
-		else failed=$$((failed + 1)); broken="$$broken $$step"; fi; \
+		if [ $$built -ne 0 ] && [[ " $(2) " == *" $$step "* ]]; then \
+			echo "$$step: not run, $(1) failed"; status=1; \
+		else \
+			$(MAKE) --no-print-directory $$step; status=$$?; \
+		fi; \
+		[ $$step = $(1) ] && built=$$status; \
+		if [ $$status -eq 0 ]; then passed=$$((passed + 1)); result=passed; \
+		else failed=$$((failed + 1)); broken="$$broken $$step"; result=failed; fi; \
+		echo "== $$step $$result, $$(( $$(date +%s) - start )) s"; \
 	done; \
 	[ -z "$$broken" ] || echo "failed:$$broken"; \
 	echo "$$passed passed, $$failed failed"; \
 	[ $$failed -eq 0 ]
+endef
+
+# Full sign-off
+# The layout is rebuilt through GDS, wherever its inputs changed, and the
+# sign-off command and the project's own checks then judge the final views.
+# The sign-off configuration reads its views from build/flow.
+.PHONY: signoff signoff-run signoff-fourstate-netlist signoff-scan-sim signoff-check-floorplan
+SIGNOFF_CHECKS := signoff-run signoff-fourstate-netlist signoff-scan-sim signoff-check-floorplan
+
+signoff:
+	@test "$(FLOW_DIR)" = build/flow || { echo "the sign-off configuration reads build/flow, not $(FLOW_DIR)"; exit 1; }
+	$(call run_steps,gds,$(SIGNOFF_CHECKS),fourstate)
+
+signoff-run: $(FLOW_DIR)/6_final.gds
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/full
+
+signoff-fourstate-netlist: $(FLOW_DIR)/6_final.v
+	@$(MAKE) --no-print-directory fourstate-netlist FOURSTATE_NETLIST=$<
+
+signoff-scan-sim: $(FLOW_DIR)/6_final.v
+	@$(MAKE) --no-print-directory scan-sim SCAN_NETLIST=$<
+
+signoff-check-floorplan: $(FLOW_DIR)/2_1_floorplan.def $(FLOW_DIR)/6_final.def
+	python3 scripts/check_floorplan.py --floorplan $(FLOW_DIR)/2_1_floorplan.def --placed $(FLOW_DIR)/6_final.def
+
+# Continuous integration
+# The synthesis is part of the layout steps.
+CI_CHECKS := check-floorplan eqcheck early scan-sim scan-sim-bad
+CI_STEPS := bench check-floorplan-bad fourstate fourstate-bad model-test
+
+.PHONY: ci
+ci:
+	$(call run_steps,place,$(CI_CHECKS),$(CI_STEPS))

@@ -28,7 +28,7 @@ SETTINGS = [
     "signal_bottom_layer", "signal_top_layer", "strap_layer", "supply_pin_layer",
     "aspect_ratio", "utilization", "core_margin", "macro_halo", "min_port_channel",
     "power_net", "ground_net", "scan_chains", "scan_twins", "lockup_cell", "clock_gate_cells",
-    "clock_gate_clock_pin", "sync_first_stage",
+    "clock_gate_clock_pin", "sync_first_stage", "tie_cells",
 ]
 
 SOUTH_PORTS = re.compile(r"^(pc_.*|proc_clk|proc_rst_n)$")
@@ -477,6 +477,52 @@ def check_chains(report, design, masters, settings):
     on_sync = [end for end in ends if sync.search(end)]
     report.check("chain-ends", len(ends) == SCAN_CHAINS and not on_sync,
                  "no chain ends on a synchronizer's first stage" if not on_sync else f"chains end on {on_sync}")
+
+    # A chain's last flop drives scan_out in functional mode, so its reset must
+    # come from a reset net and not from a tie cell.
+    ties = set(tcl_list(settings["tie_cells"]))
+
+    def reset_driven(component):
+        net = pin_net.get((component, "RESET_B"))
+        seen = set()
+        while net is not None and net not in seen:
+            seen.add(net)
+            connections = design["nets"].get(net, [])
+            if any(c == "PIN" for c, _ in connections):
+                return True
+            drivers = [c for c, p in connections if c != "PIN" and direction(c, p) == "OUTPUT"]
+            if len(drivers) != 1 or components[drivers[0]]["master"] in ties:
+                return False
+            inputs = signal_pins(drivers[0], "INPUT")
+            if len(inputs) != 1:
+                return True
+            net = pin_net.get((drivers[0], inputs[0]))
+        return False
+
+    unreset = [end for end in ends if not reset_driven(end)]
+    report.check("chain-reset", len(ends) == SCAN_CHAINS and not unreset,
+                 "every chain ends on a flop with a driven reset" if not unreset
+                 else f"chains end on flops with a tied or open reset: {unreset[:3]}")
+
+    # Every synchronizer first stage on a chain is followed by its own second
+    # stage, and its Q reaches only that flop's D and SCD pins.
+    loads = defaultdict(set)
+    for net, connections in design["nets"].items():
+        for component, pin in connections:
+            if component == "PIN" or direction(component, pin) != "OUTPUT":
+                loads[net].add((component, pin))
+    stray = []
+    for cells in chains:
+        for position, cell in enumerate(cells):
+            if components[cell]["master"] not in scan_masters or not sync.search(cell):
+                continue
+            following = cells[position + 1] if position + 1 < len(cells) else None
+            net = pin_net.get((cell, "Q"))
+            if following is None or loads.get(net) != {(following, "D"), (following, "SCD")}:
+                stray.append(cell)
+    report.check("sync-stages", not stray,
+                 "every synchronizer first stage feeds its second stage alone" if not stray
+                 else f"first stages that feed more than their second stage: {stray[:3]}")
 
     crossings = []
     latches = 0

@@ -28,24 +28,22 @@ proc driver_of {net} {
     return ""
 }
 
-proc free_net_name {base} {
+# New nets and cells take a name that no net and no cell has yet, because
+# a netlist reader such as Yosys keeps wires and cells in one namespace.
+proc free_name {base} {
     set name $base
-    for {set i 0} {[$::block findNet $name] ne "NULL"} {incr i} {
+    for {set i 0} {[$::block findNet $name] ne "NULL" || [$::block findInst $name] ne "NULL"} {incr i} {
         set name ${base}_$i
     }
     return $name
 }
 
 proc new_net {name} {
-    odb::dbNet_create $::block [free_net_name $name]
+    odb::dbNet_create $::block [free_name $name]
 }
 
 proc new_cell {master name x y} {
-    set base $name
-    for {set i 0} {[$::block findInst $name] ne "NULL"} {incr i} {
-        set name ${base}_$i
-    }
-    set inst [odb::dbInst_create $::block [$::db findMaster $master] $name]
+    set inst [odb::dbInst_create $::block [$::db findMaster $master] [free_name $name]]
     $inst setLocation [expr {round($x)}] [expr {round($y)}]
     $inst setPlacementStatus PLACED
     return $inst
@@ -161,18 +159,59 @@ proc clock_root {net} {
     set ::clock_roots($net) $root
 }
 
-# Chains
-# The flops are cut by height into one stripe a chain, with equal counts. Each
-# chain runs east along the lower half of its stripe and back west along the
-# upper half, so that it starts and ends near the scan pins on the west edge.
-# Within a chain the flops of one clock are kept together, so that a chain
-# changes clock at most once and needs at most one lockup latch.
+# Reset of a chain's last flop
+# The last flop drives scan_out in functional mode too, so it must have a
+# reset pin on a reset net: a flop whose reset is tied off leaves scan_out
+# unknown until its first load.
+proc reset_driven {inst} {
+    set pin [$inst findITerm RESET_B]
+    if {$pin eq "NULL" || [$pin getNet] eq "NULL"} {
+        return 0
+    }
+    set net [$pin getNet]
+    if {[llength [$net getBTerms]]} {
+        return 1
+    }
+    set driver [driver_of $net]
+    expr {$driver ne "" && [[[$driver getInst] getMaster] getName] ni $::tie_cells}
+}
+
+# Synchronizer pairs
+# The crossings check lets a synchronizer's first stage feed its second stage
+# and nothing else. A scan flop has one Q for both the next stage and the next
+# scan input, so each first stage is stitched directly ahead of its second
+# stage. Its Q then reaches only the D and SCD pins of that flop, and no chain
+# ends on it or passes from it into a lockup latch.
+set first_stages {}
 set flops {}
 foreach inst $scan_cells {
     lassign [center $inst] x y
     set domain [clock_root [[$inst findITerm CLK] getNet]]
-    lappend flops [list $inst $x $y $domain]
+    set flop [list $inst $x $y $domain]
+    if {![regexp $sync_first_stage [$inst getName]]} {
+        lappend flops $flop
+        continue
+    }
+    set seconds {}
+    foreach iterm [[[$inst findITerm Q] getNet] getITerms] {
+        if {[[$iterm getMTerm] getName] eq "D" && [[[$iterm getInst] getMaster] getName] in [dict values $scan_twins]} {
+            lappend seconds [[$iterm getInst] getName]
+        }
+    }
+    if {[llength $seconds] != 1} {
+        flow_stop "synchronizer stage [$inst getName] feeds [llength $seconds] flops, not its second stage alone"
+    }
+    dict set first_stages [lindex $seconds 0] $flop
 }
+puts "scan: [dict size $first_stages] synchronizer first stages stitched ahead of their second stages"
+
+# Chains
+# The other flops are cut by height into one stripe a chain, with equal
+# counts. Each chain runs east along the lower half of its stripe and back west
+# along the upper half, so that it starts and ends near the scan pins on the
+# west edge.
+# Within a chain the flops of one clock are kept together, so that a chain
+# changes clock at most once and needs at most one lockup latch.
 set flops [lsort -integer -index 2 $flops]
 set count [llength $flops]
 set chains {}
@@ -188,22 +227,37 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
     foreach flop $loop {
         dict lappend domains [lindex $flop 3] $flop
     }
-    set order [concat {*}[dict values $domains]]
+    set order {}
+    foreach flop [concat {*}[dict values $domains]] {
+        set name [[lindex $flop 0] getName]
+        if {[dict exists $first_stages $name]} {
+            lappend order [dict get $first_stages $name]
+        }
+        lappend order $flop
+    }
 
-    # A chain must not end on a synchronizer's first stage, whose output would
-    # then reach a port. The last ordinary flop of the same clock takes its place.
-    set end [expr {[llength $order] - 1}]
-    if {[regexp $sync_first_stage [[lindex $order $end 0] getName]]} {
-        for {set i [expr {$end - 1}]} {$i >= 0} {incr i -1} {
-            set flop [lindex $order $i]
-            if {[lindex $flop 3] eq [lindex $order $end 3] && ![regexp $sync_first_stage [[lindex $flop 0] getName]]} {
-                set order [concat [lreplace $order $i $i] [list $flop]]
+    # The chain ends on the last flop with a driven reset, of the same clock if
+    # one has it. A second stage moves with its first stage.
+    if {![reset_driven [lindex $order end 0]]} {
+        set found -1
+        foreach same_clock {1 0} {
+            for {set i [expr {[llength $order] - 2}]} {$i >= 0} {incr i -1} {
+                lassign [lindex $order $i] inst x y domain
+                if {$same_clock && $domain ne [lindex $order end 3]} continue
+                if {[regexp $sync_first_stage [$inst getName]] || ![reset_driven $inst]} continue
+                set found $i
                 break
             }
+            if {$found >= 0} break
         }
-        if {$i < 0} {
-            flow_stop "scan chain $chain can only end on a synchronizer"
+        if {$found < 0} {
+            flow_stop "scan chain $chain has no flop with a driven reset to end on"
         }
+        set from $found
+        if {[dict exists $first_stages [[lindex $order $found 0] getName]]} {
+            incr from -1
+        }
+        set order [concat [lreplace $order $from $found] [lrange $order $from $found]]
     }
     lappend chains $order
 }
@@ -262,7 +316,7 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
     $port connect $net
     set driver [driver_of $tied]
     if {[llength [$tied getITerms]] > 1} {
-        $tied rename [free_net_name scan_tie_$chain]
+        $tied rename [free_name scan_tie_$chain]
     } elseif {$driver ne ""} {
         remove_if_unused [$driver getInst]
     } else {
@@ -302,7 +356,7 @@ while {[llength $loads] > $scan_fanout} {
     foreach members [split_loads $loads] {
         set x [expr {[tcl::mathop::+ {*}[lmap load $members { lindex $load 1 }]] / [llength $members]}]
         set y [expr {[tcl::mathop::+ {*}[lmap load $members { lindex $load 2 }]] / [llength $members]}]
-        set buffer [new_cell $scan_buffer_cell scan_en_${level}_$group $x $y]
+        set buffer [new_cell $scan_buffer_cell scan_en_buf_${level}_$group $x $y]
         set net [new_net scan_en_${level}_$group]
         foreach load $members {
             set iterm [lindex $load 0]
@@ -319,16 +373,60 @@ while {[llength $loads] > $scan_fanout} {
     set loads $parents
     incr level
 }
+
 foreach {buffer net} $tree {
     $buffer setDoNotTouch 1
     $net setDoNotTouch 1
 }
+$scan_en setDoNotTouch 1
 puts "scan: scan_en tree of $tree_cells buffers in $level levels"
 global_connect
 
-# Timing-driven placement and repair
+# Timing-driven placement
 estimate_parasitics -placement
 global_placement -timing_driven -density $place_density -skip_initial_place
+
+# Root line
+# The top buffers of the tree can lie further along the strip than the
+# scan_en pin drives within the kit's capacitance limit, and repairs would
+# then split the net with inverter pairs. A line of repeaters runs east from
+# the pin instead, and each top buffer hangs on the last repeater west of it.
+# The line is laid after global placement, which would pull the repeaters
+# together, and detailed placement puts them on rows.
+set pin_box [[lindex [[$block findBTerm scan_en] getBPins] 0] getBBox]
+set line_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+set line_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+set pitch [expr {round($scan_repeater_pitch * [$block getDefUnits])}]
+set net $scan_en
+set repeaters 0
+set line {}
+$scan_en setDoNotTouch 0
+set tops [lmap load $loads { list [lindex $load 0] {*}[center [[lindex $load 0] getInst]] }]
+foreach top [lsort -integer -index 1 $tops] {
+    lassign $top iterm x y
+    [$iterm getInst] setDoNotTouch 0
+    while {$x > $line_x + $pitch} {
+        incr line_x $pitch
+        set repeater [new_cell $scan_buffer_cell scan_en_repeater_$repeaters $line_x $line_y]
+        [$repeater findITerm A] connect $net
+        set net [new_net scan_en_line_$repeaters]
+        [$repeater findITerm X] connect $net
+        lappend line $repeater $net
+        incr repeaters
+    }
+    $iterm disconnect
+    $iterm connect $net
+    [$iterm getInst] setDoNotTouch 1
+}
+foreach {repeater net} $line {
+    $repeater setDoNotTouch 1
+    $net setDoNotTouch 1
+}
+$scan_en setDoNotTouch 1
+puts "scan: scan_en root line with $repeaters repeaters"
+global_connect
+
+# Repair and legal placement
 estimate_parasitics -placement
 repair_design
 detailed_placement

@@ -67,6 +67,8 @@ set clock_gate_test_pin SCE
 set scan_buffer_cell sg13g2_buf_4
 # The kit's fanout limit
 set scan_fanout 8
+# About 0.1 pF of wire, a third of the kit's capacitance limit
+set scan_repeater_pitch 600.0
 # First stage of gmp_sync and gmp_reset_sync, by register name
 set sync_first_stage {(^|[./])stage1([^A-Za-z0-9_]|_reg|$)}
 

@@ -8,6 +8,8 @@
 # fault: layers
 # fault: chain-balance
 # fault: chain-ends
+# fault: chain-reset
+# fault: sync-stages
 # fault: lockups
 VERSION 5.8 ;
 DIVIDERCHAR "/" ;
@@ -16,7 +18,7 @@ DESIGN seaboard_gmp ;
 UNITS DISTANCE MICRONS 1000 ;
 DIEAREA ( 0 0 ) ( 3600000 1198260 ) ;
 ROW ROW_0 CoreSite 15360 15120 N DO 7436 BY 309 STEP 480 3780 ;
-COMPONENTS 30 ;
+COMPONENTS 32 ;
     - u_dwell_bank0.u_macro RM_IHPSG13_1P_512x64_c2_bm_bist + FIXED ( 15360 15120 ) FS ;
     - u_dwell_bank1.u_macro RM_IHPSG13_1P_512x64_c2_bm_bist + FIXED ( 804840 15120 ) FS ;
     - u_dwell_bank2.u_macro RM_IHPSG13_1P_512x64_c2_bm_bist + FIXED ( 1649320 15120 ) N ;
@@ -35,11 +37,13 @@ COMPONENTS 30 ;
     - u_unit2.data_reg\[1\] sg13g2_sdfrbpq_1 + PLACED ( 540000 419580 ) N ;
     - u_unit2.data_reg\[2\] sg13g2_sdfrbpq_1 + PLACED ( 840000 419580 ) N ;
     - u_unit3.data_reg\[0\] sg13g2_sdfrbpq_1 + PLACED ( 260000 480060 ) N ;
+    - u_cdc.u_flush_sync.stage1 sg13g2_sdfrbpq_1 + PLACED ( 410000 480060 ) N ;
     - u_unit3.data_reg\[1\] sg13g2_sdfrbpq_1 + PLACED ( 560000 480060 ) N ;
     - u_unit3.data_reg\[2\] sg13g2_sdfrbpq_1 + PLACED ( 860000 480060 ) N ;
     - u_unit4.data_reg\[0\] sg13g2_sdfrbpq_1 + PLACED ( 280000 540540 ) N ;
     - u_unit4.data_reg\[1\] sg13g2_sdfrbpq_1 + PLACED ( 580000 540540 ) N ;
     - u_unit4.data_reg\[2\] sg13g2_sdfrbpq_1 + PLACED ( 880000 540540 ) N ;
+    - u_unit4.reset_tie sg13g2_tiehi + PLACED ( 900000 540540 ) N ;
     - u_unit5.data_reg\[0\] sg13g2_sdfrbpq_1 + PLACED ( 300000 601020 ) N ;
     - u_unit5.data_reg\[1\] sg13g2_sdfrbpq_1 + PLACED ( 600000 601020 ) N ;
     - u_unit5.data_reg\[2\] sg13g2_sdfrbpq_1 + PLACED ( 900000 601020 ) N ;
@@ -48,7 +52,7 @@ COMPONENTS 30 ;
     - u_unit6.data_reg\[2\] sg13g2_sdfrbpq_1 + PLACED ( 920000 661500 ) N ;
     - u_unit7.data_reg\[0\] sg13g2_sdfrbpq_1 + PLACED ( 340000 718200 ) N ;
 END COMPONENTS
-PINS 22 ;
+PINS 23 ;
     - scan_in[0] + NET scan_in[0] + DIRECTION INPUT + USE SIGNAL
       + PORT
         + LAYER Metal3 ( -70 0 ) ( 70 140 )
@@ -121,6 +125,10 @@ PINS 22 ;
       + PORT
         + LAYER Metal2 ( -70 0 ) ( 70 140 )
         + PLACED ( 1619320 0 ) N ;
+    - proc_rst_n + NET proc_rst_n + DIRECTION INPUT + USE SIGNAL
+      + PORT
+        + LAYER Metal2 ( -70 0 ) ( 70 140 )
+        + PLACED ( 1629320 0 ) N ;
     - pc_valid + NET pc_valid + DIRECTION INPUT + USE SIGNAL
       + PORT
         + LAYER Metal3 ( -70 0 ) ( 70 140 )
@@ -153,7 +161,7 @@ SPECIALNETS 2 ;
       NEW TopMetal2 2200 + SHAPE STRIPE ( 15360 600000 ) ( 3584640 600000 ) + USE POWER ;
     - VSS ( PIN VSS ) ( * VSS ) + ROUTED TopMetal1 2200 + SHAPE STRIPE ( 140000 15120 ) ( 140000 1183140 ) + USE GROUND ;
 END SPECIALNETS
-NETS 34 ;
+NETS 37 ;
     - scan_in[0] ( PIN scan_in[0] ) ( u_unit0.data_reg\[0\] SCD ) + USE SIGNAL ;
     - u_unit0.data_reg\[0\]_q ( u_unit0.data_reg\[0\] Q ) ( u_unit0.data_reg\[1\] SCD ) + USE SIGNAL ;
     - u_unit0.data_reg\[1\]_q ( u_unit0.data_reg\[1\] Q ) ( u_unit0.data_reg\[2\] SCD ) + USE SIGNAL ;
@@ -167,7 +175,8 @@ NETS 34 ;
     - u_unit2.data_reg\[1\]_q ( u_unit2.data_reg\[1\] Q ) ( u_unit2.data_reg\[2\] SCD ) + USE SIGNAL ;
     - scan_out[2] ( u_unit2.data_reg\[2\] Q ) ( PIN scan_out[2] ) + USE SIGNAL ;
     - scan_in[3] ( PIN scan_in[3] ) ( u_unit3.data_reg\[0\] SCD ) + USE SIGNAL ;
-    - u_unit3.data_reg\[0\]_q ( u_unit3.data_reg\[0\] Q ) ( u_unit3.data_reg\[1\] SCD ) + USE SIGNAL ;
+    - u_unit3.data_reg\[0\]_q ( u_unit3.data_reg\[0\] Q ) ( u_cdc.u_flush_sync.stage1 SCD ) + USE SIGNAL ;
+    - u_cdc.u_flush_sync.stage1_q ( u_cdc.u_flush_sync.stage1 Q ) ( u_unit3.data_reg\[1\] SCD ) + USE SIGNAL ;
     - u_unit3.data_reg\[1\]_q ( u_unit3.data_reg\[1\] Q ) ( u_unit3.data_reg\[2\] SCD ) + USE SIGNAL ;
     - scan_out[3] ( u_unit3.data_reg\[2\] Q ) ( PIN scan_out[3] ) + USE SIGNAL ;
     - scan_in[4] ( PIN scan_in[4] ) ( u_unit4.data_reg\[0\] SCD ) + USE SIGNAL ;
@@ -184,8 +193,10 @@ NETS 34 ;
     - scan_out[6] ( u_unit6.data_reg\[2\] Q ) ( PIN scan_out[6] ) + USE SIGNAL ;
     - scan_in[7] ( PIN scan_in[7] ) ( u_unit7.data_reg\[0\] SCD ) + USE SIGNAL ;
     - scan_out[7] ( u_unit7.data_reg\[0\] Q ) ( PIN scan_out[7] ) + USE SIGNAL ;
-    - proc_clk ( PIN proc_clk ) ( u_unit0.data_reg\[0\] CLK ) ( u_unit0.data_reg\[1\] CLK ) ( u_unit0.data_reg\[2\] CLK ) ( u_unit1.data_reg\[0\] CLK ) ( u_unit1.data_reg\[1\] CLK ) ( u_cdc.u_commit_sync.stage1\[0\] CLK ) ( u_unit2.data_reg\[1\] CLK ) ( u_unit2.data_reg\[2\] CLK ) ( u_unit3.data_reg\[0\] CLK ) ( u_unit3.data_reg\[1\] CLK ) ( u_unit3.data_reg\[2\] CLK ) ( u_unit4.data_reg\[0\] CLK ) ( u_unit4.data_reg\[1\] CLK ) ( u_unit4.data_reg\[2\] CLK ) ( u_unit5.data_reg\[0\] CLK ) ( u_unit5.data_reg\[1\] CLK ) ( u_unit5.data_reg\[2\] CLK ) ( u_unit6.data_reg\[0\] CLK ) ( u_unit6.data_reg\[1\] CLK ) ( u_unit6.data_reg\[2\] CLK ) ( u_unit7.data_reg\[0\] CLK ) + USE CLOCK ;
+    - proc_clk ( PIN proc_clk ) ( u_unit0.data_reg\[0\] CLK ) ( u_unit0.data_reg\[1\] CLK ) ( u_unit0.data_reg\[2\] CLK ) ( u_unit1.data_reg\[0\] CLK ) ( u_unit1.data_reg\[1\] CLK ) ( u_cdc.u_commit_sync.stage1\[0\] CLK ) ( u_unit2.data_reg\[1\] CLK ) ( u_unit2.data_reg\[2\] CLK ) ( u_unit3.data_reg\[0\] CLK ) ( u_cdc.u_flush_sync.stage1 CLK ) ( u_unit3.data_reg\[1\] CLK ) ( u_unit3.data_reg\[2\] CLK ) ( u_unit4.data_reg\[0\] CLK ) ( u_unit4.data_reg\[1\] CLK ) ( u_unit4.data_reg\[2\] CLK ) ( u_unit5.data_reg\[0\] CLK ) ( u_unit5.data_reg\[1\] CLK ) ( u_unit5.data_reg\[2\] CLK ) ( u_unit6.data_reg\[0\] CLK ) ( u_unit6.data_reg\[1\] CLK ) ( u_unit6.data_reg\[2\] CLK ) ( u_unit7.data_reg\[0\] CLK ) + USE CLOCK ;
     - hclk ( PIN hclk ) ( u_unit2.data_reg\[0\] CLK ) + USE CLOCK ;
+    - proc_rst_n ( PIN proc_rst_n ) ( u_unit0.data_reg\[0\] RESET_B ) ( u_unit0.data_reg\[1\] RESET_B ) ( u_unit0.data_reg\[2\] RESET_B ) ( u_unit1.data_reg\[0\] RESET_B ) ( u_unit1.data_reg\[1\] RESET_B ) ( u_cdc.u_commit_sync.stage1\[0\] RESET_B ) ( u_unit2.data_reg\[0\] RESET_B ) ( u_unit2.data_reg\[1\] RESET_B ) ( u_unit2.data_reg\[2\] RESET_B ) ( u_unit3.data_reg\[0\] RESET_B ) ( u_cdc.u_flush_sync.stage1 RESET_B ) ( u_unit3.data_reg\[1\] RESET_B ) ( u_unit3.data_reg\[2\] RESET_B ) ( u_unit4.data_reg\[0\] RESET_B ) ( u_unit4.data_reg\[1\] RESET_B ) ( u_unit5.data_reg\[0\] RESET_B ) ( u_unit5.data_reg\[1\] RESET_B ) ( u_unit5.data_reg\[2\] RESET_B ) ( u_unit6.data_reg\[0\] RESET_B ) ( u_unit6.data_reg\[1\] RESET_B ) ( u_unit6.data_reg\[2\] RESET_B ) ( u_unit7.data_reg\[0\] RESET_B ) + USE SIGNAL ;
+    - u_unit4.reset_tie_high ( u_unit4.reset_tie L_HI ) ( u_unit4.data_reg\[2\] RESET_B ) + USE SIGNAL ;
     - pc_valid ( PIN pc_valid ) + USE SIGNAL ;
     - md_valid ( PIN md_valid ) + USE SIGNAL ;
 END NETS
