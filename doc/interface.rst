@@ -113,7 +113,7 @@ Samples
 -------
 
 A dwell is ``DOPPLER_BINS`` pulses of 2048 / ``DOPPLER_BINS`` range gates, 2,048 samples in all
-(16 pulses of 128 gates as built). A sample is transferred in a cycle where both ``pc_valid`` and
+(8 pulses of 256 gates as built). A sample is transferred in a cycle where both ``pc_valid`` and
 ``pc_ready`` are high. The source holds data and markers while ``pc_ready`` is low.
 
 The first sample of a dwell carries ``pc_dwell_start``, and the first sample of every other pulse
@@ -185,7 +185,7 @@ Read-write registers reset to 0 on ``hresetn``, and unused bits read 0.
    * - 0x000
      - ID
      - RO
-     - 0x5347_0000 plus ``DOPPLER_BINS`` (0x5347_0010 as built).
+     - 0x5347_0000 plus ``DOPPLER_BINS`` (0x5347_0008 as built).
    * - 0x004
      - CTRL
      - RW

@@ -1,6 +1,6 @@
 // Seaboard-GMP, monopulse ground-map processor
 module seaboard_gmp #(
-    parameter DOPPLER_BINS = 16
+    parameter DOPPLER_BINS = 8
 ) (
     // south: samples from the pulse compressor
     input  wire         proc_clk,

@@ -7,7 +7,7 @@ module fourstate_tb;
     localparam real HCLK_HALF_NS = 10.0;
     localparam int  RESET_HCLK_CYCLES = 16;
     localparam int  RUN_HCLK_CYCLES = 600;
-    localparam logic [31:0] ID_VALUE = 32'h5347_0010;
+    localparam logic [31:0] ID_VALUE = 32'h5347_0008;
 
     // Ports
     logic         proc_clk = 1'b0;
