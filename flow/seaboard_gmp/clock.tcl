@@ -65,13 +65,17 @@ proc sink_arrivals {clock scene} {
 
 proc mean {values} { expr {[tcl::mathop::+ {*}$values] / [llength $values]} }
 
-# Tree
-# Each leaf drives at most eight pins, the kit's fanout limit, and the leaf
-# slew is aimed at 0.15 ns at the slow corner so that it stays well under the
-# 0.15 ns that sign-off allows at the typical one. The strip is long, so the
-# skew bound keeps the tree builder from trading skew for slack on the far
-# ends. The builder sets the distance between repeaters itself: a fixed
-# distance strung the 1.6 mm arms with repeaters and added 0.6 ns of insertion.
+# Trees
+# proc_clk enters at the middle of the south edge and spreads about 1.7 mm
+# east and west along the strip, and hclk enters on the west edge, where all
+# of its registers sit. Each leaf drives at most eight pins, the kit's fanout
+# limit. The leaf slew is aimed at 0.15 ns at the slow corner, so that it stays
+# well under the 0.15 ns that sign-off allows at the typical one. The skew
+# bound keeps the builder from spending skew on slack, which would move the
+# port registers off the mean arrival that the port budgets count from. The
+# builder spaces the repeaters itself: a fixed spacing of 300 um strung the
+# arms with repeaters and added 0.6 ns of insertion delay.
+set clock_ports {proc_clk hclk}
 set clock_fanout 8
 set clock_max_slew 0.15
 set clock_max_skew 0.10
@@ -86,29 +90,28 @@ clock_tree_synthesis -root_buf $clock_root_cell -buf_list $clock_buffer_cells \
 # between the domains is timed, the synchronizer inputs and the scan chains
 # among them. The hclk tree serves the west end alone and comes out far
 # shorter than the proc_clk tree across the strip, so buffers go in ahead of
-# its root. Wire is a larger share of the proc_clk tree, which therefore
-# shrinks less at the fast corner, so no count of buffers matches both
-# corners: we stop at the count that leaves the smaller of the two gaps.
+# its root. The scan inputs are timed from the proc_clk tree's mean and reach
+# the first flop of a chain with hardly any delay, so an hclk flop clocked
+# later than that mean misses hold: the chain stops while the latest hclk
+# register is still clocked ahead of the proc_clk mean at both corners. Wire
+# is a larger share of the proc_clk tree, so the fast corner keeps the larger
+# gap.
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 set balance_cell sg13g2_buf_2
-set balance_tolerance 0.05
+set balance_first_step 0.1
 set balance_limit 40
 set targets [lmap scene $scenes { mean [dict values [sink_arrivals proc_clk $scene]] }]
 proc balance_gaps {} {
-    lmap scene $::scenes target $::targets { expr {$target - [mean [dict values [sink_arrivals hclk $scene]]]} }
+    lmap scene $::scenes target $::targets { expr {$target - [tcl::mathfunc::max {*}[dict values [sink_arrivals hclk $scene]]]} }
 }
-proc widest {gaps} { tcl::mathfunc::max {*}[lmap gap $gaps { expr {abs($gap)} }] }
 
 set host_net [[$block findBTerm hclk] getNet]
 set root [lmap value [[[lindex [$host_net getITerms] 0] getInst] getLocation] { expr {double($value) / [$block getDefUnits]} }]
 set gaps [balance_gaps]
-set step {}
+set step [lmap gap $gaps { expr {$balance_first_step} }]
 set stages 0
-while {[tcl::mathfunc::max {*}$gaps] > $balance_tolerance} {
-    if {[llength $step] && [widest [lmap gap $gaps delay $step { expr {$gap - $delay} }]] >= [widest $gaps]} {
-        break
-    }
+while {[tcl::mathfunc::min {*}[lmap gap $gaps delay $step { expr {$gap - $delay} }]] >= 0} {
     if {[incr stages] > $balance_limit} {
         flow_stop "hclk is still short of proc_clk after $balance_limit buffers"
     }
@@ -119,12 +122,11 @@ while {[tcl::mathfunc::max {*}$gaps] > $balance_tolerance} {
     set step [lmap gap $gaps after $next { expr {$gap - $after} }]
     set gaps $next
 }
-puts "clock: $stages buffers ahead of the hclk tree, which then ends [join [lmap scene $scenes gap $gaps { format "%.3f ns before proc_clk at %s" $gap $scene }] {, }]"
+puts "clock: $stages buffers ahead of the hclk tree, whose latest register is then clocked [join [lmap scene $scenes gap $gaps { format "%.3f ns ahead of the proc_clk mean at %s" $gap $scene }] {, }]"
 
 # Fanout within the kit's limit
 # Idle power is mostly the part of the tree above the clock gates, so its
 # buffers and the registers that it reaches directly are counted too.
-set clock_ports {proc_clk hclk}
 set tree_report {}
 foreach port $clock_ports {
     set wide {}
@@ -159,6 +161,11 @@ foreach port $clock_ports {
     }
 }
 
+# The constraints are checked ahead of their second reading. After it, an
+# input port that drives nothing has its delay against a register's clock pin
+# and is listed as an unconstrained endpoint, which sign-off does not count.
+check_constraints
+
 # Constraints again
 # The port budgets count from the mean arrival at the port registers, which
 # the trees have only now fixed.
@@ -167,10 +174,10 @@ read_constraints
 estimate_parasitics -placement
 
 # Hold margins
-# The SRAM inputs need 0.85 to 1.05 ns of hold, and the general margin did not
-# carry them through extraction, so their clock pins get more hold uncertainty
-# while hold is repaired. It is taken off again before the reports, which show
-# the constraints as written.
+# The SRAM inputs need 0.85 to 1.05 ns of hold and get twice the general
+# margin, as more hold uncertainty on the macros' clock pins while hold is
+# repaired. It is taken off again before the reports, which show the
+# constraints as written.
 set hold_margin 0.05
 set sram_hold_margin 0.10
 set clock_hold_uncertainty 0.05
@@ -188,7 +195,6 @@ check_placement -verbose
 global_connect
 check_supplies
 check_macros
-check_constraints
 
 # Reports
 # Skew and insertion delay per clock and corner over the register and macro
@@ -198,7 +204,7 @@ set clock_report [open [file join $results 4_cts.clock] w]
 foreach line $tree_report {
     puts $clock_report $line
 }
-foreach clock {proc_clk hclk} {
+foreach clock $clock_ports {
     foreach scene $scenes {
         set times [dict values [sink_arrivals $clock $scene]]
         set line [format "%-8s %-5s sinks %5d  insertion %6.3f to %6.3f ns  mean %6.3f ns  skew %6.3f ns" \
@@ -210,10 +216,14 @@ foreach clock {proc_clk hclk} {
 }
 
 # SRAM clocks against their flops
-# Each macro clock pin is held to the flops that drive its inputs and capture
-# its read data. A macro that the tree clocks late loses hold margin on every
-# input and read time on every output.
-set sram_balance_limit 0.10
+# Each macro clock pin is held to the mean of the flops that drive its inputs
+# and capture its read data. A macro clocked late loses hold margin on every
+# input, which needs about 1 ns already, and time on the read path, which is
+# the longest in the design. A macro clocked early only takes time from its
+# address and write data, which have several nanoseconds to spare, so that
+# side gets the wider bound.
+set sram_late_limit 0.10
+set sram_early_limit 0.20
 foreach macro [get_cells -filter "ref_name =~ RM_IHPSG13_*" *] {
     set name [get_full_name $macro]
     set clock_pins [get_pins -of_objects $macro -filter "is_register_clock"]
@@ -239,7 +249,7 @@ foreach macro [get_cells -filter "ref_name =~ RM_IHPSG13_*" *] {
                 $name [get_property $pin lib_pin_name] $scene $time $flop_mean [llength $flop_times] $offset]
             puts "clock: $line"
             puts $clock_report $line
-            if {abs($offset) > $sram_balance_limit} {
+            if {$offset > $sram_late_limit || -$offset > $sram_early_limit} {
                 flow_stop "[get_full_name $pin] is clocked [format %+.3f $offset] ns from its flops at $scene"
             }
         }

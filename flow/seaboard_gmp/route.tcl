@@ -8,18 +8,17 @@ set block [ord::get_db_block]
 set_dont_use $dont_use_cells
 set scenes [dict keys $corners]
 
-proc worst_slack {delay {scene ""}} {
-    set options [list -path_delay $delay]
-    if {$scene ne ""} {
-        lappend options -scenes $scene
-    }
-    get_property [lindex [find_timing_paths {*}$options] 0] slack
+proc worst_slack {delay scenes} {
+    tcl::mathfunc::min {*}[lmap scene $scenes {
+        get_property [lindex [find_timing_paths -path_delay $delay -scenes $scene -sort_by_slack] 0] slack
+    }]
 }
 
 # Tracks
-# The platform's own tracks miss the cells' pin grid of 0.48 um across and
-# 0.42 um up, which made detailed routing three times as slow. The floorplan
-# lays them on that grid, and we check that here.
+# The floorplan lays the tracks on the cells' pin grid, 0.48 um across and
+# 0.42 um up, in place of the platform's pitches, which miss it and slow the
+# detailed router down. The router takes whatever tracks it finds, so they
+# are checked here.
 set tech [ord::get_db_tech]
 foreach {layer pitch} {Metal2 0.48 Metal3 0.42 Metal4 0.48 Metal5 0.42} {
     set grid [$block findTrackGrid [$tech findLayer $layer]]
@@ -46,35 +45,39 @@ foreach {layer adjustment} $layer_adjustments {
     set_global_routing_layer_adjustment $layer $adjustment
 }
 set congestion_report [file join $results 5_1_global_route.congestion]
-if {[catch {global_route -congestion_report_file $congestion_report} message]} {
+if {[catch {global_route -congestion_report_file $congestion_report -verbose} message]} {
     flow_stop "global routing overflows ($message); see $congestion_report"
 }
 
-# Repair on global routes
+# Hold repair
 # The SRAM inputs keep their extra hold margin, as after the tree.
-estimate_parasitics -global_routing
 set hold_margin 0.05
 set sram_hold_margin 0.10
 set clock_hold_uncertainty 0.05
-set sram_clock_pins [get_pins -of_objects [get_cells -filter "ref_name =~ RM_IHPSG13_*" *] -filter "is_register_clock"]
+proc repair_hold {} {
+    set pins [get_pins -of_objects [get_cells -filter "ref_name =~ RM_IHPSG13_*" *] -filter "is_register_clock"]
+    set_clock_uncertainty -hold [expr {$::clock_hold_uncertainty + $::sram_hold_margin - $::hold_margin}] $pins
+    repair_timing -hold -hold_margin $::hold_margin
+    unset_clock_uncertainty -hold $pins
+}
+
+# Repair on global routes
+estimate_parasitics -global_routing
 global_route -start_incremental
 repair_design
 repair_timing -setup
-set_clock_uncertainty -hold [expr {$clock_hold_uncertainty + $sram_hold_margin - $hold_margin}] $sram_clock_pins
-repair_timing -hold -hold_margin $hold_margin
-unset_clock_uncertainty -hold $sram_clock_pins
+repair_hold
 detailed_placement
 if {[catch {global_route -end_incremental -congestion_report_file $congestion_report} message]} {
     flow_stop "global routing overflows after repair ($message); see $congestion_report"
 }
 
-# Setup is read about 0.6 ns pessimistic on global routes against extracted
-# wires, and detailed routing cannot recover a larger miss, so a miss of more
-# than 0.3 ns stops the flow ahead of it.
+# A setup miss of more than 0.3 ns on global routes needs new placement or
+# logic rather than routing, so the flow stops ahead of detailed routing.
 estimate_parasitics -global_routing
 set setup_limit -0.30
-set setup_worst [worst_slack max slow]
-puts [format "global route: setup worst %.3f ns, hold worst %.3f ns" $setup_worst [worst_slack min]]
+set setup_worst [worst_slack max $scenes]
+puts [format "global route: setup worst %.3f ns, hold worst %.3f ns" $setup_worst [worst_slack min $scenes]]
 write_db [file join $results 5_1_global_route.odb]
 if {$setup_worst < $setup_limit} {
     flow_stop [format "setup misses by %.3f ns on global routes" [expr {-$setup_worst}]]
@@ -87,24 +90,47 @@ detailed_placement
 check_placement -verbose
 
 # Detailed routing
-# The thread count is pinned in the settings, because the routes depend on it.
-set drc_report [file join $results 5_route.drc]
-detailed_route -bottom_routing_layer $signal_bottom_layer -top_routing_layer $signal_top_layer \
-    -output_drc $drc_report -verbose 1
-set violations 0
-if {[file exists $drc_report]} {
-    set file [open $drc_report]
-    set violations [regexp -all -line {^\s*violation type} [read $file]]
-    close $file
+proc route_in_detail {} {
+    set report [file join $::results 5_route.drc]
+    file delete $report
+    detailed_route -bottom_routing_layer $::signal_bottom_layer -top_routing_layer $::signal_top_layer \
+        -output_drc $report -verbose 1
+    set violations 0
+    if {[file exists $report]} {
+        set file [open $report]
+        set violations [regexp -all -line {^\s*violation type} [read $file]]
+        close $file
+    }
+    set antennas [check_antennas]
+    puts "route: $violations router violations, $antennas antenna violations"
+    if {$violations} {
+        flow_stop "$violations router violations; see $report"
+    }
+    if {$antennas} {
+        flow_stop "$antennas nets break the antenna rules after detailed routing"
+    }
 }
-set antennas [check_antennas]
-puts "route: $violations router violations, $antennas antenna violations"
-if {$violations} {
-    flow_stop "$violations router violations; see $drc_report"
+route_in_detail
+
+# Hold on extracted wires
+# Estimates make the long wire behind a hold buffer slower than extraction
+# does, which on scan inputs took 0.17 ns of the margin. Hold is therefore
+# repaired once more on extracted wires, and the nets that this changes are
+# routed again.
+set extraction_rules [file join $platform rcx_patterns.rules]
+proc extract_for_timing {name} {
+    set spef [file join $::results $name.spef]
+    extract_parasitics -ext_model_file $::extraction_rules
+    write_spef $spef
+    read_spef $spef
 }
-if {$antennas} {
-    flow_stop "$antennas nets break the antenna rules after detailed routing"
-}
+extract_for_timing 5_route
+puts [format "route: hold worst %.3f ns before the last repair" [worst_slack min $scenes]]
+global_route -start_incremental
+repair_hold
+detailed_placement
+global_route -end_incremental
+route_in_detail
 save_stage 5_route
 
 # Fill
@@ -117,8 +143,8 @@ check_placement -verbose
 check_supplies
 check_macros
 
-# The database and DEF are written before extraction, which drops the router's
-# patches. The netlist leaves out the fill cells, which have no signal pins.
+# Final views
+# The netlist leaves out the fill cells, which have no signal pins.
 set final [file join $results 6_final]
 write_db $final.odb
 write_def $final.def
@@ -128,7 +154,7 @@ write_verilog -remove_cells $fill_cells $final.v
 # One extraction serves both corners here, so this summary reads slightly
 # differently from sign-off, which extracts the slow corner with maximum and
 # the fast one with minimum RC.
-extract_parasitics -for_timing -ext_model_file [file join $platform rcx_patterns.rules]
+extract_for_timing 6_final
 set timing_report [open [file join $results 6_final.timing] w]
 foreach delay {max min} {
     foreach scene $scenes {
