@@ -78,12 +78,12 @@ place: $(FLOW_DIR)/3_place.odb
 -include flow/backend.mk
 
 # Layout picture for the README
-$(FLOW_DIR)/stamps/picture.sha: $(FLOW_DIR)/3_place.def flow/picture.tcl FORCE
+$(FLOW_DIR)/stamps/picture.sha: $(FLOW_DIR)/6_final.def flow/picture.tcl FORCE
 	$(content_stamp)
 
 doc/layout.png: $(FLOW_DIR)/stamps/picture.sha
 	@mkdir -p $(FLOW_DIR)/logs
-	QT_QPA_PLATFORM=offscreen openroad -exit flow/picture.tcl > $(FLOW_DIR)/logs/picture.log 2>&1 \
+	PICTURE_DEF=$(FLOW_DIR)/6_final.def QT_QPA_PLATFORM=offscreen openroad -exit flow/picture.tcl > $(FLOW_DIR)/logs/picture.log 2>&1 \
 		|| { tail -n 20 $(FLOW_DIR)/logs/picture.log; exit 1; }
 	magick $(FLOW_DIR)/layout.png +dither -colors 32 $@
 	@test $$(stat -c %s $@) -lt 300000 || { echo "$@ is over 300 KB"; exit 1; }

@@ -426,6 +426,12 @@ $scan_en setDoNotTouch 1
 puts "scan: scan_en root line with $repeaters repeaters"
 global_connect
 
+# Port buffers
+# Every switching port gets its own buffer beside the pin, so the outside load
+# and drive see one known cell. scan_en already starts its tree with one and is
+# held by dont-touch.
+buffer_ports -inputs -outputs
+
 # Repair and legal placement
 estimate_parasitics -placement
 repair_design
