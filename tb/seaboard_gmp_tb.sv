@@ -337,6 +337,19 @@ module seaboard_gmp_tb;
 
     // South port driver
 
+    // The first dwell of a tile is read only once the previous tile has drained, and the second
+    // dwell's first sample waits for that read. The drain may still hold a few beats in its
+    // output buffer by then.
+    localparam int DRAIN_BUFFER = 8;
+
+    task automatic check_read_order(input int dwell);
+        int previous;
+        previous = dwells[dwell - 2][63:32];
+        if (tile_index < previous || (tile_index == previous && beat_index < 512 - DRAIN_BUFFER))
+            fail($sformatf("dwell %0d began at beat %0d of tile %0d, before the read of dwell %0d could start",
+                           dwell, beat_index, tile_index, dwell - 1));
+    endtask
+
     logic [31:0] driver_lfsr;
 
     // Offers nothing for one cycle; data and markers carry noise, which the block must ignore
@@ -405,8 +418,11 @@ module seaboard_gmp_tb;
                 end while (!taken);
                 accepted = virtual_index + 1;
 
-                if (dwell_pointer < n_dwells && dwells[dwell_pointer][127:96] == virtual_index)
+                if (dwell_pointer < n_dwells && dwells[dwell_pointer][127:96] == virtual_index) begin
                     dwell_first_cycle[dwell_pointer] = cycle;
+                    if (dwells[dwell_pointer][2])
+                        check_read_order(dwell_pointer);
+                end
                 if (dwell_pointer < n_dwells && dwells[dwell_pointer][95:64] == virtual_index) begin
                     dwell_last_cycle[dwell_pointer] = cycle;
                     dwell_pointer++;
@@ -879,13 +895,25 @@ module seaboard_gmp_tb;
             end
 
             ACT_PRESET: begin
-                proc_reset_request = arg;
-                wait_hclk(12);
+                // proc_rst_n falls between two hclk edges, away from proc_clk edges. The hclk side's
+                // reset synchronizer asserts at once and two flops follow it, so a STATUS read whose
+                // address phase ends on the third hclk edge after the fall must see PROC_IN_RESET.
+                @(posedge hclk);
+                @(posedge proc_clk);
+                #(period_ns * 0.4);
+                proc_rst_n = 1'b0;
+                proc_reset_active = 1'b1;
+                @(posedge hclk);
+                #4.0;
+                hclk_drive_point();
                 ahb_read(REG_STATUS, data);
                 if (data[1] !== 1'b1)
-                    fail($sformatf("STATUS %08h during proc_rst_n", data));
-                while (proc_reset_active || proc_reset_request > 0)
-                    hclk_drive_point();
+                    fail($sformatf("STATUS %08h on the third hclk edge of proc_rst_n", data));
+                repeat (arg) @(posedge proc_clk);
+                #(period_ns * 0.4);
+                proc_rst_n = 1'b1;
+                proc_reset_active = 1'b0;
+                hclk_drive_point();
                 poll_status_clear(32'h3, "after proc_rst_n");
             end
 
@@ -1193,10 +1221,10 @@ module seaboard_gmp_tb;
         report_all = $test$plusargs("report_all");
         bench_started = 1'b0;
         actions_done = 0;
-        proc_rst_n = 1'b0;
-        hresetn = 1'b0;
+        proc_rst_n = 1'b1;
+        hresetn = 1'b1;
         scan_en = 1'b0;
-        test_mode = 1'b0;
+        test_mode = 1'b1;
         scan_in = 8'h0;
         ahb_hsel = 1'b0;
         ahb_haddr = 12'h0;
@@ -1214,18 +1242,15 @@ module seaboard_gmp_tb;
         for (int i = 0; i < MAX_TILES; i++)
             tile_first_cycle[i] = 0;
 
-        // Both resets are applied from time 0, released, and applied again. A two-state simulator
-        // starts every flop at 0, so only the second time does a reset synchronizer's output fall,
-        // and a flop on a stopped gated clock is reset by nothing else.
+        // Both resets fall at 1 ns, before the first clock edge, so every asynchronous reset acts
+        // on an edge whatever the flops held at power-up. test_mode passes the raw resets around
+        // the reset synchronizers until then, because a synchronizer that starts low makes no edge.
         load_case();
-        repeat (4) @(posedge proc_clk);
-        #(period_ns * 0.3);
-        proc_rst_n = 1'b1;
-        hresetn = 1'b1;
-        repeat (10) @(posedge proc_clk);
-        #(period_ns * 0.3);
+        #1.0;
         proc_rst_n = 1'b0;
         hresetn = 1'b0;
+        #1.0;
+        test_mode = 1'b0;
 
         // proc_clk leaves reset first, then hresetn on a rising hclk edge
         repeat (10) @(posedge proc_clk);
