@@ -283,6 +283,11 @@ Requests that meet
    * - COMMIT or FLUSH while the processing side is in reset
      - The write gets wait states until the reset has ended and, for COMMIT, until the copy that
        follows reset has been acknowledged.
+   * - COMMAND write in the first two hclk cycles after ``proc_rst_n`` falls
+     - The reset reaches the hclk side through a synchronizer, so STATUS.PROC_IN_RESET reads 1
+       from the third hclk edge after ``proc_rst_n`` falls. A write completed before that counts as
+       written before the reset. A COMMIT's set arrives with the copy that follows the reset, and a
+       FLUSH is lost with the tile that the reset clears.
    * - Staging write during a copy
      - Taken at once. The copy reads the committed set, not the staging registers, so the write
        only affects the next COMMIT.

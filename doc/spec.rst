@@ -158,7 +158,8 @@ the drain starts at once.
 
 The drain starts once the tile's last map write has landed. It reads word b of all four banks
 for beat b, offers the beats through a skid buffer, and clears each word on port B at least one
-edge after reading it. No update of the next tile may start before the drain ends. The next tile's
+edge after reading it. The read of the next tile's first dwell may start once the drain has
+read and cleared its last word, while the last few beats are still in the skid buffer. The next tile's
 first dwell is therefore held at the south port, for a fixed number of cycles after the previous
 tile's last sample, so that with ``md_ready`` high its read can start as soon as its own last sample
 arrives. If ``md_ready`` falls, the drain waits, and the read of the next tile's first dwell waits
