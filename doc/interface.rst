@@ -150,7 +150,8 @@ A dropped sample is still transferred (``pc_ready`` high) and has no effect. Zer
 cycle per missing sample.
 
 ``pc_ready`` is low while the processing side is in reset, until it holds a configuration set after
-reset, while zero filling, while the first dwell of a new tile is held (see Tile drain), and while
+reset, while zero filling, while the first dwell of a new tile is held (see Tile drain), while three
+closed tiles wait behind a stalled drain, and while
 sample i of a dwell waits for read i of the previous dwell. In back-to-back operation the last case
 never stalls: the first samples of consecutive dwells of one tile are exactly 2,048 cycles apart.
 
@@ -304,6 +305,10 @@ Requests that meet
      - No effect. The newest dwell already ends a tile.
    * - FLUSH in the cycle in which a dwell's first sample is taken
      - The tile ends before that dwell.
+   * - FLUSH while three closed tiles already wait behind a stalled drain
+     - The flush stays pending, with FLUSH_BUSY set, until a tile has drained. A further FLUSH
+       write gets wait states meanwhile. ``pc_ready`` also stays low for a new dwell while three
+       tiles wait.
    * - LOAD_NCO in a set while clutter-lock steps are pending
      - The loaded word takes priority at its dwell, and every step decided by an earlier dwell is
        cancelled, including steps whose sums are not finished yet.

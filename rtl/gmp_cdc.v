@@ -30,6 +30,7 @@ module gmp_cdc (
     input  wire         err_short_dwell,
     input  wire         err_long_dwell,
     input  wire         drain_busy,
+    input  wire         flush_room,
     output reg  [161:0] pending_set,
     output reg          cfg_ready,
     output reg          flush_req
@@ -181,9 +182,11 @@ module gmp_cdc (
             flush_ack <= 1'b0;
             flush_req <= 1'b0;
         end else begin
-            flush_req <= flush_request_proc && !flush_ack;
+            // A flush waits here, acknowledge withheld, while the tile control has no room
+            flush_req <= flush_request_proc && !flush_ack && flush_room;
             if (flush_request_proc) begin
-                flush_ack <= 1'b1;
+                if (flush_room)
+                    flush_ack <= 1'b1;
             end else begin
                 flush_ack <= 1'b0;
             end

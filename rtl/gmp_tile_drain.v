@@ -25,6 +25,7 @@ module gmp_tile_drain #(
     output reg  [127:0] md_data,
     output reg          md_last,
     output wire         tile_hold,
+    output wire         flush_room,
     output wire         read_hold,
     output reg          tile_done,
     output reg          drain_busy
@@ -41,6 +42,9 @@ module gmp_tile_drain #(
     // skid buffer plus reads in flight
     localparam CAPACITY = 4;
 
+    // closed tiles waiting for the drain
+    localparam SLOTS = 4;
+
     // tile state
     reg  [2:0] live;
     reg  [1:0] newest_tag;
@@ -49,14 +53,11 @@ module gmp_tile_drain #(
     reg        hold_armed;
     reg  [9:0] hold_left;
 
-    reg        slot0_valid;
-    reg        slot0_ready;
-    reg  [1:0] slot0_tag;
-    reg        slot0_successor;
-    reg        slot1_valid;
-    reg        slot1_ready;
-    reg  [1:0] slot1_tag;
-    reg        slot1_successor;
+    // closed tiles, oldest in slot 0
+    reg  [SLOTS-1:0]   slot_valid;
+    reg  [SLOTS-1:0]   slot_ready;
+    reg  [2*SLOTS-1:0] slot_tag;
+    reg  [SLOTS-1:0]   slot_successor;
     reg        draining;
     reg        drain_successor;
 
@@ -96,17 +97,28 @@ module gmp_tile_drain #(
     wire push_ready   = ~newest_live;
 
     // drain start
-    wire slot0_ready_now = slot0_ready | (dwell_end & (dwell_end_tag == slot0_tag));
-    wire slot1_ready_now = slot1_ready | (dwell_end & (dwell_end_tag == slot1_tag));
-    wire start           = slot0_valid & slot0_ready_now & ~drain_busy & ~clear_busy;
+    wire [SLOTS-1:0] slot_ready_now;
+    genvar           k;
+
+    generate
+        for (k = 0; k < SLOTS; k = k + 1) begin : ready_match
+            assign slot_ready_now[k] = slot_ready[k] | (dwell_end & (dwell_end_tag == slot_tag[2*k +: 2]));
+        end
+    endgenerate
+
+    wire start = slot_valid[0] & slot_ready_now[0] & ~drain_busy & ~clear_busy;
 
     // successor of the newest undrained tile
-    wire mark_slot1 = dwell_begin & slot1_valid;
-    wire mark_slot0 = dwell_begin & slot0_valid & ~slot1_valid;
-    wire mark_drain = dwell_begin & ~slot0_valid & ~slot1_valid & draining;
+    wire [SLOTS-1:0] slot_newest        = slot_valid & ~{1'b0, slot_valid[SLOTS-1:1]};
+    wire [SLOTS-1:0] slot_successor_now = slot_successor | ({SLOTS{dwell_begin}} & slot_newest);
+    wire             mark_drain         = dwell_begin & ~slot_valid[0] & draining;
 
-    wire slot0_successor_now = slot0_successor | mark_slot0;
-    wire slot1_successor_now = slot1_successor | mark_slot1;
+    // queue after a drain start, then the push into the first free slot
+    wire [SLOTS-1:0]   kept_valid     = start ? {1'b0, slot_valid[SLOTS-1:1]} : slot_valid;
+    wire [SLOTS-1:0]   kept_ready     = start ? {1'b0, slot_ready_now[SLOTS-1:1]} : slot_ready_now;
+    wire [2*SLOTS-1:0] kept_tag       = start ? {2'b00, slot_tag[2*SLOTS-1:2]} : slot_tag;
+    wire [SLOTS-1:0]   kept_successor = start ? {1'b0, slot_successor_now[SLOTS-1:1]} : slot_successor_now;
+    wire [SLOTS-1:0]   push_at        = {SLOTS{push}} & ~kept_valid & {kept_valid[SLOTS-2:0], 1'b1};
 
     // intake hold
     wire newest_completed_next = dwell_complete | (newest_completed & ~dwell_begin);
@@ -114,7 +126,17 @@ module gmp_tile_drain #(
                                  (hold_left != 10'd0) ? hold_left - 10'd1 : 10'd0;
     wire hold_over_next        = newest_completed_next & (hold_left_next == 10'd0);
 
-    assign tile_hold = hold_armed & ~(newest_completed & (hold_left == 10'd0));
+    // The intake is also held while three closed tiles wait. It decides on a first sample a cycle
+    // ahead and raises dwell_begin a cycle after taking it, so one dwell already taken may still
+    // begin and close a fourth tile, by count or by a flush. That dwell then waits for its read
+    // behind the tiles ahead and stays live, so a later flush adds no tile until a slot frees.
+    wire queue_hold = slot_valid[SLOTS-2];
+
+    assign tile_hold = (hold_armed & ~(newest_completed & (hold_left == 10'd0))) | queue_hold;
+
+    // A flush may close at most one more tile, and the dwell begin already in flight one more,
+    // so the crossing holds a flush back while the third slot is taken.
+    assign flush_room = ~slot_valid[SLOTS-2];
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -137,51 +159,30 @@ module gmp_tile_drain #(
         end
     end
 
-    // closed tiles, oldest in slot 0
-    always @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
-            slot0_valid     <= 1'b0;
-            slot0_ready     <= 1'b0;
-            slot0_tag       <= 2'd0;
-            slot0_successor <= 1'b0;
-            slot1_valid     <= 1'b0;
-            slot1_ready     <= 1'b0;
-            slot1_tag       <= 2'd0;
-            slot1_successor <= 1'b0;
-        end else if (start) begin
-            if (slot1_valid) begin
-                slot0_valid     <= 1'b1;
-                slot0_ready     <= slot1_ready_now;
-                slot0_tag       <= slot1_tag;
-                slot0_successor <= slot1_successor_now;
-                slot1_valid     <= push;
-                slot1_ready     <= push_ready;
-                slot1_tag       <= newest_tag_next;
-                slot1_successor <= 1'b0;
-            end else begin
-                slot0_valid     <= push;
-                slot0_ready     <= push_ready;
-                slot0_tag       <= newest_tag_next;
-                slot0_successor <= 1'b0;
-            end
-        end else begin
-            slot0_ready     <= slot0_ready_now;
-            slot0_successor <= slot0_successor_now;
-            slot1_ready     <= slot1_ready_now;
-            slot1_successor <= slot1_successor_now;
-            // A push finding both slots taken is dropped; only a repeated flush can do that.
-            if (push & ~slot0_valid) begin
-                slot0_valid     <= 1'b1;
-                slot0_ready     <= push_ready;
-                slot0_tag       <= newest_tag_next;
-                slot0_successor <= 1'b0;
-            end else if (push & ~slot1_valid) begin
-                slot1_valid     <= 1'b1;
-                slot1_ready     <= push_ready;
-                slot1_tag       <= newest_tag_next;
-                slot1_successor <= 1'b0;
+    // tile queue
+    generate
+        for (k = 0; k < SLOTS; k = k + 1) begin : queue
+            always @(posedge clk or negedge rst_n) begin
+                if (!rst_n) begin
+                    slot_valid[k]      <= 1'b0;
+                    slot_ready[k]      <= 1'b0;
+                    slot_tag[2*k +: 2] <= 2'd0;
+                    slot_successor[k]  <= 1'b0;
+                end else begin
+                    slot_valid[k]      <= kept_valid[k] | push_at[k];
+                    slot_ready[k]      <= push_at[k] ? push_ready : kept_ready[k];
+                    slot_tag[2*k +: 2] <= push_at[k] ? newest_tag_next : kept_tag[2*k +: 2];
+                    slot_successor[k]  <= kept_successor[k] & ~push_at[k];
+                end
             end
         end
+    endgenerate
+
+    // Only a flush with no dwell live can push past the hold, so once every slot is taken behind
+    // a stalled drain, the next such flush loses its empty tile.
+    always @(posedge clk) begin
+        if (rst_n)
+            assert (!(push & (&kept_valid))) else $error("tile control dropped a closed tile");
     end
 
     // drain and reader interlock
@@ -194,7 +195,7 @@ module gmp_tile_drain #(
             if (start) begin
                 drain_busy      <= 1'b1;
                 draining        <= 1'b1;
-                drain_successor <= slot0_successor_now;
+                drain_successor <= slot_successor_now[0];
             end else begin
                 if (md_valid & md_ready & md_last)
                     drain_busy <= 1'b0;
@@ -206,8 +207,7 @@ module gmp_tile_drain #(
         end
     end
 
-    assign read_hold = clear_busy | (draining & drain_successor) |
-                       (slot0_valid & slot0_successor) | (slot1_valid & slot1_successor);
+    assign read_hold = clear_busy | (draining & drain_successor) | (|(slot_valid & slot_successor));
 
     // drain datapath clock
     wire drain_clk;

@@ -108,6 +108,7 @@ module seaboard_gmp #(
     wire       err_long_dwell;
     wire       tile_done;
     wire       drain_busy;
+    wire       flush_room;
     wire [23:0] nco_word;
 
     gmp_cdc u_cdc (
@@ -135,6 +136,7 @@ module seaboard_gmp #(
         .err_short_dwell (err_short_dwell),
         .err_long_dwell  (err_long_dwell),
         .drain_busy      (drain_busy),
+        .flush_room      (flush_room),
         .pending_set     (pending_set),
         .cfg_ready       (cfg_ready),
         .flush_req       (flush_req)
@@ -618,6 +620,7 @@ module seaboard_gmp #(
         .md_data         (md_data),
         .md_last         (md_last),
         .tile_hold       (tile_hold),
+        .flush_room      (flush_room),
         .read_hold       (read_hold),
         .tile_done       (tile_done),
         .drain_busy      (drain_busy)
