@@ -772,10 +772,9 @@ def drain(points):
 
     # Two flushes close two empty tiles while md_ready holds the drain of a counted one. The dwell
     # that begins next must wait for both, so its hold has to move with the second tile when the
-    # first one starts. It opens a tile of two, because the tile control keeps only two closed
-    # tiles besides the one draining.
+    # first one starts. It is a tile of one, so it closes a third tile while two wait.
     held = case.dwell(blocks[1])
-    case.config(pair)
+    case.config(single)
     case.action(WAIT_TILES, 9, case.segment.first[held] + 100)
     case.action(SET_READY, READY_LOW, case.segment.first[held] + 100)
     case.action(WAIT_DWELLS, held + 1)
@@ -792,7 +791,7 @@ def drain(points):
     case.config(single)
     boundary = case.dwell(blocks[1])
     case.config(pair)
-    case.action(WAIT_TILES, 13, case.segment.first[boundary] + 100)
+    case.action(WAIT_TILES, 14, case.segment.first[boundary] + 100)
     case.action(SET_READY, READY_LOW, case.segment.first[boundary] + 100)
     case.dwell(blocks[2])
     second = case.dwell(blocks[0])
