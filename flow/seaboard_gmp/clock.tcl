@@ -221,8 +221,10 @@ foreach clock $clock_ports {
 # input, which needs about 1 ns already, and time on the read path, which is
 # the longest in the design. A macro clocked early only takes time from its
 # address and write data, which have several nanoseconds to spare, so that
-# side gets the wider bound.
-set sram_late_limit 0.10
+# side gets the wider bound. The read path binds only at the slow corner,
+# where it has under 1 ns to spare; at the fast corner it has over 3 ns and
+# hold is repaired after this check, so a late macro there gets 0.15 ns.
+set sram_late_limit {slow 0.10 fast 0.15}
 set sram_early_limit 0.20
 foreach macro [get_cells -filter "ref_name =~ RM_IHPSG13_*" *] {
     set name [get_full_name $macro]
@@ -249,7 +251,7 @@ foreach macro [get_cells -filter "ref_name =~ RM_IHPSG13_*" *] {
                 $name [get_property $pin lib_pin_name] $scene $time $flop_mean [llength $flop_times] $offset]
             puts "clock: $line"
             puts $clock_report $line
-            if {$offset > $sram_late_limit || -$offset > $sram_early_limit} {
+            if {$offset > [dict get $sram_late_limit $scene] || -$offset > $sram_early_limit} {
                 flow_stop "[get_full_name $pin] is clocked [format %+.3f $offset] ns from its flops at $scene"
             }
         }
