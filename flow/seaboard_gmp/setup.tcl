@@ -34,6 +34,9 @@ set pin_layer_vertical Metal2
 set aspect_ratio 3.0
 set utilization 0.52
 set core_margin 15.0
+# Core frozen with the RTL. It was derived by floorplan.tcl from the frozen
+# netlist at the utilization above, and later netlists keep it.
+set frozen_core {3435.84 1122.66}
 set macro_halo 10.0
 set min_port_channel 80.0
 # Neighbouring dwell banks keep a slot between them, which the halo closes to cells
