@@ -113,6 +113,7 @@ check-floorplan-bad:
 # Project checks: four-state reset check and scan shift simulation
 -include tests/fourstate/fourstate.mk
 -include tests/scan/scan.mk
+-include tests/clocks/clocks.mk
 
 .PHONY: model-test
 model-test:

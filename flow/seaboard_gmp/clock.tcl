@@ -124,6 +124,49 @@ while {[tcl::mathfunc::min {*}[lmap gap $gaps delay $step { expr {$gap - $delay}
 }
 puts "clock: $stages buffers ahead of the hclk tree, whose latest register is then clocked [join [lmap scene $scenes gap $gaps { format "%.3f ns ahead of the proc_clk mean at %s" $gap $scene }] {, }]"
 
+# SRAM clocks delayed toward their flops
+# Each macro clock pin hangs alone on its clock gate, so it comes out earlier
+# than the flops that feed and capture the macro, which sit under a few more
+# tree levels. Routed wires made that 0.20 to 0.24 ns at the slow corner where
+# placement estimates showed 0.14. Buffers go in ahead of each pin until the
+# estimate is within sram_early_target of the flops' mean at the slow corner.
+proc macro_flop_pins {macro} {
+    set inputs [get_pins -of_objects $macro -filter "direction == input && !is_register_clock"]
+    set outputs [get_pins -of_objects $macro -filter "direction == output"]
+    set flop_pins {}
+    foreach flop [concat \
+        [get_fanin -to $inputs -startpoints_only -only_cells -flat] \
+        [get_fanout -from $outputs -endpoints_only -only_cells -flat]] {
+        if {[get_property $flop is_macro]} continue
+        lappend flop_pins {*}[get_pins -of_objects $flop -filter "is_register_clock"]
+    }
+    return $flop_pins
+}
+
+set sram_early_target 0.02
+set sram_delay_cell sg13g2_buf_1
+set sram_delay_limit 4
+set sram_delays 0
+foreach macro [get_cells -filter "ref_name =~ RM_IHPSG13_*" *] {
+    set flop_times [lsearch -all -inline -not -exact [lmap pin [macro_flop_pins $macro] { clock_arrival $pin proc_clk slow }] {}]
+    if {![llength $flop_times]} continue
+    set flop_mean [mean $flop_times]
+    foreach pin [get_pins -of_objects $macro -filter "is_register_clock"] {
+        set added 0
+        while {[set time [clock_arrival $pin proc_clk slow]] ne "" && $flop_mean - $time > $sram_early_target} {
+            if {[incr added] > $sram_delay_limit} {
+                flow_stop "[get_full_name $pin] is still early after $sram_delay_limit buffers"
+            }
+            set name [string map {/ _ . _} [get_full_name $pin]]
+            insert_buffer -buffer_cell $sram_delay_cell -load_pins [list $pin] \
+                -buffer_name ${name}_delay -net_name ${name}_delay
+            estimate_parasitics -placement
+            incr sram_delays
+        }
+    }
+}
+puts "clock: $sram_delays buffers ahead of SRAM clock pins"
+
 # Fanout within the kit's limit
 # Idle power is mostly the part of the tree above the clock gates, so its
 # buffers and the registers that it reaches directly are counted too.
