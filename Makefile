@@ -76,6 +76,7 @@ place: $(FLOW_DIR)/3_place.odb
 
 # Clock trees, routing, final views and GDS
 -include flow/backend.mk
+-include flow/views.mk
 
 # Layout picture for the README
 $(FLOW_DIR)/stamps/picture.sha: $(FLOW_DIR)/6_final.def flow/picture.tcl FORCE
