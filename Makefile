@@ -115,6 +115,7 @@ check-floorplan-bad:
 -include tests/fourstate/fourstate.mk
 -include tests/scan/scan.mk
 -include tests/clocks/clocks.mk
+-include tests/power/power.mk
 
 .PHONY: model-test
 model-test:
@@ -164,7 +165,7 @@ endef
 # sign-off command and the project's own checks then judge the final views.
 # The sign-off configuration reads its views from build/flow.
 .PHONY: signoff signoff-run signoff-fourstate-netlist signoff-scan-sim signoff-check-floorplan
-SIGNOFF_CHECKS := signoff-run signoff-fourstate-netlist signoff-scan-sim signoff-check-floorplan
+SIGNOFF_CHECKS := signoff-run signoff-fourstate-netlist signoff-scan-sim signoff-check-floorplan check-clocks power-loads views
 
 signoff:
 	@test "$(FLOW_DIR)" = build/flow || { echo "the sign-off configuration reads build/flow, not $(FLOW_DIR)"; exit 1; }

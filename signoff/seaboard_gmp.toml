@@ -1,5 +1,5 @@
 # Seaboard-GMP, the one flat level
-include = "signoff/seaboard_gmp.limits.toml"
+include = ["signoff/seaboard_gmp.limits.toml", "signoff/seaboard_gmp.feeds.toml"]
 design = "design.json"
 
 [files]

@@ -1,0 +1,114 @@
+Seaboard-GMP integration notes
+==============================
+
+Seaboard-GMP is delivered as a hard macro of 3,466.56 x 1,152.90 um in IHP SG13G2, built with
+``DOPPLER_BINS`` = 8. These notes are for the chip team that places it between the pulse compressor
+(south) and the map memory controller (north). Ports and registers are in the interface document.
+
+Views
+-----
+
+``make views`` writes the hand-off views under ``build/flow/views/`` from the routed block.
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - File
+   * - Layout
+     - ``seaboard_gmp.gds``
+   * - Abstract
+     - ``seaboard_gmp.lef``
+   * - Timing, slow, typical and fast
+     - ``seaboard_gmp_slow_1p08V_125C.lib``, ``seaboard_gmp_typ_1p20V_25C.lib``,
+       ``seaboard_gmp_fast_1p32V_m40C.lib``
+   * - Netlist and parasitics
+     - ``seaboard_gmp.v``, ``seaboard_gmp.spef``
+   * - Constraints, functional and shift
+     - ``seaboard_gmp.sdc``, ``seaboard_gmp_shift.sdc``
+
+The timing views were written each in a session with only its own corner loaded, from a copy of the
+constraints without the driving cell, so that the chip's own drivers are not counted twice. They
+carry the functional mode only, and their arcs include the block's clock tree, so read them with
+propagated clocks and one corner per session. The model leaves out the 18.695 ns bound on
+``hresetn`` into proc_clk, so a top times that input as an ordinary one-cycle path. The constraints
+take their port budgets from the sign-off command's helper (``/opt/signoff/sdc.tcl``), which the
+integrating flow must also have.
+
+Pins
+----
+
+The south port (``pc_*``, ``proc_clk``, ``proc_rst_n``) comes in on Metal2 through a channel between
+dwell banks 1 and 2, about 1,590 to 1,877 um from the west edge. The north port (``md_*``) leaves on
+Metal2 between map banks 1 and 2, about 1,617 to 1,848 um from the west edge. The AHB port,
+``hclk``, ``hresetn``, ``dwell_irq`` and the scan pins are on the west edge on Metal3, between 216 and
+905 um from the bottom. Every switching port has its own buffer beside the pin.
+
+Signals route on Metal1 to Metal5 inside the block, and the block leaves TopMetal2 to the chip.
+
+Timing at the ports
+-------------------
+
+The port budgets count from the mean clock arrival at the block's port registers, which is about
+1.7 ns after the clock pin at the slow corner and 0.75 ns at the fast one. The timing views carry
+these latencies.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Interface
+     - Clock
+     - Input and output delay (outside the block)
+     - Load
+   * - South, ``pc_*``
+     - proc_clk
+     - 3.1 ns
+     - 10 fF
+   * - North, ``md_*``
+     - proc_clk
+     - 3.3 ns
+     - 10 fF
+   * - West, ``ahb_*``, ``dwell_irq``
+     - hclk
+     - 10 ns
+     - 20 fF
+   * - Scan, shift mode
+     - both at 40 ns
+     - 10 ns
+     - 10 fF
+
+``proc_rst_n`` is asynchronous and bounded to one proc_clk period from the pin. ``hresetn`` must be
+released in step with hclk. In functional operation ``scan_en`` and ``test_mode`` must be held at 0.
+
+Operation
+---------
+
+Back-to-back dwells of one tile are taken in exactly 2,048 cycles apart, one sample per cycle. At a
+tile end the first dwell of the next tile is held at the south port (``pc_ready`` low before its
+first sample) for about 580 cycles after the previous tile's last sample, while the 512-beat drain
+runs. The pulse compressor must buffer or stall for that gap. With ``md_ready`` high, the first drain
+beat follows the tile's last sample by 2,102 cycles in the workload run, against the map controller's
+bound of 2,150. If ``md_ready`` falls during a drain, the next tile's read waits for it.
+
+After ``proc_rst_n`` the block clears its map for 512 cycles and fetches the committed configuration
+before ``pc_ready`` rises. It drops samples until the next dwell marker.
+
+Scan
+----
+
+Scan has eight chains, ``scan_in[k]`` to ``scan_out[k]``, of 1,010 to 1,020 flops each. Shift with
+``test_mode`` and ``scan_en`` high and both clocks at 25 MHz from one source. ``test_mode`` bypasses the
+reset synchronizers, so the reset pins control every flop's reset during test. Four lockup latches sit
+where chains pass between hclk and proc_clk flops. In functional operation ``scan_out`` carries the last
+flop of each chain, which is reset.
+
+Power
+-----
+
+The supply pins are vertical TopMetal1 straps, VDD and VSS, 2.2 um wide, alternating every 37.8 um
+(75.6 um between straps of one net). The chip's TopMetal2 straps cross them. Our drop analysis
+assumes horizontal TopMetal2 straps every 100 um, alternating VDD and VSS, so each net is fed at the
+crossings every 200 um up the block. ``signoff/seaboard_gmp.feeds.toml`` lists those feed points and
+``scripts/feed_points.py`` makes it from the routed layout. A chip with a coarser TopMetal2 pitch must
+run the analysis again with its own feed points. The block's share of the IR-drop budget is 3% per
+rail.
