@@ -19,8 +19,9 @@ Dwell geometry
 
 ``DOPPLER_BINS`` (N) is the top-level parameter. A dwell is N pulses of G = 2048 / N range gates,
 so it always holds 2,048 samples and the stream is always one cell per cycle. N may be 8, 16 or 32.
-The first synthesis of the full RTL at N = 16 gives the cell count in the runs record, and N is
-kept at the value that comes nearest 32,000 placed cells.
+N is set to the value that comes nearest 32,000 placed cells. The first synthesis of the full RTL
+gave 37,090 cells at 8 bins, 42,191 at 16 and 48,984 at 32, before the scan-enable tree, hold
+buffers and clock trees of the layout, so the block is built with N = 8: 8 pulses of 256 gates.
 
 Within a dwell, sample k = pulse · G + gate has an 11-bit index. Widths follow from N:
 log2(N) bits of pulse and bin, 11 - log2(N) bits of gate.
@@ -214,7 +215,7 @@ budget, in proc_clk cycles.
      - 2 to write, 6 to read. Corner turn over four single-port banks.
    * - Doppler FFT
      - ``gmp_fft`` (two)
-     - 25 at 16 bins, 41 at 32.
+     - 12 at 8 bins (as built), 22 at 16, 40 at 32.
    * - Monopulse
      - ``gmp_monopulse``
      - 3. |Σ|², Re(ΔΣ*), threshold test, operand isolation.
@@ -232,7 +233,7 @@ budget, in proc_clk cycles.
      - 4. Read-modify-write with forwarding, drain read and clear.
    * - Tile drain
      - ``gmp_tile_drain``
-     - 3 to the first beat. Tile control, drain sequencer, skid buffer.
+     - 4 to the first beat. Tile control, drain sequencer, skid buffer.
    * - Clutter lock
      - ``gmp_clutter_lock``
      - Off the stream. Power sums, imbalance test, NCO word.
@@ -247,10 +248,11 @@ budget, in proc_clk cycles.
      - Pending set and the three live sets.
 
 The dwell drain bound fixes the budget. The read of a dwell starts in the cycle after its last
-sample and takes 2,048 cycles, so 2,150 - 2,048 - 1 = 101 cycles remain from the dwell buffer's last
-read to the first drain beat. Read, FFT, monopulse, divider, angle, scatter, map bank and drain
-start add up to 6 + 25 + 3 + 13 + 2 + 10 + 4 + 3 = 66 cycles at 16 bins and 82 at 32, which leaves
-35 and 19 cycles of margin. Intake and write latency do not count, because the samples still in
+sample and takes 2,048 cycles, so 101 cycles remain from the dwell buffer's last read to the first
+drain beat. Read, FFT, monopulse, divider, angle, scatter, map bank and drain start add up to
+6 + 12 + 3 + 13 + 2 + 10 + 4 + 4 = 54 cycles at 8 bins (64 at 16 and 82 at 32), which leaves 47 cycles
+of margin. The workload run measures 2,102 cycles from a tile's last sample to its first beat, which
+is 2,048 + 54. Intake and write latency do not count, because the samples still in
 flight are read more than 1,700 reads later.
 
 Clocks, resets and modes
@@ -373,3 +375,41 @@ Its runs are listed in the testbench's own notes. The full-load run ``workload``
 (goal 2,048), and ``drain_cycles``, the largest time from the last sample of a tile's last dwell to
 that tile's first drain beat with ``md_ready`` high (goal 2,150). The map read-modify-write pipeline
 and the dwell buffer's write queues are model-checked in Murphi (``make model``).
+
+Model checking
+~~~~~~~~~~~~~~
+
+Two Murphi models check the two places where requests collide, at the smallest size where they do.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 42 20 20
+
+   * - Model
+     - Checks
+     - Size
+     - States, time
+   * - ``map_bank``
+     - Every write carries exactly the earlier updates of its word, in order. An idle bank holds
+       the expected sums. No read returns undefined data. No deadlock.
+     - 2 words, values 0 to 3, one optional update per edge
+     - 12,090, under 1 s
+   * - ``dwell_queues``
+     - Each read finds its own dwell's sample. No write lands before the read of its address. No
+       queue overflows, and no queue holds more than two writes. No deadlock, and the intake always
+       reaches the next dwell.
+     - 4 pulses of 8 gates, 4 banks, queues of 3, 4 front-end stages, random input gaps and reader
+       holds
+     - 75,294, 3 s
+
+Writing the models settled three points that the plan left open, and the RTL follows them. The
+forwarded sum is chosen when the sum is computed, youngest first: the sum register, then the words
+written one and two edges before. A full queue stalls the front end on its count before that
+cycle's writes. ``pc_ready`` counts a read issued in the same cycle as issued.
+
+``make model`` also runs two broken variants, which must fail. Forwarding from only two updates in
+flight loses the second of two updates of one word three cycles apart. A ``pc_ready`` that ignores the
+reader lets the first sample of a new dwell overwrite an unread sample when the reader is held at a
+tile boundary. Both cases are runs of the testbench (``hazards`` and ``drain``). The models leave out
+the drain read and clear, values beyond the small range, resets, the tile hold at the port (input gaps
+stand in for it), the full 11-bit address and the real pipeline lengths.
