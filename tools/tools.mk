@@ -76,6 +76,9 @@ $(FLOW_DIR)/eqcheck/synth.pass: $(FLOW_DIR)/1_synth.v $(FLOW_DIR)/eqcheck/refere
 $(FLOW_DIR)/eqcheck/place.pass: $(FLOW_DIR)/3_place.v $(FLOW_DIR)/eqcheck/reference.v tools/eqcheck_job.py
 	$(call run_eqcheck,place,$(FLOW_DIR)/3_place.v)
 
-.PHONY: eqcheck eqcheck-synth
+.PHONY: eqcheck eqcheck-synth equivalence
 eqcheck: $(FLOW_DIR)/eqcheck/place.pass
+
+# The top Makefile names the step by what it does
+equivalence: eqcheck
 eqcheck-synth: $(FLOW_DIR)/eqcheck/synth.pass
