@@ -185,7 +185,7 @@ signoff-check-floorplan: $(FLOW_DIR)/2_1_floorplan.def $(FLOW_DIR)/6_final.def
 
 # Continuous integration
 # The synthesis is part of the layout steps.
-CI_CHECKS := check-floorplan eqcheck early scan-sim scan-sim-bad
+CI_CHECKS := check-floorplan equivalence early scan-sim scan-sim-bad
 CI_STEPS := bench check-floorplan-bad fourstate fourstate-bad model-test
 
 .PHONY: ci

@@ -5,7 +5,7 @@ FOURSTATE_DIR ?= build/fourstate
 FOURSTATE_NETLIST ?= $(FLOW_DIR)/3_place.v
 
 ifndef SIMULATE
-include tools/poppy.mk
+include tools/simulator.mk
 endif
 
 # Kit models

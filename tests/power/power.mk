@@ -9,7 +9,7 @@ POWER_SPEF ?=
 POWER_JOBS ?= 2
 
 ifndef SIMULATE_MODEL
-include tools/poppy.mk
+include tools/simulator.mk
 endif
 
 POWER_LOADS = python3 scripts/power_loads.py --netlist $(POWER_NETLIST) --def $(POWER_DEF) \

@@ -6,7 +6,7 @@ SCAN_NETLIST ?= $(FLOW_DIR)/3_place.v
 SCAN_REPORT ?= $(FLOW_DIR)/3_place.scan
 
 ifndef SIMULATE
-include tools/poppy.mk
+include tools/simulator.mk
 endif
 
 SCAN_LIBRARY := $(PDK_ROOT)/ihp-sg13g2/libs.ref
