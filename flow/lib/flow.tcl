@@ -181,3 +181,32 @@ proc check_constraints {} {
         flow_stop "the constraints leave endpoints, registers or loops untimed"
     }
 }
+
+# Clock arrivals
+# Shared by the clock stage and the SRAM clock check after routing.
+# Late arrival of a clock's rising edge at a pin, in one scene
+proc clock_arrival {pin clock scene} {
+    with_output_to_variable text [list report_arrival -scene $scene -digits 4 $pin]
+    set head "($clock ^) r "
+    set at [string first $head $text]
+    if {$at < 0 || [scan [string range $text [expr {$at + [string length $head]}] end] %f:%f early late] != 2} {
+        return ""
+    }
+    return $late
+}
+
+proc mean {values} { expr {[tcl::mathop::+ {*}$values] / [llength $values]} }
+
+# Clock pins of the flops that feed a macro's inputs or capture its outputs
+proc macro_flop_pins {macro} {
+    set inputs [get_pins -of_objects $macro -filter "direction == input && !is_register_clock"]
+    set outputs [get_pins -of_objects $macro -filter "direction == output"]
+    set flop_pins {}
+    foreach flop [concat \
+        [get_fanin -to $inputs -startpoints_only -only_cells -flat] \
+        [get_fanout -from $outputs -endpoints_only -only_cells -flat]] {
+        if {[get_property $flop is_macro]} continue
+        lappend flop_pins {*}[get_pins -of_objects $flop -filter "is_register_clock"]
+    }
+    return $flop_pins
+}

@@ -38,17 +38,6 @@ proc clock_network {port} {
     return $nets
 }
 
-# Late arrival of a clock's rising edge at a pin, in one scene
-proc clock_arrival {pin clock scene} {
-    with_output_to_variable text [list report_arrival -scene $scene -digits 4 $pin]
-    set head "($clock ^) r "
-    set at [string first $head $text]
-    if {$at < 0 || [scan [string range $text [expr {$at + [string length $head]}] end] %f:%f early late] != 2} {
-        return ""
-    }
-    return $late
-}
-
 # Arrivals at every register and macro clock pin of one clock, gates left out
 proc sink_arrivals {clock scene} {
     set found {}
@@ -63,7 +52,6 @@ proc sink_arrivals {clock scene} {
     return $found
 }
 
-proc mean {values} { expr {[tcl::mathop::+ {*}$values] / [llength $values]} }
 
 # Trees
 # proc_clk enters at the middle of the south edge and spreads about 1.7 mm
@@ -130,21 +118,7 @@ puts "clock: $stages buffers ahead of the hclk tree, whose latest register is th
 # tree levels. Routed wires made that 0.20 to 0.24 ns at the slow corner where
 # placement estimates showed 0.14. Buffers go in ahead of each pin until the
 # estimate is within sram_early_target of the flops' mean at the slow corner.
-proc macro_flop_pins {macro} {
-    set inputs [get_pins -of_objects $macro -filter "direction == input && !is_register_clock"]
-    set outputs [get_pins -of_objects $macro -filter "direction == output"]
-    set flop_pins {}
-    foreach flop [concat \
-        [get_fanin -to $inputs -startpoints_only -only_cells -flat] \
-        [get_fanout -from $outputs -endpoints_only -only_cells -flat]] {
-        if {[get_property $flop is_macro]} continue
-        lappend flop_pins {*}[get_pins -of_objects $flop -filter "is_register_clock"]
-    }
-    return $flop_pins
-}
-
 set sram_early_target 0.02
-set sram_delay_cell sg13g2_buf_1
 set sram_delay_limit 4
 set sram_delays 0
 foreach macro [get_cells -filter "ref_name =~ RM_IHPSG13_*" *] {

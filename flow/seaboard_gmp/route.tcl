@@ -127,6 +127,28 @@ proc extract_for_timing {name} {
 extract_for_timing 5_route
 puts [format "route: hold worst %.3f ns before the last repair" [worst_slack min $scenes]]
 global_route -start_incremental
+
+# SRAM clocks on extracted wires
+# The clock stage balances each macro clock pin against its flops on
+# placement estimates, which put the routed flops' clock wires short by up to
+# 0.2 ns. A macro pin still more than sram_routed_early ahead of its flops'
+# mean at the slow corner gets one more buffer here, about 0.07 ns.
+set sram_routed_early 0.10
+set sram_routed_delays 0
+foreach macro [get_cells -filter "ref_name =~ RM_IHPSG13_*" *] {
+    set flop_times [lsearch -all -inline -not -exact [lmap pin [macro_flop_pins $macro] { clock_arrival $pin proc_clk slow }] {}]
+    if {![llength $flop_times]} continue
+    set flop_mean [mean $flop_times]
+    foreach pin [get_pins -of_objects $macro -filter "is_register_clock"] {
+        set time [clock_arrival $pin proc_clk slow]
+        if {$time eq "" || $flop_mean - $time <= $sram_routed_early} continue
+        set name [string map {/ _ . _} [get_full_name $pin]]_routed
+        insert_buffer -buffer_cell $sram_delay_cell -load_pins [list $pin] -buffer_name $name -net_name $name
+        incr sram_routed_delays
+    }
+}
+puts "route: $sram_routed_delays buffers ahead of SRAM clock pins on extracted wires"
+
 repair_hold
 detailed_placement
 global_route -end_incremental

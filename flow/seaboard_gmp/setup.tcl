@@ -78,3 +78,6 @@ set sync_first_stage {(^|[./])stage1([^A-Za-z0-9_]|_reg|$)}
 # Placement
 set place_density 0.60
 set dont_use_cells {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2}
+
+# Delay cell ahead of an SRAM clock pin that comes out early
+set sram_delay_cell sg13g2_buf_1
