@@ -90,8 +90,9 @@ runs. The pulse compressor must buffer or stall for that gap. With ``md_ready`` 
 beat follows the tile's last sample by 2,102 cycles in the workload run, against the map controller's
 bound of 2,150. If ``md_ready`` falls during a drain, the next tile's read waits for it.
 
-After ``proc_rst_n`` the block clears its map for 512 cycles and fetches the committed configuration
-before ``pc_ready`` rises. It drops samples until the next dwell marker.
+After ``proc_rst_n`` the block fetches the committed configuration before ``pc_ready`` rises, and drops
+samples until the next dwell marker. It also clears its map, which takes 512 cycles. No read of a
+dwell and no drain starts before that clear has ended.
 
 Scan
 ----

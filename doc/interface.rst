@@ -299,7 +299,8 @@ Requests that meet
        starts a new tile and is held at the south port as after a counted tile.
    * - FLUSH with no dwell of the current tile in flight
      - The drain starts at once. A tile with no dwell drains 512 beats of zeros, after any drain
-       in progress.
+       in progress. After ``proc_rst_n`` the drain also waits until the map has been cleared, so no
+       beat is offered in the first 512 cycles after the reset is released.
    * - FLUSH while the current tile is still empty and the previous tile's last dwell is in
        flight
      - No effect. The newest dwell already ends a tile.

@@ -52,6 +52,7 @@ module seaboard_gmp_tb;
     localparam int ACT_IRQ_CHECK      = 17;
     localparam int ACT_SET_IRQ_ENABLE = 18;
     localparam int ACT_STAGE          = 19;
+    localparam int ACT_PRESET_FLUSH   = 20;
 
     // md_ready patterns
     localparam int READY_HIGH     = 0;
@@ -312,6 +313,9 @@ module seaboard_gmp_tb;
         end
     endtask
 
+    // The map is cleared for this many cycles after a processing reset, before any read-out
+    localparam int MAP_CLEAR_CYCLES = 512;
+
     // Processing reset: asserted between edges, released after the requested cycles
 
     initial begin
@@ -470,6 +474,7 @@ module seaboard_gmp_tb;
         logic [127:0] held_data;
         logic         held_last;
         logic         reset_seen;
+        int           since_reset;
         md_ready = 1'b0;
         tile_index = 0;
         beat_index = 0;
@@ -479,6 +484,7 @@ module seaboard_gmp_tb;
         mismatches = 0;
         stalled = 1'b0;
         reset_seen = 1'b0;
+        since_reset = MAP_CLEAR_CYCLES;
         held_data = 128'h0;
         held_last = 1'b0;
         ready_lfsr = 32'h0BAD_CAFE;
@@ -507,8 +513,15 @@ module seaboard_gmp_tb;
                 if (pc_ready !== 1'b0)
                     fail("pc_ready not low during proc_rst_n");
                 stalled = 1'b0;
+                since_reset = 0;
             end else begin
                 reset_seen = 1'b0;
+
+                if (since_reset < MAP_CLEAR_CYCLES && md_valid === 1'b1)
+                    fail($sformatf("beat offered %0d cycles after proc_rst_n rose, while the map is cleared",
+                                   since_reset));
+                if (since_reset < MAP_CLEAR_CYCLES)
+                    since_reset++;
 
                 if (stalled && !(md_valid === 1'b1 && md_data === held_data && md_last === held_last))
                     fail($sformatf("tile %0d beat %0d changed or was withdrawn while md_ready was low",
@@ -944,6 +957,24 @@ module seaboard_gmp_tb;
                 if (proc_reset_active)
                     fail("COMMIT during proc_rst_n completed before the reset ended");
                 poll_status_clear(32'h3, "COMMIT after proc_rst_n");
+            end
+
+            ACT_PRESET_FLUSH: begin
+                // the FLUSH waits out the reset, so it reaches the tile control just after it
+                proc_reset_request = 150;
+                wait_hclk(12);
+                ahb_read(REG_STATUS, data);
+                if (data[1] !== 1'b1)
+                    fail($sformatf("STATUS %08h during proc_rst_n", data));
+                xfer_set(0, 1'b1, REG_COMMAND, 32'h2);
+                ahb_run(1);
+                if (xfer_error[0])
+                    fail("FLUSH during proc_rst_n got ERROR");
+                if (xfer_waits[0] == 0)
+                    fail("FLUSH during proc_rst_n got no wait states");
+                if (proc_reset_active)
+                    fail("FLUSH during proc_rst_n completed before the reset ended");
+                poll_status_clear(32'h6, "FLUSH after proc_rst_n");
             end
 
             ACT_CHECK_COUNTS: begin

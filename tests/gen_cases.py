@@ -20,7 +20,7 @@ OUT = ROOT / "tests" / "cases"
 # Bench actions
 (CONFIG, FLUSH, CHECK_NCO, CHECK_EVENTS, WAIT_DWELLS, WAIT_TILES, WAIT_BEATS, SET_READY, IDLE,
  HRESET, COMMIT_HRESET, PRESET, COMMIT_PRESET, PRESET_COMMIT, CHECK_COUNTS, FLUSH_PAIR,
- IRQ_CHECK, SET_IRQ_ENABLE, STAGE) = range(1, 20)
+ IRQ_CHECK, SET_IRQ_ENABLE, STAGE, PRESET_FLUSH) = range(1, 21)
 
 # md_ready patterns
 READY_HIGH, READY_RANDOM, READY_LOW, READY_BEATS, READY_PERIODIC = range(5)
@@ -973,8 +973,23 @@ def resets(points):
     case.dwell(blocks[2])
     case.dwell(blocks[3])
 
-    # counts since the second hresetn: dwells A4, A5, B0, D0, E0, E1; tiles {A4, A5}, D0, {E0, E1}
-    case.final_counts = (6, 3)
+    # dwell 2 opens a tile of two and finishes, so its updates stay in the map through the reset
+    case.dwell(blocks[0])
+    stop = case.length
+    case.action(WAIT_DWELLS, 7, stop, stop)
+    case.action(WAIT_TILES, 3, stop, stop)
+    case.action(CHECK_COUNTS, (3 << 16) | 7, stop, stop)
+
+    # F: a FLUSH written during proc_rst_n reaches the tile control while the map is cleared. Its
+    # empty tile must drain zeros, and its first beat must wait for the clear.
+    case.action(PRESET_FLUSH, 0, stop, stop)
+    case.check_events(PROC_RESET | TILE_LOST, PROC_RESET)
+    case.new_segment()
+    case.segment.flushes.append(-1)
+
+    # counts since the second hresetn: dwells A4, A5, B0, D0, E0, E1, E2; tiles {A4, A5}, D0,
+    # {E0, E1} and the empty tile of F
+    case.final_counts = (7, 4)
     return case
 
 
