@@ -97,7 +97,7 @@ dwell and no drain starts before that clear has ended.
 Scan
 ----
 
-Scan has eight chains, ``scan_in[k]`` to ``scan_out[k]``, of 1,010 to 1,020 flops each. Shift with
+Scan has eight chains, ``scan_in[k]`` to ``scan_out[k]``, of 1,011 to 1,025 flops each. Shift with
 ``test_mode`` and ``scan_en`` high and both clocks at 25 MHz from one source. ``test_mode`` bypasses the
 reset synchronizers, so the reset pins control every flop's reset during test. Four lockup latches sit
 where chains pass between hclk and proc_clk flops. In functional operation ``scan_out`` carries the last

@@ -1,0 +1,66 @@
+Runs
+====
+
+One row per run that decided something. Slack is at the slow corner in the functional mode, hold is
+the worst over both modes at the fast corner. Placement figures use placement parasitics and ideal
+clocks; routed figures come from the sign-off command's own extraction. Each run has a record in this
+folder.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 10 12 9 7 12 8 8 22
+
+   * - Run
+     - Commit
+     - Stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - Hold (ns)
+     - Overflow
+     - DRC
+     - Area
+   * - ``sizing``
+     - 967b7b8
+     - synthesis
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 37,090 cells at 8 bins, 42,191 at 16, 48,984 at 32 (``sizing.rst``)
+   * - ``place-8``
+     - 3f2d9f5
+     - placement
+     - +0.756
+     - 0
+     - -0.678 into the SRAMs, before hold repair
+     - n/a
+     - n/a
+     - core 3.855 mm², 52.0% (``placement.rst``)
+   * - ``route-trial``
+     - before b26cde1
+     - sign-off
+     - +0.945
+     - 0
+     - -0.006 (shift)
+     - 0
+     - 0
+     - 128 ports unbuffered (``first_route.rst``)
+   * - ``full1``
+     - 5ce8b03
+     - sign-off
+     - +0.939
+     - 0
+     - +0.089
+     - 0
+     - 0
+     - die 3.994 mm², 46,330 cells (``signoff.rst``)
+   * - ``full``
+     - 8810439
+     - sign-off
+     - +0.861
+     - 0
+     - +0.076
+     - 0
+     - 0
+     - die 3.997 mm², 47,012 cells (``signoff.rst``)

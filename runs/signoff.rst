@@ -1,0 +1,117 @@
+Sign-off runs
+=============
+
+Two whole runs of the sign-off command, ``signoff run signoff/seaboard_gmp.toml -j 10``, each on the
+layout that ``make gds`` had just built with eight threads.
+
+``full1``
+---------
+
+On commit 5ce8b03, while edits to the testbench were still in the working tree, so its bench figures
+are not those of any commit. It took 58 minutes, 50 of them in the kit's extra DRC rules. Every
+check that applies passed, except ``record``, because ``runs/signoff.csv`` did not exist yet.
+
+.. code-block:: text
+
+   PASS  slack        36 of 36 items passed
+   PASS  clocks       16 of 16 items passed
+   PASS  rtl          7 of 7 items passed
+           note: not a full proof: 480 of 26874 compare points rest on 20000 random cycles
+   PASS  gatesim      22 of 22 items passed
+   PASS  lvs          11 of 11 items passed
+   PASS  ir           2 of 2 items passed
+   PASS  mutants      2 of 2 items passed
+   PASS  drc          3 of 3 items passed, 3497 s
+   ERROR record       0 of 1 items passed
+           error run: runs/signoff.csv has no row for seaboard_gmp: run once with --record, and commit it
+   figures: ... setup_slack_ns=0.9385 hold_slack_ns=0.089474 ... power_mw=75.241
+
+Two faults found elsewhere came into the design after this run. The testbench found a closed tile
+that the tile control could drop when the drain stalled (commit f7c99cb), and the project's own
+clock check found the SRAM clocks up to 0.24 ns ahead of their flops after routing. The clock stage
+now delays each macro clock pin toward its flops on placement estimates (commit 050b2e6), and the
+route stage adds one more buffer where the extracted wires still leave a pin more than 0.10 ns early
+(commit 8810439). Seven went in there, and dwell bank 2 moved from 0.221 ns early to 0.099 ns.
+
+``full``
+--------
+
+On commit 8810439, with ``--record``, which wrote ``runs/signoff.csv``.
+
+.. code-block:: text
+
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  design       14 of 14 items passed, 2 s
+   PASS  size         2 of 2 items passed, 11 s
+   PASS  structure    7 of 7 items passed, 31 s
+   PASS  bench        15 of 15 items passed, 45 s
+   PASS  placement    3 of 3 items passed, 90 s
+   PASS  antenna      1 of 1 items passed, 93 s
+   PASS  parasitics   3 of 3 items passed, 118 s
+   PASS  crossings    7 of 7 items passed, 118 s
+   PASS  electrical   19 of 19 items passed, 118 s
+   PASS  slack        36 of 36 items passed, 122 s
+   PASS  corners      12 of 12 items passed, 123 s
+   PASS  grid         7 of 7 items passed, 124 s
+   PASS  equiv        6 of 6 items passed, 127 s
+   PASS  macros       11 of 11 items passed, 182 s
+   PASS  coverage     3 of 3 items passed, 187 s
+   PASS  constrained  19 of 19 items passed, 196 s
+   PASS  clocks       16 of 16 items passed, 197 s
+   PASS  exceptions   3 of 3 items passed, 197 s
+   PASS  sdc          21 of 21 items passed, 198 s
+   PASS  routing      6 of 6 items passed, 418 s
+   PASS  power        4 of 4 items passed, 487 s
+   PASS  rtl          7 of 7 items passed, 602 s
+           note: not a full proof: 483 of 26904 compare points rest on 20000 random cycles (u_angle.an_angle[10],
+   PASS  lvs          11 of 11 items passed, 763 s
+   PASS  gatesim      22 of 22 items passed, 769 s
+   PASS  ir           2 of 2 items passed, 788 s
+           note: static, with ideal supplies: VDD at the 270 points of power.sources; VSS at the 230 points of po
+   PASS  mutants      2 of 2 items passed, 823 s
+           note: survivor 30 (all): rtl/gmp_tile_drain.v:231: u_tile_drain.drain_last is never reset
+           note: survivor 31 (all): rtl/gmp_map_bank.v:104: u_map_bank0.clear_busy stuck at 0
+           note: survivor 97 (control): rtl/gmp_map_bank.v:78: u_scatter.upd_valid[2] stuck at 1 in 'upd_valid & 
+           note: survivor 110 (control): rtl/gmp_tile_drain.v:109: u_map_bank0.clear_done stuck at 1 in 'slot_val
+   PASS  drc          3 of 3 items passed, 3352 s
+           note: density was not checked
+   PASS  goals        2 of 2 items passed, 0 s
+   N/A   record       15 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS seaboard_gmp: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+The run took 56 minutes, 43 of them in DRC with the kit's extra rules. Survivors 31 and 110 let a
+drain start during the map clear that follows a processing reset. Commit d275927 added a check for
+that to the ``resets`` run, after which the bench catches 110 in the CI run, and 31 reaches only a
+hold that no port can see (``tb/README.rst``). That change touches the testbench alone, so the
+layout and every figure below stand.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ``full1``
+     - ``full``
+   * - Setup slack, slow (ns)
+     - 0.939
+     - 0.861
+   * - Hold slack, fast (ns)
+     - 0.089
+     - 0.076
+   * - Clock skew (ns)
+     - 0.261
+     - 0.286
+   * - Placed cells
+     - 46,330
+     - 47,012
+   * - Utilization
+     - 55.5%
+     - 55.2%
+   * - Power, workload (mW)
+     - 75.2
+     - 72.4
+   * - IR drop (``full1`` fed over every strap, ``full`` at the chip's crossings)
+     - 0.090%
+     - 0.095%
+   * - DRC markers
+     - 0
+     - 0
