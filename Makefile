@@ -121,6 +121,19 @@ check-floorplan-bad:
 model-test:
 	python3 -m pytest -q model/test_model.py
 
+# Feed points of the drop analysis
+# The generator must refuse a layout whose supply straps are missing; the
+# floorplan, which has no grid yet, stands in for one.
+.PHONY: feed-points feed-points-bad
+feed-points: $(FLOW_DIR)/6_final.def
+	python3 scripts/feed_points.py $< --output signoff/seaboard_gmp.feeds.toml
+
+feed-points-bad: $(FLOW_DIR)/2_1_floorplan.def
+	@if python3 scripts/feed_points.py $< --output $(FLOW_DIR)/feeds_bad.toml > $(FLOW_DIR)/feeds_bad.txt 2>&1; then \
+		echo "the generator took a layout without straps"; exit 1; fi
+	@echo "the generator refused a layout without straps:"
+	@cat $(FLOW_DIR)/feeds_bad.txt
+
 # Sign-off runs
 # Each writes to a folder of its own, so that they can run side by side.
 .PHONY: early bench
@@ -165,7 +178,7 @@ endef
 # sign-off command and the project's own checks then judge the final views.
 # The sign-off configuration reads its views from build/flow.
 .PHONY: signoff signoff-run signoff-fourstate-netlist signoff-scan-sim signoff-check-floorplan
-SIGNOFF_CHECKS := signoff-run signoff-fourstate-netlist signoff-scan-sim signoff-check-floorplan check-clocks power-loads views
+SIGNOFF_CHECKS := signoff-run signoff-fourstate-netlist signoff-scan-sim signoff-check-floorplan check-clocks power-loads views feed-points-bad
 
 signoff:
 	@test "$(FLOW_DIR)" = build/flow || { echo "the sign-off configuration reads build/flow, not $(FLOW_DIR)"; exit 1; }
@@ -185,7 +198,7 @@ signoff-check-floorplan: $(FLOW_DIR)/2_1_floorplan.def $(FLOW_DIR)/6_final.def
 
 # Continuous integration
 # The synthesis is part of the layout steps.
-CI_CHECKS := check-floorplan equivalence early scan-sim scan-sim-bad
+CI_CHECKS := check-floorplan equivalence early scan-sim scan-sim-bad feed-points-bad
 CI_STEPS := bench check-floorplan-bad fourstate fourstate-bad model-test
 
 .PHONY: ci
