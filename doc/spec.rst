@@ -164,7 +164,10 @@ read and cleared its last word, while the last few beats are still in the skid b
 first dwell is therefore held at the south port, for a fixed number of cycles after the previous
 tile's last sample, so that with ``md_ready`` high its read can start as soon as its own last sample
 arrives. If ``md_ready`` falls, the drain waits, and the read of the next tile's first dwell waits
-for the drain. After a processing reset all four banks are cleared before the first read.
+for the drain. Closed tiles wait for the drain in a queue of four. While three wait, the intake takes
+no new dwell and a flush is held back, and the fourth place takes the one dwell that may already be
+on its way in, so no closed tile is lost. After a processing reset all four banks are cleared before
+the first read or drain.
 
 Clutter lock
 ~~~~~~~~~~~~
