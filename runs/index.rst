@@ -64,3 +64,12 @@ folder.
      - 0
      - 0
      - die 3.997 mm², 47,012 cells (``signoff.rst``)
+   * - ``release``
+     - 8acc793
+     - sign-off, clean checkout
+     - 0.861
+     - 0
+     - 0.076
+     - 0
+     - 0
+     - same layout as ``full`` (``signoff.rst``)

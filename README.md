@@ -42,7 +42,10 @@ whole `workload` run including its idle tail, while `power-loads` stops at the l
 ## What is closed and what is open
 
 The sign-off command gives **SIGNOFF PASS** for the run `full` on commit 8810439, with every check
-that applies passing (`runs/signoff.rst`, figures in `runs/signoff.csv`). Later commits change only
+that applies passing (`runs/signoff.rst`, figures in `runs/signoff.csv`). A release run of
+`make signoff` from a clean checkout of commit 8acc793 rebuilt the layout to GDS in 55 s and gave
+SIGNOFF PASS again, this time with the record check comparing its figures to `runs/signoff.csv`
+(30 checks pass), and all nine steps of `make signoff` passed in 63 minutes. Later commits change only
 the testbench and the documents. The project's own checks pass on the same layout: the four-state
 reset check on the final netlist, the scan shift through all eight chains, the floorplan and scan
 check, the clock and utilization check (34 of 34) and the power at three loads. No item is open,
