@@ -85,3 +85,16 @@ max = 2048
 [[goal]]
 figure = "bench_drain_cycles"  # last sample of a tile's last dwell to its first drain beat
 max = 2150
+
+# Outline, fixed at RTL freeze: the 3:1 strip that 52% starting utilization gives
+# the frozen netlist (die 3,466.56 x 1,152.90 um)
+
+[[goal]]
+figure = "die_area_um2"
+max = 3996600
+
+[[goal]]
+figure = "die_aspect"          # width over height of the strip
+value = "die_width_um / die_height_um"
+min = 2.95
+max = 3.05
