@@ -10,17 +10,25 @@ $(FLOW_DIR)/4_cts.odb: $(FLOW_DIR)/stamps/cts.sha
 
 $(FLOW_DIR)/4_cts.def $(FLOW_DIR)/4_cts.v $(FLOW_DIR)/4_cts.clock $(FLOW_DIR)/4_cts.timing: $(FLOW_DIR)/4_cts.odb ;
 
-# Routing and the final views
-# One session routes, checks and fills, and writes 5_route on the way, so the
-# final database stands for both.
+# Routing
 $(FLOW_DIR)/stamps/route.sha: $(FLOW_DIR)/4_cts.odb $(LAYOUT_COMMON) $(LAYOUT_SCRIPTS)/route.tcl FORCE
 	$(content_stamp)
 
-$(FLOW_DIR)/6_final.odb: $(FLOW_DIR)/stamps/route.sha
-	$(call run_layout,route,6_final)
-	@grep -h "^global route:\|^route:\|^timing:" $(FLOW_DIR)/logs/6_final.log
+$(FLOW_DIR)/5_route.odb: $(FLOW_DIR)/stamps/route.sha
+	$(call run_layout,route,5_route)
+	@grep -h "^global route:\|^route:" $(FLOW_DIR)/logs/5_route.log
 
-$(FLOW_DIR)/5_route.odb $(FLOW_DIR)/6_final.def $(FLOW_DIR)/6_final.v $(FLOW_DIR)/6_final.timing: $(FLOW_DIR)/6_final.odb ;
+$(FLOW_DIR)/5_route.def $(FLOW_DIR)/5_route.v: $(FLOW_DIR)/5_route.odb ;
+
+# Post-route fixes, fill and the final views
+$(FLOW_DIR)/stamps/eco.sha: $(FLOW_DIR)/5_route.odb $(LAYOUT_COMMON) $(LAYOUT_SCRIPTS)/eco.tcl FORCE
+	$(content_stamp)
+
+$(FLOW_DIR)/6_final.odb: $(FLOW_DIR)/stamps/eco.sha
+	$(call run_layout,eco,6_final)
+	@grep -h "^eco:\|^route:\|^timing:" $(FLOW_DIR)/logs/6_final.log
+
+$(FLOW_DIR)/6_final.def $(FLOW_DIR)/6_final.v $(FLOW_DIR)/6_final.timing $(FLOW_DIR)/6_final.eco: $(FLOW_DIR)/6_final.odb ;
 
 # GDS
 # The kit's LEF and GDS views, each taken from the first folder that has it,
@@ -53,8 +61,8 @@ $(FLOW_DIR)/6_final.gds: $(FLOW_DIR)/stamps/gds.sha
 	echo "6_final_gds: $$(( $$(date +%s) - start )) s"
 	@grep -h "^gds:" $(FLOW_DIR)/logs/6_final_gds.log
 
-.PHONY: cts route final gds
+.PHONY: cts route eco final gds
 cts: $(FLOW_DIR)/4_cts.odb
 route: $(FLOW_DIR)/5_route.odb
-final: $(FLOW_DIR)/6_final.odb
+eco final: $(FLOW_DIR)/6_final.odb
 gds: $(FLOW_DIR)/6_final.gds

@@ -210,3 +210,47 @@ proc macro_flop_pins {macro} {
     }
     return $flop_pins
 }
+
+# Repair and routing
+# Shared by the clock, routing and ECO stages.
+proc repair_hold {} {
+    set pins [get_pins -of_objects [get_cells -filter "ref_name =~ RM_IHPSG13_*" *] -filter "is_register_clock"]
+    set_clock_uncertainty -hold [expr {$::clock_hold_uncertainty + $::sram_hold_margin - $::hold_margin}] $pins
+    repair_timing -hold -hold_margin $::hold_margin
+    unset_clock_uncertainty -hold $pins
+}
+
+proc worst_slack {delay scenes} {
+    tcl::mathfunc::min {*}[lmap scene $scenes {
+        get_property [lindex [find_timing_paths -path_delay $delay -scenes $scene -sort_by_slack] 0] slack
+    }]
+}
+
+# Detailed routing stops the flow on any router or antenna violation.
+proc route_in_detail {report} {
+    file delete $report
+    detailed_route -bottom_routing_layer $::signal_bottom_layer -top_routing_layer $::signal_top_layer \
+        -output_drc $report -verbose 1
+    set violations 0
+    if {[file exists $report]} {
+        set file [open $report]
+        set violations [regexp -all -line {^\s*violation type} [read $file]]
+        close $file
+    }
+    set antennas [check_antennas]
+    puts "route: $violations router violations, $antennas antenna violations"
+    if {$violations} {
+        flow_stop "$violations router violations; see $report"
+    }
+    if {$antennas} {
+        flow_stop "$antennas nets break the antenna rules after detailed routing"
+    }
+}
+
+# Extraction with the kit's rules, read back for timing
+proc extract_for_timing {name} {
+    set spef [file join $::results $name.spef]
+    extract_parasitics -ext_model_file [file join $::platform rcx_patterns.rules]
+    write_spef $spef
+    read_spef $spef
+}

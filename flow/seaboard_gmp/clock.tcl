@@ -190,21 +190,10 @@ set ::clock_tree_built 1
 read_constraints
 estimate_parasitics -placement
 
-# Hold margins
-# The SRAM inputs need 0.85 to 1.05 ns of hold and get twice the general
-# margin, as more hold uncertainty on the macros' clock pins while hold is
-# repaired. It is taken off again before the reports, which show the
-# constraints as written.
-set hold_margin 0.05
-set sram_hold_margin 0.10
-set clock_hold_uncertainty 0.05
-set sram_clock_pins [get_pins -of_objects [get_cells -filter "ref_name =~ RM_IHPSG13_*" *] -filter "is_register_clock"]
-set_clock_uncertainty -hold [expr {$clock_hold_uncertainty + $sram_hold_margin - $hold_margin}] $sram_clock_pins
-
 # Repair at both corners
+# The margins and the SRAMs' extra hold margin are set with the layout settings.
 repair_timing -setup
-repair_timing -hold -hold_margin $hold_margin
-unset_clock_uncertainty -hold $sram_clock_pins
+repair_hold
 detailed_placement
 check_placement -verbose
 

@@ -79,5 +79,14 @@ set sync_first_stage {(^|[./])stage1([^A-Za-z0-9_]|_reg|$)}
 set place_density 0.60
 set dont_use_cells {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2}
 
+# Hold repair
+# The SRAM inputs need 0.85 to 1.05 ns of hold and get twice the general
+# margin, as more hold uncertainty on the macros' clock pins while hold is
+# repaired. It is taken off again before the reports, which show the
+# constraints as written.
+set hold_margin 0.05
+set sram_hold_margin 0.10
+set clock_hold_uncertainty 0.05
+
 # Delay cell ahead of an SRAM clock pin that comes out early
 set sram_delay_cell sg13g2_buf_1
