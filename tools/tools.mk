@@ -76,9 +76,15 @@ $(FLOW_DIR)/eqcheck/synth.pass: $(FLOW_DIR)/1_synth.v $(FLOW_DIR)/eqcheck/refere
 $(FLOW_DIR)/eqcheck/place.pass: $(FLOW_DIR)/3_place.v $(FLOW_DIR)/eqcheck/reference.v tools/eqcheck_job.py
 	$(call run_eqcheck,place,$(FLOW_DIR)/3_place.v)
 
-.PHONY: eqcheck eqcheck-synth equivalence
+# The routed netlist adds the tree, hold, port and ECO buffers to the placed one
+$(FLOW_DIR)/eqcheck/final.pass: $(FLOW_DIR)/6_final.v $(FLOW_DIR)/eqcheck/reference.v tools/eqcheck_job.py
+	$(call run_eqcheck,final,$(FLOW_DIR)/6_final.v)
+
+.PHONY: eqcheck eqcheck-synth eqcheck-final equivalence equivalence-final
 eqcheck: $(FLOW_DIR)/eqcheck/place.pass
+eqcheck-final: $(FLOW_DIR)/eqcheck/final.pass
 
 # The top Makefile names the step by what it does
 equivalence: eqcheck
+equivalence-final: eqcheck-final
 eqcheck-synth: $(FLOW_DIR)/eqcheck/synth.pass
