@@ -351,10 +351,17 @@ The four dwell banks form a row along the south edge, mirrored so that their pin
 four map banks form a row along the north edge with their pins facing south. Data flows south to
 north through the middle band. The south port pins come in through a channel of at least 80 um
 between dwell banks 1 and 2, and the north port pins leave between map banks 1 and 2. The AHB
-port, hclk and the scan pins are on the west edge within the middle band. Intake, dwell control and
-the FFTs sit at the centre-south, the divider and scatter at the centre, and each map bank's
-read-modify-write beside its macro. The long runs along the strip (dwell read data, the scatter's
-swizzle to the map banks, drain data) each get a register stage near the far bank.
+port, hclk and the scan pins are on the west edge within the middle band.
+
+Placement follows the data flow. Intake and the NCO sit at the south channel, the derotator and
+dwell control at the centre-south, the monopulse stage and divider at the centre, the scatter at the
+west centre below map banks 0 and 1, and the two FFTs east of the centre. Each dwell bank's register
+stage and each map bank's read-modify-write sit in a strip beside their macro, so the long runs
+along the strip (dwell read data, the scatter's swizzle to the map banks, drain data) end in a
+register stage next to the far bank. The outer banks' strips lie toward the centre, overlapping the
+inner half of their macros, and the band east of about 2,800 um holds only bank 3's strips. The
+runs record "Unit placement against the floorplan" measures this per unit. Spreading the cells or holding each bank's registers to a
+region under its macro cost wire, power and slack there, so the compact placement stands.
 
 Signals route on Metal1 to Metal5. TopMetal2 belongs to the chip.
 
