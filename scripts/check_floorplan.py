@@ -22,6 +22,8 @@ PORT_CHANNEL = 80.0
 SCAN_CHAINS = 8
 CHAIN_BALANCE = 0.10
 CHIP_LAYER = "TopMetal2"
+# Largest distance of a bank's named cells, on average, from its macro's pin edge
+BANK_REACH = 150.0
 
 SETTINGS = [
     "design", "platform", "tech_lef", "cell_lef", "macro_folders", "dwell_macro", "map_macro", "site",
@@ -323,6 +325,31 @@ def check_macros(report, design, kit, settings):
     return south, north, band
 
 
+def check_bank_logic(report, design, kit, settings):
+    """Each bank's register stage sits beside its macro: the centroid of the bank's named cells lies
+    within the macro's width and within BANK_REACH of its pin edge."""
+    masters = kit["masters"]
+    core = core_box(design, kit)
+    rows = (("dwell", banks(design, settings["dwell_macro"]), r"(g_bank\[{0}\]|u_dwell_bank{0})\."),
+            ("map", banks(design, settings["map_macro"]), r"u_map_bank{0}\."))
+    for kind, row, pattern in rows:
+        for index, name, component in row:
+            if index < 0:
+                continue
+            box = component_box(component, masters[component["master"]])
+            members = [c for n, c in design["components"].items()
+                       if n != name and c["x"] is not None and re.search(pattern.format(index), n)]
+            if not members:
+                report.check("bank-logic", False, f"no named cell of {kind} bank {index}")
+                continue
+            x = sum(c["x"] for c in members) / len(members)
+            y = sum(c["y"] for c in members) / len(members)
+            edge = box[3] if box[1] - core[1] < core[3] - box[3] else box[1]
+            report.check("bank-logic", box[0] <= x <= box[2] and abs(y - edge) <= BANK_REACH,
+                         f"{kind} bank {index}: {len(members)} cells centred at x {x:.0f}, {abs(y - edge):.0f} um "
+                         f"from the pin edge, macro from x {box[0]:.0f} to {box[2]:.0f}")
+
+
 def check_pins(report, design, settings, regions):
     south, north, band = regions
     x0, y0, x1, y1 = design["die"]
@@ -562,6 +589,7 @@ def main():
     regions = check_macros(report, placed, kit, settings)
     if regions:
         check_pins(report, placed, settings, regions)
+        check_bank_logic(report, placed, kit, settings)
     check_layers(report, placed, kit, settings)
     check_chains(report, placed, masters, settings)
 

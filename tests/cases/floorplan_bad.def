@@ -11,6 +11,7 @@
 # fault: chain-reset
 # fault: sync-stages
 # fault: lockups
+# fault: bank-logic
 VERSION 5.8 ;
 DIVIDERCHAR "/" ;
 BUSBITCHARS "[]" ;
@@ -18,7 +19,7 @@ DESIGN seaboard_gmp ;
 UNITS DISTANCE MICRONS 1000 ;
 DIEAREA ( 0 0 ) ( 3600000 1198260 ) ;
 ROW ROW_0 CoreSite 15360 15120 N DO 7436 BY 309 STEP 480 3780 ;
-COMPONENTS 32 ;
+COMPONENTS 33 ;
     - u_dwell_bank0.u_macro RM_IHPSG13_1P_512x64_c2_bm_bist + FIXED ( 15360 15120 ) FS ;
     - u_dwell_bank1.u_macro RM_IHPSG13_1P_512x64_c2_bm_bist + FIXED ( 804840 15120 ) FS ;
     - u_dwell_bank2.u_macro RM_IHPSG13_1P_512x64_c2_bm_bist + FIXED ( 1649320 15120 ) N ;
@@ -51,6 +52,7 @@ COMPONENTS 32 ;
     - u_unit6.data_reg\[1\] sg13g2_sdfrbpq_1 + PLACED ( 620000 661500 ) N ;
     - u_unit6.data_reg\[2\] sg13g2_sdfrbpq_1 + PLACED ( 920000 661500 ) N ;
     - u_unit7.data_reg\[0\] sg13g2_sdfrbpq_1 + PLACED ( 340000 718200 ) N ;
+    - u_map_bank3.stray_buf sg13g2_buf_1 + PLACED ( 100800 502740 ) N ;
 END COMPONENTS
 PINS 23 ;
     - scan_in[0] + NET scan_in[0] + DIRECTION INPUT + USE SIGNAL
