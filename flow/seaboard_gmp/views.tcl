@@ -22,22 +22,45 @@ switch $step {
         # Each corner is written in a session of its own, with only that
         # corner's cells and SRAM views loaded. With several corners in one
         # session the faster models take the slow corner's clock-to-output.
-        set suffix [flow_setting VIEW_CORNER slow_1p08V_125C]
-        set corner [lindex [split $suffix _] 0]
+        set name [flow_setting VIEW_LIBRARY ${design}_slow_1p08V_125C]
+        if {![regexp {_((slow|typ|fast)_[^_]+_[^_]+)$} $name -> suffix corner]} {
+            flow_stop "no corner in the library name $name"
+        }
         set corners [dict create $corner $suffix]
         read_stage 6_final
         read_spef $final.spef
 
-        # The model is of functional mode, with scan and the reset bypass held off
-        unset -nocomplain ::env(TEST_PINS_FREE)
-        set ::clock_tree_built 1
-        read_sdc [flow_setting VIEW_SDC [file join $results views_model.sdc]]
+        # The mode comes from its delivered constraints
+        read_sdc [flow_setting VIEW_SDC [file join $results views_model $design.sdc]]
 
-        set name ${design}_$suffix
         write_timing_model -corner $corner -library_name $name -cell_name $design [file join $views $name.lib]
     }
 
     check {
+        # One mode, with the constraints that the check of its delivered SDC
+        # recorded
+        set mode [flow_setting VIEW_MODE func]
+        set constraints [flow_setting VIEW_MODE_SDC $design]
+        set libraries [flow_setting VIEW_LIBRARIES [lmap suffix $view_corners {string cat ${design}_ $suffix}]]
+        set file [open [file join $results views_sdc $constraints.check]]
+        set records [split [string trim [read $file]] \n]
+        close $file
+        set periods {}
+        set clock_pins {}
+        set held {}
+        foreach record $records {
+            switch [lindex $record 0] {
+                clock {
+                    dict set periods [lindex $record 1] [lindex $record 2]
+                    dict set clock_pins [lindex $record 1] [lindex $record 3]
+                }
+                case { lappend held [lindex $record 1] }
+            }
+        }
+        if {![dict size $periods]} {
+            flow_stop "no clocks in the records of $constraints.sdc"
+        }
+
         # Ports of the routed netlist
         set file [open [file join $views $design.v]]
         set text [read $file]
@@ -68,57 +91,67 @@ switch $step {
         set summary {}
 
         # Abstract against the kit's technology
-        read_lef $tech_lef
-        read_lef [file join $views $design.lef]
-        set master [[ord::get_db] findMaster $design]
-        if {$master eq "NULL"} {
-            flow_stop "the abstract has no macro $design"
-        }
-        set pins {}
-        foreach mterm [$master getMTerms] {
-            set layers {}
-            foreach mpin [$mterm getMPins] {
-                foreach box [$mpin getGeometry] {
-                    lappend layers [[$box getTechLayer] getName]
+        if {[flow_setting VIEW_CHECK_ABSTRACT 1]} {
+            read_lef $tech_lef
+            read_lef [file join $views $design.lef]
+            set master [[ord::get_db] findMaster $design]
+            if {$master eq "NULL"} {
+                flow_stop "the abstract has no macro $design"
+            }
+            set pins {}
+            foreach mterm [$master getMTerms] {
+                set layers {}
+                foreach mpin [$mterm getMPins] {
+                    foreach box [$mpin getGeometry] {
+                        lappend layers [[$box getTechLayer] getName]
+                    }
+                }
+                dict set pins [$mterm getName] [list [$mterm getSigType] [lsort -unique $layers]]
+            }
+            foreach port $ports {
+                if {![dict exists $pins $port]} {
+                    lappend faults "the abstract lacks $port"
+                } elseif {[lindex [dict get $pins $port] 1] ni [list $pin_layer_horizontal $pin_layer_vertical]} {
+                    lappend faults "the abstract has $port on [lindex [dict get $pins $port] 1]"
                 }
             }
-            dict set pins [$mterm getName] [list [$mterm getSigType] [lsort -unique $layers]]
-        }
-        foreach port $ports {
-            if {![dict exists $pins $port]} {
-                lappend faults "the abstract lacks $port"
-            } elseif {[lindex [dict get $pins $port] 1] ni [list $pin_layer_horizontal $pin_layer_vertical]} {
-                lappend faults "the abstract has $port on [lindex [dict get $pins $port] 1]"
+            foreach {net type} [list $power_net POWER $ground_net GROUND] {
+                if {![dict exists $pins $net] || [dict get $pins $net] ne [list $type $supply_pin_layer]} {
+                    lappend faults "the abstract lacks $net as a $type pin on $supply_pin_layer"
+                }
             }
-        }
-        foreach {net type} [list $power_net POWER $ground_net GROUND] {
-            if {![dict exists $pins $net] || [dict get $pins $net] ne [list $type $supply_pin_layer]} {
-                lappend faults "the abstract lacks $net as a $type pin on $supply_pin_layer"
+            foreach pin [dict keys $pins] {
+                if {$pin ni $ports && $pin ni [list $power_net $ground_net]} {
+                    lappend faults "the abstract has $pin, which the netlist lacks"
+                }
             }
-        }
-        foreach pin [dict keys $pins] {
-            if {$pin ni $ports && $pin ni [list $power_net $ground_net]} {
-                lappend faults "the abstract has $pin, which the netlist lacks"
+            set obstructed [lsort -unique [lmap box [$master getObstructions] {[$box getTechLayer] getName}]]
+            lappend summary [format "abstract %.2f x %.2f um, %d ports, obstructions on %s" \
+                [ord::dbu_to_microns [$master getWidth]] [ord::dbu_to_microns [$master getHeight]] \
+                [llength $ports] [join $obstructed " "]]
+            if {[llength $unread]} {
+                lappend summary "inputs that no cell reads: [join $unread { }]"
             }
-        }
-        set obstructed [lsort -unique [lmap box [$master getObstructions] {[$box getTechLayer] getName}]]
-        lappend summary [format "abstract %.2f x %.2f um, %d ports, obstructions on %s" \
-            [ord::dbu_to_microns [$master getWidth]] [ord::dbu_to_microns [$master getHeight]] \
-            [llength $ports] [join $obstructed " "]]
-        if {[llength $unread]} {
-            lappend summary "inputs that no cell reads: [join $unread { }]"
         }
 
         # Models, one corner each
         # Every data input needs a check and every output a clock-to-output
-        # arc. scan_en and test_mode are held by case analysis in functional
-        # mode, and inputs that no cell reads have none either.
-        define_corners {*}[lmap suffix $view_corners {lindex [split $suffix _] 0}]
+        # arc. Inputs that the mode holds by case analysis, and inputs that no
+        # cell reads, have none.
+        set scenes {}
+        foreach library $libraries {
+            if {![regexp {_(slow|typ|fast)_} $library -> scene]} {
+                flow_stop "no corner in the name $library"
+            }
+            dict set scenes $scene $library
+        }
+        define_corners {*}[dict keys $scenes]
         set port_clocks {}
         set clock_ports {}
-        foreach suffix $view_corners {
-            set library ${design}_$suffix
-            read_liberty -corner [lindex [split $suffix _] 0] [file join $views $library.lib]
+        dict for {scene library} $scenes {
+            read_liberty -corner $scene [file join $views $library.lib]
+            regexp {_((slow|typ|fast)_[^_]+_[^_]+)$} $library -> suffix
+            read_liberty -corner $scene [file join $platform lib sg13g2_stdcell_$suffix.lib]
             set names [lmap pin [get_lib_pins $library/$design/*] {get_name $pin}]
             foreach port $ports {
                 if {$port ni $names} {
@@ -142,7 +175,7 @@ switch $step {
                 dict set clock_ports $clock 1
             }
             foreach port $inputs {
-                if {[dict exists $clock_ports $port] || $port in [list scan_en test_mode {*}$unread]} continue
+                if {[dict exists $clock_ports $port] || $port in [concat $held $unread]} continue
                 if {![dict exists $checked $port]} {
                     lappend faults "$library has no check on $port"
                 }
@@ -158,11 +191,7 @@ switch $step {
             flow_stop "[llength $faults] faults in the views"
         }
 
-        # Port timing
-        # A top of one instance times the models against propagated clocks,
-        # which here arrive at the block's clock pins at 0. With input and
-        # output delays of 0, each path's slack then gives the model's setup,
-        # hold or clock-to-output value.
+        # Top of one instance
         set wrapper [file join $results views_check.v]
         set file [open $wrapper w]
         set top_ports [lmap declaration $declarations {lindex [string trimright $declaration ";"] end}]
@@ -172,18 +201,22 @@ switch $step {
         puts $file "endmodule"
         close $file
         read_verilog $wrapper
-        link_design views_check
 
-        set file [open [file join $views $design.sdc]]
-        set clocks [regexp -all -inline {create_clock -name (\S+) -period (\S+) \[get_ports (\S+)\]} [read $file]]
-        close $file
-        set periods {}
-        foreach {match clock period port} $clocks {
-            create_clock -name $clock -period $period [get_ports $port]
-            dict set periods $clock $period
+        # Clocks of the mode, propagated
+        proc constrain_clocks {} {
+            link_design views_check
+            dict for {clock period} $::periods {
+                create_clock -name $clock -period $period [get_ports [dict get $::clock_pins $clock]]
+            }
+            set_propagated_clock [all_clocks]
         }
+
+        # Model values
+        # The clocks arrive at the block's pins at 0 and the ports have no
+        # driver or load. With input and output delays of 0, each path's slack
+        # then gives the model's setup, hold or clock-to-output value.
+        constrain_clocks
         set_clock_groups -asynchronous {*}[concat {*}[lmap clock [dict keys $periods] {list -group $clock}]]
-        set_propagated_clock [all_clocks]
         foreach port [dict keys $port_clocks] {
             set flag {}
             foreach clock [dict keys [dict get $port_clocks $port]] {
@@ -196,7 +229,7 @@ switch $step {
             }
         }
         set checks {}
-        foreach scene [lmap suffix $view_corners {lindex [split $suffix _] 0}] {
+        foreach scene [dict keys $scenes] {
             foreach clock [dict keys $periods] {
                 set period [dict get $periods $clock]
                 set clocked [lmap port [dict keys $port_clocks] {
@@ -255,8 +288,8 @@ switch $step {
                     }
                 }
                 dict set checks $scene $clock $worst
-                lappend summary [format "%-4s %-8s setup %6.3f ns (%s), hold %6.3f ns (%s), clock to output %.3f to %.3f ns (%s)" \
-                    $scene $clock {*}[dict get $worst setup] {*}[dict get $worst hold] \
+                lappend summary [format "%-5s %-4s %-8s setup %6.3f ns (%s), hold %6.3f ns (%s), clock to output %.3f to %.3f ns (%s)" \
+                    $mode $scene $clock {*}[dict get $worst setup] {*}[dict get $worst hold] \
                     [lindex [dict get $worst min] 0] {*}[dict get $worst max]]
             }
         }
@@ -270,14 +303,112 @@ switch $step {
             }
         }
 
+        # Port slack with the delivered budgets
+        # The budgets count from the clock at a register inside the block,
+        # which the model does not show. Each budget is therefore moved by
+        # that register's clock arrival in the flat timing of the views: late
+        # for an input's -max and early for its -min, and the other way round
+        # for outputs, whose register captures. Crossings, which the block
+        # bounds by exceptions, are not timed here.
+        set flat {}
+        set arrivals {}
+        foreach record $records {
+            switch [lindex $record 0] {
+                slack {
+                    lassign $record kind scene side group slack
+                    dict set flat $scene $group $side block $slack
+                }
+                port {
+                    lassign $record kind scene side group direction slack
+                    dict set flat $scene $group $side $direction $slack
+                }
+                reference {
+                    lassign $record kind clock scene pin early late
+                    dict set arrivals $scene $clock [list $early $late]
+                }
+            }
+        }
+        set table [list "mode  corner clock      setup: block  ports  model   hold: block  ports  model"]
+        foreach scene [dict keys $scenes] {
+            if {![dict exists $arrivals $scene]} continue
+            constrain_clocks
+            foreach record $records {
+                switch [lindex $record 0] {
+                    uncertainty {
+                        lassign $record kind clock side value
+                        set_clock_uncertainty -$side $value [get_clocks $clock]
+                    }
+                    crossing {
+                        set_false_path -from [get_clocks [lindex $record 1]] -to [get_clocks [lindex $record 2]]
+                    }
+                    drive {
+                        lassign $record kind port cell pin
+                        set_driving_cell -lib_cell $cell -pin $pin [get_ports $port]
+                    }
+                    load {
+                        set_load [lindex $record 2] [get_ports [lindex $record 1]]
+                    }
+                }
+            }
+            set placed {}
+            foreach record $records {
+                if {[lindex $record 0] ne "delay"} continue
+                lassign $record kind direction port clock side budget
+                lassign {0 0} early late
+                if {[dict exists $arrivals $scene $clock]} {
+                    lassign [dict get $arrivals $scene $clock] early late
+                }
+                if {$direction eq "input"} {
+                    set value [expr {$budget + ($side eq "max" ? $late : $early)}]
+                } else {
+                    set value [expr {$budget - ($side eq "max" ? $early : $late)}]
+                }
+                set flag [expr {[dict exists $placed $direction $port $side] ? "-add_delay" : ""}]
+                dict set placed $direction $port $side 1
+                set_${direction}_delay -clock $clock -$side {*}$flag $value [get_ports $port]
+            }
+            foreach clock [dict keys $periods] {
+                set row [format "%-5s %-6s %-8s" $mode $scene $clock]
+                foreach delay {max min} {
+                    set side [expr {$delay eq "max" ? "setup" : "hold"}]
+                    set model {}
+                    foreach ends [list \
+                            [find_timing_paths -path_group [list $clock] -from [all_inputs] -path_delay $delay -scenes $scene -sort_by_slack] \
+                            [find_timing_paths -path_group [list $clock] -to [all_outputs] -path_delay $delay -scenes $scene -sort_by_slack]] {
+                        if {[llength $ends]} {
+                            lappend model [get_property [lindex $ends 0] slack]
+                        }
+                    }
+                    set at_ports [lmap direction {input output} {
+                        expr {[dict exists $flat $scene $clock $side $direction] ? [dict get $flat $scene $clock $side $direction] : [continue]}
+                    }]
+                    set block [expr {[dict exists $flat $scene $clock $side block] ? [dict get $flat $scene $clock $side block] : ""}]
+                    append row "   "
+                    foreach values [list $block $at_ports $model] width {12 6 6} {
+                        set figure -
+                        if {[llength $values]} {
+                            set figure [format %.3f [tcl::mathfunc::min {*}$values]]
+                        }
+                        append row [format " %*s" $width $figure]
+                    }
+                }
+                lappend table $row
+            }
+        }
+
         foreach line $summary {
             puts "views: $line"
         }
+        puts [join $table \n]
         if {[llength $faults]} {
             puts [join $faults \n]
             flow_stop "[llength $faults] faults in the views"
         }
-        set file [open [file join $results views.check] w]
+        file mkdir [file join $results views_check]
+        set file [open [file join $results views_check $mode.slack] w]
+        puts $file [join $table \n]
+        close $file
+        set file [open [file join $results views_check $mode.check] w]
         puts $file [join $summary \n]
         close $file
     }
