@@ -220,7 +220,7 @@ proc repair_hold {} {
     unset_clock_uncertainty -hold $pins
 }
 
-proc worst_slack {delay scenes} {
+proc worst_scene_slack {delay scenes} {
     tcl::mathfunc::min {*}[lmap scene $scenes {
         get_property [lindex [find_timing_paths -path_delay $delay -scenes $scene -sort_by_slack] 0] slack
     }]

@@ -21,8 +21,8 @@ proc wire_shapes {} {
 }
 
 extract_for_timing 5_route
-set setup_before [worst_slack max $scenes]
-set hold_before [worst_slack min $scenes]
+set setup_before [worst_scene_slack max $scenes]
+set hold_before [worst_scene_slack min $scenes]
 set cells_before [lmap inst [$block getInsts] { $inst getName }]
 set wires_before [wire_shapes]
 puts [format "eco: before, setup worst %.3f ns, hold worst %.3f ns" $setup_before $hold_before]
@@ -133,8 +133,8 @@ foreach line [list \
     "cells inserted [tcl::mathop::+ 0 {*}[dict values $added]] ([join [lmap {master count} $added { list $count $master }] {, }])" \
     "buffers ahead of SRAM clock pins $sram_routed_delays" \
     "nets rerouted $rerouted of [dict size $wires_after]" \
-    [format "setup worst before %.3f ns, after %.3f ns" $setup_before [worst_slack max $scenes]] \
-    [format "hold worst before %.3f ns, after %.3f ns" $hold_before [worst_slack min $scenes]]] {
+    [format "setup worst before %.3f ns, after %.3f ns" $setup_before [worst_scene_slack max $scenes]] \
+    [format "hold worst before %.3f ns, after %.3f ns" $hold_before [worst_scene_slack min $scenes]]] {
     puts "eco: $line"
     puts $report $line
 }

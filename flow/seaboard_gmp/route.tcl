@@ -36,8 +36,8 @@ if {[catch {global_route -end_incremental -congestion_report_file $congestion_re
 # logic rather than routing, so the flow stops ahead of detailed routing.
 estimate_parasitics -global_routing
 set setup_limit -0.30
-set setup_worst [worst_slack max $scenes]
-puts [format "global route: setup worst %.3f ns, hold worst %.3f ns" $setup_worst [worst_slack min $scenes]]
+set setup_worst [worst_scene_slack max $scenes]
+puts [format "global route: setup worst %.3f ns, hold worst %.3f ns" $setup_worst [worst_scene_slack min $scenes]]
 write_db [file join $results 5_1_global_route.odb]
 if {$setup_worst < $setup_limit} {
     flow_stop [format "setup misses by %.3f ns on global routes" [expr {-$setup_worst}]]
