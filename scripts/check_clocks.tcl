@@ -286,7 +286,7 @@ proc port_path_registers {ends side} {
     foreach end $ends {
         set start_clock [get_property $end startpoint_clock]
         set end_clock [get_property $end endpoint_clock]
-        if {$start_clock eq "NULL" || $end_clock eq "NULL"} continue
+        if {$start_clock in {"" NULL} || $end_clock in {"" NULL}} continue
         set clock [get_name $start_clock]
         if {[get_name $end_clock] ne $clock || ![dict exists $::port_registers $clock]} continue
         set name [get_full_name [get_cells -of_objects [get_property $end $side]]]

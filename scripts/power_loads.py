@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Power of the routed block at full load, partial load and idle, from the testbench's runs."""
+"""Power of the routed block at full load, partial load and idle, from the testbench's runs, at two corners."""
 
 import argparse
 import concurrent.futures
@@ -23,6 +23,17 @@ BENCH = ["tb/seaboard_gmp_tb.sv", "tests/power/power_tb.sv"]
 MACROS = ["RM_IHPSG13_1P_512x64_c2_bm_bist", "RM_IHPSG13_2P_512x32_c2_bm_bist"]
 DUT = "power_tb.bench.dut"
 
+# Corners of the analysis
+# The targets are judged at the slow corner, and the typical figures are
+# printed beside them. The kit's extraction rules are nominal, so the slow
+# corner takes their wire capacitance times 1.12 for max RC, as the timing
+# sign-off does.
+CORNERS = {
+    "slow": {"suffix": "slow_1p08V_125C", "capacitance": 1.12, "label": "slow corner (1.08 V, 125 C, max RC)"},
+    "typical": {"suffix": "typ_1p20V_25C", "capacitance": 1.0, "label": "typical corner (1.20 V, 25 C, nominal RC)"},
+}
+JUDGED = "slow"
+
 
 class StepFailed(Exception):
     pass
@@ -37,8 +48,6 @@ def kit_paths():
     cells = kit / "sg13g2_stdcell"
     sram = kit / "sg13g2_sram"
     paths = {
-        "cell_lib": cells / "lib" / "sg13g2_stdcell_typ_1p20V_25C.lib",
-        "macro_libs": [sram / "lib" / f"{macro}_typ_1p20V_25C.lib" for macro in MACROS],
         "tech_lef": platform / "lef" / "sg13g2_tech.lef",
         "cell_lef": platform / "lef" / "sg13g2_stdcell.lef",
         "macro_lefs": [sram / "lef" / f"{macro}.lef" for macro in MACROS],
@@ -48,10 +57,16 @@ def kit_paths():
             "RM_IHPSG13_1P_core_behavioral_bm_bist.v", "RM_IHPSG13_1P_512x64_c2_bm_bist.v",
             "RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v", "RM_IHPSG13_2P_512x32_c2_bm_bist.v")],
     }
+    for corner, setting in CORNERS.items():
+        paths[corner] = {
+            "cell_lib": cells / "lib" / f"sg13g2_stdcell_{setting['suffix']}.lib",
+            "macro_libs": [sram / "lib" / f"{macro}_{setting['suffix']}.lib" for macro in MACROS],
+        }
     for value in paths.values():
-        for path in value if isinstance(value, list) else [value]:
-            if not path.is_file():
-                raise StepFailed(f"missing kit file {path}")
+        for path in value.values() if isinstance(value, dict) else [value]:
+            for item in path if isinstance(path, list) else [path]:
+                if not item.is_file():
+                    raise StepFailed(f"missing kit file {item}")
     return paths
 
 
@@ -378,6 +393,7 @@ def write_saif(design, counts, saif, period_ns):
 # Power
 
 POWER_SCRIPT = """\
+set_thread_count {threads}
 read_lef {tech_lef}
 read_lef {cell_lef}
 {macro_lefs}
@@ -396,9 +412,35 @@ read_sdc {sdc}
 """
 
 EXTRACTION = """\
-define_process_corner -ext_model_index 0 X
+define_process_corner -ext_model_index 0 {corner}
 extract_parasitics -ext_model_file {rules}
 write_spef {spef}
+# Nodes of a net that shares its name with an instance read as unknown pins
+suppress_message STA 1652
+read_spef {spef}"""
+
+# The capacitance unit of the SPEF carries the corner's scale
+SCALED_EXTRACTION = """\
+define_process_corner -ext_model_index 0 {corner}
+extract_parasitics -ext_model_file {rules}
+write_spef {nominal}
+set input [open {nominal}]
+set output [open {spef} w]
+set scaled 0
+while {{[gets $input line] >= 0}} {{
+    if {{[regexp {{^\\*C_UNIT (\\S+) (\\S+)$}} $line - value unit]}} {{
+        puts $output "*C_UNIT [expr {{$value * {capacitance}}}] $unit"
+        set scaled 1
+        break
+    }}
+    puts $output $line
+}}
+fcopy $input $output
+close $input
+close $output
+if {{!$scaled}} {{
+    error "{nominal} has no C_UNIT line"
+}}
 # Nodes of a net that shares its name with an instance read as unknown pins
 suppress_message STA 1652
 read_spef {spef}"""
@@ -420,48 +462,67 @@ def annotated_share(path):
     return (total - int(counts["unannotated"])) / total
 
 
-def measure_power(kit, args, activities, out):
-    if args.spef:
-        parasitics = f"read_spef {args.spef}"
+def measure_corner(kit, args, activities, out, corner):
+    """Power of the three loads at one corner, in one session of the layout tool."""
+    views = kit[corner]
+    folder = out / corner
+    folder.mkdir(exist_ok=True)
+    capacitance = CORNERS[corner]["capacitance"]
+    if corner in args.spef:
+        parasitics = f"read_spef {args.spef[corner]}"
+    elif capacitance == 1.0:
+        parasitics = EXTRACTION.format(corner=corner, rules=kit["rules"], spef=folder / "final.spef")
     else:
-        parasitics = EXTRACTION.format(rules=kit["rules"], spef=out / "final.spef")
-    loads = "\n".join(LOAD.format(load=load, activity=activities[load], annotation=out / f"{load}.annotation.txt",
-                                  report=out / f"{load}.power.json") for load in LOADS)
+        parasitics = SCALED_EXTRACTION.format(corner=corner, rules=kit["rules"], nominal=folder / "nominal.spef",
+                                              spef=folder / "final.spef", capacitance=capacitance)
+    loads = "\n".join(LOAD.format(load=load, activity=activities[load],
+                                  annotation=folder / f"{load}.annotation.txt",
+                                  report=folder / f"{load}.power.json") for load in LOADS)
     script = POWER_SCRIPT.format(
-        tech_lef=kit["tech_lef"], cell_lef=kit["cell_lef"],
+        threads=args.jobs, tech_lef=kit["tech_lef"], cell_lef=kit["cell_lef"],
         macro_lefs="\n".join(f"read_lef {path}" for path in kit["macro_lefs"]),
-        cell_lib=kit["cell_lib"],
-        macro_libs="\n".join(f"read_liberty {path}" for path in kit["macro_libs"]),
+        cell_lib=views["cell_lib"],
+        macro_libs="\n".join(f"read_liberty {path}" for path in views["macro_libs"]),
         def_file=args.def_file, sdc=args.sdc, parasitics=parasitics, loads=loads)
-    (out / "power.tcl").write_text(script)
+    (folder / "power.tcl").write_text(script)
     for load in LOADS:
-        (out / f"{load}.power.json").unlink(missing_ok=True)
+        (folder / f"{load}.power.json").unlink(missing_ok=True)
 
     start = time.time()
-    log = out / "power.log"
-    status = run(["openroad", "-no_splash", "-threads", str(args.jobs), "-exit", str(out / "power.tcl")], log,
-                 timeout=1200)
+    log = folder / "power.log"
+    status = run([*shlex.split(args.layout_tool), str(folder / "power.tcl")], log, timeout=1200)
     text = log.read_text(errors="replace")
-    errors = re.findall(r"^\[ERROR .*$", text, re.M)
+    errors = re.findall(r"^\[ERROR .*$|^Error: .*$", text, re.M)
     if status != 0 or errors:
-        raise StepFailed(f"the power analysis failed (status {status}); see {log}\n"
+        raise StepFailed(f"the power analysis at the {corner} corner failed (status {status}); see {log}\n"
                          + ("\n".join(errors[:5]) or tail(log)))
-    print(f"power: analysis took {time.time() - start:.0f} s")
 
     results = {}
     for load in LOADS:
-        report = out / f"{load}.power.json"
+        report = folder / f"{load}.power.json"
         if not report.is_file():
-            raise StepFailed(f"no power report for {load}; see {log}")
+            raise StepFailed(f"no power report for {load} at the {corner} corner; see {log}")
         groups = json.loads(report.read_text())
         total = groups["Total"]["total"]
         macro = groups["Macro"]["total"]
         pad = groups["Pad"]["total"]
-        share = annotated_share(out / f"{load}.annotation.txt")
+        share = annotated_share(folder / f"{load}.annotation.txt")
         if share is None:
-            raise StepFailed(f"the activity annotation of {load} can't be read; see {out / load}.annotation.txt")
+            raise StepFailed(f"the activity annotation of {load} can't be read; "
+                             f"see {folder / load}.annotation.txt")
         results[load] = {"total": total * 1e3, "cells": (total - macro - pad) * 1e3, "macros": macro * 1e3,
                          "annotated": share}
+    return results, time.time() - start
+
+
+def measure_power(kit, args, activities, out):
+    """The corners run side by side, each in a session of its own."""
+    results = {}
+    with concurrent.futures.ThreadPoolExecutor(max_workers=len(CORNERS)) as pool:
+        runs = {corner: pool.submit(measure_corner, kit, args, activities, out, corner) for corner in CORNERS}
+        for corner in CORNERS:
+            results[corner], seconds = runs[corner].result()
+            print(f"power: analysis at the {CORNERS[corner]['label']} took {seconds:.0f} s")
     return results
 
 
@@ -469,14 +530,17 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--netlist", required=True, type=Path, help="final netlist")
     parser.add_argument("--def", dest="def_file", required=True, type=Path, help="final DEF")
-    parser.add_argument("--spef", type=Path, help="parasitics of the final layout; extracted afresh if left out")
+    parser.add_argument("--spef", action="append", default=[], metavar="CORNER=FILE",
+                        help="parasitics of the final layout at one corner; a corner without one is extracted afresh")
     parser.add_argument("--sdc", default=ROOT / "constraints" / "seaboard_gmp.sdc", type=Path)
     parser.add_argument("--compile", default="",
                         help="command that compiles a two-state model with Verilator's options, "
                              "to which the top, the build folder and the sources are added")
     parser.add_argument("--out", default=Path("build/power"), type=Path)
     parser.add_argument("--period-ns", default="8.695", help="proc_clk period of the runs")
-    parser.add_argument("--jobs", default=2, type=int)
+    parser.add_argument("--layout-tool", default="",
+                        help="command that runs a Tcl script in the place-and-route tool, to which the script is added")
+    parser.add_argument("--jobs", default=2, type=int, help="simulations at once, and threads of each power analysis")
     parser.add_argument("--activity", action="append", default=[], metavar="LOAD=FILE",
                         help="take this SAIF for a load instead of simulating it")
     args = parser.parse_args()
@@ -485,11 +549,19 @@ def main():
     out.mkdir(parents=True, exist_ok=True)
     try:
         kit = kit_paths()
-        for path in (args.netlist, args.def_file, args.sdc, args.spef):
-            if path is not None and not path.is_file():
+        if not args.layout_tool:
+            raise StepFailed("no --layout-tool command for the power analysis")
+        spef = {}
+        for item in args.spef:
+            corner, _, file = item.partition("=")
+            if corner not in CORNERS or not Path(file).is_file():
+                raise StepFailed(f"--spef {item}: not a corner ({', '.join(CORNERS)}) and an existing file")
+            spef[corner] = Path(file).resolve()
+        args.spef = spef
+        for path in (args.netlist, args.def_file, args.sdc):
+            if not path.is_file():
                 raise StepFailed(f"missing input {path}")
         args.def_file, args.sdc = args.def_file.resolve(), args.sdc.resolve()
-        args.spef = args.spef.resolve() if args.spef else None
 
         activities = {}
         for item in args.activity:
@@ -519,27 +591,34 @@ def main():
         print(f"POWER FAIL: {failure}")
         return 1
 
-    print(f"{'load':<10}{'total mW':>10}{'cells mW':>10}{'macros mW':>11}{'annotated':>11}")
-    for load in LOADS:
-        result = results[load]
-        print(f"{load:<10}{result['total']:>10.2f}{result['cells']:>10.2f}{result['macros']:>11.2f}"
-              f"{result['annotated']:>10.1%}")
+    print(f"{'corner':<9}{'load':<10}{'total mW':>10}{'cells mW':>10}{'macros mW':>11}{'annotated':>11}")
+    for corner in CORNERS:
+        for load in LOADS:
+            result = results[corner][load]
+            print(f"{corner:<9}{load:<10}{result['total']:>10.2f}{result['cells']:>10.2f}{result['macros']:>11.2f}"
+                  f"{result['annotated']:>10.1%}")
 
-    full = results["workload"]
-    checks = [
-        ("idle cells / full-load cells", results["idle"]["cells"] / full["cells"], IDLE_LIMIT),
-        ("partial / full load", results["partial"]["total"] / full["total"], PARTIAL_LIMIT),
-    ]
+    # Limits at the judged corner, the other corner for information
     passed = True
-    for name, ratio, limit in checks:
-        verdict = "PASS" if ratio <= limit else "FAIL"
-        passed &= verdict == "PASS"
-        print(f"{verdict} {name}: {ratio:.1%} (at most {limit:.0%})")
-    for load in LOADS:
-        if results[load]["annotated"] < ANNOTATED_LEAST:
-            passed = False
-            print(f"FAIL {load}: activity on {results[load]['annotated']:.1%} of the pins "
-                  f"(at least {ANNOTATED_LEAST:.0%})")
+    for corner in CORNERS:
+        loads = results[corner]
+        full = loads["workload"]
+        checks = [
+            ("idle cells / full-load cells", loads["idle"]["cells"] / full["cells"], IDLE_LIMIT),
+            ("partial / full load", loads["partial"]["total"] / full["total"], PARTIAL_LIMIT),
+        ]
+        for name, ratio, limit in checks:
+            verdict = "PASS" if ratio <= limit else "FAIL"
+            if corner == JUDGED:
+                passed &= verdict == "PASS"
+            else:
+                verdict = "INFO"
+            print(f"{verdict} {name} at the {CORNERS[corner]['label']}: {ratio:.1%} (at most {limit:.0%})")
+        for load in LOADS:
+            if loads[load]["annotated"] < ANNOTATED_LEAST:
+                passed = False
+                print(f"FAIL {load} at the {CORNERS[corner]['label']}: activity on {loads[load]['annotated']:.1%} "
+                      f"of the pins (at least {ANNOTATED_LEAST:.0%})")
 
     (out / "power_loads.json").write_text(json.dumps(results, indent=2) + "\n")
     print("POWER PASS" if passed else "POWER FAIL")

@@ -7,6 +7,10 @@ CLOCKS_DEF ?= $(FLOW_DIR)/6_final.def
 CLOCKS_SPEF ?= $(FLOW_DIR)/6_final.spef
 CLOCKS_FLOORPLAN_DEF ?= $(FLOW_DIR)/2_1_floorplan.def
 CLOCKS_SCRIPT := scripts/check_clocks.tcl
+# The open timer runs this check. The place-and-route tool keeps each clock
+# pin's arrivals for the slow corner alone, so the fast-corner figures would
+# be missing.
+CLOCKS_TIMER := openroad -no_splash -exit
 
 # Bounds that no layout meets, one for each kind of figure
 CLOCKS_TIGHT := CLOCKS_UTILIZATION_TARGET=60 CLOCKS_SKEW_LIMIT=0.001 \
@@ -19,7 +23,7 @@ CLOCKS_KINDS := floorplan-utilization skew sram ports ungated
 define clocks_run
 FLOW_THREADS=$(CLOCKS_THREADS) CLOCKS_DEF=$(CLOCKS_DEF) CLOCKS_SPEF=$(CLOCKS_SPEF) \
 	CLOCKS_FLOORPLAN_DEF=$(CLOCKS_FLOORPLAN_DEF) $(2) \
-	openroad -no_splash -exit $(CLOCKS_SCRIPT) > $(1) 2>&1
+	$(CLOCKS_TIMER) $(CLOCKS_SCRIPT) > $(1) 2>&1
 endef
 
 clocks_figures = grep -h "^\(PASS\|FAIL\|INFO\) \|^[0-9]* passed, [0-9]* failed$$" $(1) || tail -n 20 $(1)

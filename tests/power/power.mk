@@ -1,10 +1,11 @@
-# Power at full load, partial load and idle, from the testbench's runs on the final netlist
+# Power at full load, partial load and idle, from the testbench's runs on the final netlist, at two corners
 
 FLOW_DIR ?= build/flow
 POWER_DIR ?= build/power
 POWER_NETLIST ?= $(FLOW_DIR)/6_final.v
 POWER_DEF ?= $(FLOW_DIR)/6_final.def
-# Parasitics are extracted from the DEF unless a SPEF of the same layout is given
+# Parasitics are extracted from the DEF at each corner, unless a SPEF of the
+# same layout is given for it (slow=FILE typical=FILE)
 POWER_SPEF ?=
 POWER_JOBS ?= 2
 
@@ -12,8 +13,10 @@ ifndef SIMULATE_MODEL
 include tools/simulator.mk
 endif
 
+# The power analysis runs in the place-and-route tool (PNR, from the tools' make include)
 POWER_LOADS = python3 scripts/power_loads.py --netlist $(POWER_NETLIST) --def $(POWER_DEF) \
-	$(if $(POWER_SPEF),--spef $(POWER_SPEF)) --compile "$(SIMULATE_MODEL)" --jobs $(POWER_JOBS)
+	$(foreach item,$(POWER_SPEF),--spef $(item)) --compile "$(SIMULATE_MODEL)" --layout-tool "$(PNR)" \
+	--jobs $(POWER_JOBS)
 
 .PHONY: power-loads power-loads-bad
 
