@@ -116,6 +116,7 @@ check-floorplan-bad:
 -include tests/scan/scan.mk
 -include tests/clocks/clocks.mk
 -include tests/power/power.mk
+-include tests/paths/paths.mk
 
 .PHONY: model-test
 model-test:
@@ -178,14 +179,17 @@ endef
 # sign-off command and the project's own checks then judge the final views.
 # The sign-off configuration reads its views from build/flow.
 .PHONY: signoff signoff-run signoff-fourstate-netlist signoff-scan-sim signoff-check-floorplan
-SIGNOFF_CHECKS := signoff-run signoff-fourstate-netlist signoff-scan-sim signoff-check-floorplan check-clocks power-loads views feed-points-bad
+SIGNOFF_CHECKS := views signoff-run worst-paths equivalence-final signoff-fourstate-netlist signoff-scan-sim \
+	signoff-check-floorplan check-clocks power-loads feed-points-bad worst-paths-bad
+# A release run holds every bar; set SIGNOFF_FLAGS=--record to renew runs/signoff.csv instead.
+SIGNOFF_FLAGS ?= --release
 
 signoff:
 	@test "$(FLOW_DIR)" = build/flow || { echo "the sign-off configuration reads build/flow, not $(FLOW_DIR)"; exit 1; }
 	$(call run_steps,gds,$(SIGNOFF_CHECKS),fourstate)
 
 signoff-run: $(FLOW_DIR)/6_final.gds
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/full
+	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/full
 
 signoff-fourstate-netlist: $(FLOW_DIR)/6_final.v
 	@$(MAKE) --no-print-directory fourstate-netlist FOURSTATE_NETLIST=$<
