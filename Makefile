@@ -180,15 +180,15 @@ endef
 # The sign-off configuration reads its views from build/flow.
 .PHONY: signoff signoff-run signoff-fourstate-netlist signoff-scan-sim signoff-check-floorplan
 SIGNOFF_CHECKS := views signoff-run worst-paths equivalence-final signoff-fourstate-netlist signoff-scan-sim \
-	signoff-check-floorplan check-clocks power-loads feed-points-bad worst-paths-bad
+	signoff-check-floorplan check-clocks power-loads feed-points-bad worst-paths-bad fill-bad
 # A release run holds every bar; set SIGNOFF_FLAGS=--record to renew runs/signoff.csv instead.
 SIGNOFF_FLAGS ?= --release
 
 signoff:
 	@test "$(FLOW_DIR)" = build/flow || { echo "the sign-off configuration reads build/flow, not $(FLOW_DIR)"; exit 1; }
-	$(call run_steps,gds,$(SIGNOFF_CHECKS),fourstate)
+	$(call run_steps,fill,$(SIGNOFF_CHECKS),fourstate)
 
-signoff-run: $(FLOW_DIR)/6_final.gds
+signoff-run: $(FLOW_DIR)/6_final_filled.gds
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/full
 
 signoff-fourstate-netlist: $(FLOW_DIR)/6_final.v

@@ -61,8 +61,32 @@ $(FLOW_DIR)/6_final.gds: $(FLOW_DIR)/stamps/gds.sha
 	echo "6_final_gds: $$(( $$(date +%s) - start )) s"
 	@grep -h "^gds:" $(FLOW_DIR)/logs/6_final_gds.log
 
-.PHONY: cts route eco final gds
+# Fill
+# Activ and metal fill are added to the merged GDS alone, and sign-off reads
+# the filled copy.
+$(FLOW_DIR)/stamps/fill.sha: $(FLOW_DIR)/6_final.gds flow/fill.py FORCE
+	$(content_stamp)
+
+$(FLOW_DIR)/6_final_filled.gds: $(FLOW_DIR)/stamps/fill.sha
+	@mkdir -p $(FLOW_DIR)/logs
+	@rm -f $@
+	@start=$$(date +%s); \
+	$(PYTHON_EXE) flow/fill.py $(FLOW_DIR)/6_final.gds --output $@ $(addprefix --macro ,$(KIT_MACROS)) --threads 4 \
+		> $(FLOW_DIR)/logs/6_final_fill.log 2>&1 \
+		|| { tail -n 20 $(FLOW_DIR)/logs/6_final_fill.log; rm -f $@; exit 1; }; \
+	echo "6_final_fill: $$(( $$(date +%s) - start )) s"
+	@grep -h "^fill:" $(FLOW_DIR)/logs/6_final_fill.log
+
+# The density check must refuse the GDS before fill
+fill-bad: $(FLOW_DIR)/6_final.gds
+	@if $(PYTHON_EXE) flow/fill.py $< $(addprefix --macro ,$(KIT_MACROS)) > $(FLOW_DIR)/fill_bad.txt 2>&1; then \
+		cat $(FLOW_DIR)/fill_bad.txt; echo "the GDS without fill met the density targets"; exit 1; fi
+	@echo "the GDS without fill missed the density targets as expected:"
+	@tail -n 1 $(FLOW_DIR)/fill_bad.txt
+
+.PHONY: cts route eco final gds fill fill-bad
 cts: $(FLOW_DIR)/4_cts.odb
 route: $(FLOW_DIR)/5_route.odb
 eco final: $(FLOW_DIR)/6_final.odb
 gds: $(FLOW_DIR)/6_final.gds
+fill: $(FLOW_DIR)/6_final_filled.gds

@@ -102,6 +102,11 @@ $(VIEWS_DIR)/seaboard_gmp.%: $(FLOW_DIR)/6_final.%
 	@mkdir -p $(@D)
 	cp $< $@
 
+# The layout is handed off filled
+$(VIEWS_DIR)/seaboard_gmp.gds: $(FLOW_DIR)/6_final_filled.gds
+	@mkdir -p $(@D)
+	cp $< $@
+
 # Check of the abstract and the models
 # The abstract is read with the kit's technology LEF, and each mode's models
 # into one corner each. A top of one instance is timed against them with the

@@ -5,7 +5,7 @@ design = "design.json"
 [files]
 synth = "build/flow/1_synth.v"
 def = "build/flow/6_final.def"
-gds = "build/flow/6_final.gds"
+gds = "build/flow/6_final_filled.gds"
 
 # Memories
 [[macro]]
@@ -73,3 +73,40 @@ reason = "the slave tells a transfer from an idle or busy cycle by HTRANS[1] alo
 # Power from the full-load run
 [power]
 workload = "test=workload"
+
+# The kit's density rules, on the filled GDS
+[decks]
+density = true
+
+# Hand-off views kept in the repository
+[[rebuilt]]
+committed = "views/seaboard_gmp.lef"
+built = "build/flow/views/seaboard_gmp.lef"
+
+[[rebuilt]]
+committed = "views/seaboard_gmp.sdc"
+built = "build/flow/views/seaboard_gmp.sdc"
+
+[[rebuilt]]
+committed = "views/seaboard_gmp_shift.sdc"
+built = "build/flow/views/seaboard_gmp_shift.sdc"
+
+[[rebuilt]]
+committed = "views/seaboard_gmp_slow_1p08V_125C.lib"
+built = "build/flow/views/seaboard_gmp_slow_1p08V_125C.lib"
+
+[[rebuilt]]
+committed = "views/seaboard_gmp_typ_1p20V_25C.lib"
+built = "build/flow/views/seaboard_gmp_typ_1p20V_25C.lib"
+
+[[rebuilt]]
+committed = "views/seaboard_gmp_fast_1p32V_m40C.lib"
+built = "build/flow/views/seaboard_gmp_fast_1p32V_m40C.lib"
+
+[[rebuilt]]
+committed = "views/seaboard_gmp_shift_slow_1p08V_125C.lib"
+built = "build/flow/views/seaboard_gmp_shift_slow_1p08V_125C.lib"
+
+[[rebuilt]]
+committed = "views/seaboard_gmp_shift_fast_1p32V_m40C.lib"
+built = "build/flow/views/seaboard_gmp_shift_fast_1p32V_m40C.lib"
