@@ -8,32 +8,41 @@ Seaboard-GMP is delivered as a hard macro of 3,466.56 x 1,152.90 um in IHP SG13G
 Views
 -----
 
-``make views`` writes the hand-off views under ``build/flow/views/`` from the routed block.
+``make views`` writes the hand-off views under ``build/flow/views/`` from the routed block. The text
+views that a chip team takes (the abstract, the five timing models and both constraint files) are
+also kept under ``views/``, and sign-off holds each equal to the one just built. The layout, netlist
+and parasitics are built only, and the release record lists their SHA-256 sums.
 
 .. list-table::
    :header-rows: 1
 
    * - View
      - File
-   * - Layout
+   * - Layout, filled
      - ``seaboard_gmp.gds``
    * - Abstract
      - ``seaboard_gmp.lef``
-   * - Timing, slow, typical and fast
+   * - Timing, functional mode, slow, typical and fast
      - ``seaboard_gmp_slow_1p08V_125C.lib``, ``seaboard_gmp_typ_1p20V_25C.lib``,
        ``seaboard_gmp_fast_1p32V_m40C.lib``
+   * - Timing, shift mode, slow and fast
+     - ``seaboard_gmp_shift_slow_1p08V_125C.lib``, ``seaboard_gmp_shift_fast_1p32V_m40C.lib``
    * - Netlist and parasitics
      - ``seaboard_gmp.v``, ``seaboard_gmp.spef``
    * - Constraints, functional and shift
      - ``seaboard_gmp.sdc``, ``seaboard_gmp_shift.sdc``
 
-The timing views were written each in a session with only its own corner loaded, from a copy of the
-constraints without the driving cell, so that the chip's own drivers are not counted twice. They
-carry the functional mode only, and their arcs include the block's clock tree, so read them with
-propagated clocks and one corner per session. The model leaves out the 18.695 ns bound on
-``hresetn`` into proc_clk, so a top times that input as an ordinary one-cycle path. The constraints
-take their port budgets from the sign-off command's helper (``/opt/signoff/sdc.tcl``), which the
-integrating flow must also have.
+Each timing model was written in a session with only its own corner loaded, from the mode's
+delivered constraints without the driving cell, so that the chip's own drivers are not counted
+twice. The arcs include the block's clock tree, so read the models with propagated clocks, one
+corner per session, and drive and load the ports as the constraints do. The functional model leaves
+out the 18.695 ns bound on ``hresetn`` into proc_clk, so a top times that input as an ordinary
+one-cycle path.
+
+The delivered constraints are plain SDC, written from the routed layout. The port budgets count from
+the clock at one named register of each clock, whose arrival is the mean over the port registers,
+so the files need nothing but the netlist and the kit's Liberty. A check reads each file into a
+fresh timer session with only the views and the kit, and its slack equals the flow's.
 
 Pins
 ----
@@ -111,5 +120,11 @@ The supply pins are vertical TopMetal1 straps, VDD and VSS, 2.2 um wide, alterna
 assumes horizontal TopMetal2 straps every 100 um, alternating VDD and VSS, so each net is fed at the
 crossings every 200 um up the block. ``signoff/seaboard_gmp.feeds.toml`` lists those feed points and
 ``scripts/feed_points.py`` makes it from the routed layout. A chip with a coarser TopMetal2 pitch must
-run the analysis again with its own feed points. The block's share of the IR-drop budget is 3% per
-rail.
+run the analysis again with its own feed points.
+
+The drops of the chip's grid and of the block's grid add, so the 3% static-drop limit per rail is
+shared out between them. The block takes 1% per rail (12 mV at 1.2 V), from its TopMetal1 pins down
+to the cells, and leaves 2% to the chip's grid from the bumps to those pins. Sign-off measured
+0.095% (1.14 mV) in the block, at the typical corner with the full-load run's power and each rail
+fed as ideal sources at the assumed TopMetal2 crossings. The block's sign-off limit stays at 3%, and
+the 1% share is the figure that the chip's analysis should add to its own.

@@ -19,9 +19,12 @@ Dwell geometry
 
 ``DOPPLER_BINS`` (N) is the top-level parameter. A dwell is N pulses of G = 2048 / N range gates,
 so it always holds 2,048 samples and the stream is always one cell per cycle. N may be 8, 16 or 32.
-N is set to the value that comes nearest 32,000 placed cells. The first synthesis of the full RTL
-gave 37,090 cells at 8 bins, 42,191 at 16 and 48,984 at 32, before the scan-enable tree, hold
-buffers and clock trees of the layout, so the block is built with N = 8: 8 pulses of 256 gates.
+The plan estimated about 32,000 placed cells, and N was to be the value that comes nearest to it.
+The first synthesis of the full RTL gave 37,090 cells at 8 bins, 42,191 at 16 and 48,984 at 32, so
+every value lies above the estimate and the block is built with the smallest, N = 8: 8 pulses of
+256 gates. The layout adds the scan-enable tree (1,311 buffers), the clock trees (about 3,000
+buffers), repair buffers and about 1,500 hold buffers, and the routed block of run ``full`` has
+47,012 placed cells. The function is the same at every N.
 
 Within a dwell, sample k = pulse · G + gate has an 11-bit index. Widths follow from N:
 log2(N) bits of pulse and bin, 11 - log2(N) bits of gate.
