@@ -44,6 +44,74 @@ the clock at one named register of each clock, whose arrival is the mean over th
 so the files need nothing but the netlist and the kit's Liberty. A check reads each file into a
 fresh timer session with only the views and the kit, and its slack equals the flow's.
 
+Fill
+----
+
+The block comes filled. ``flow/fill.py`` adds square and rectangular fill shapes on each layer's
+filler datatype in the block's top cell: Activ clear of every cell and SRAM, and Metal1 to Metal5
+and TopMetal1 at least 0.5 um (3.5 um on TopMetal1) from every drawn shape and 10 um from the
+SRAMs. The abstract obstructs every layer that the block uses, so the chip's fill does not enter
+it. Densities over the die after fill, from the fill script on the layout of this release:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Before fill
+     - After fill
+     - 800 um windows after fill
+     - Kit's range, global
+   * - Activ
+     - 32.8%
+     - 36.6%
+     - 32.9% to 38.2%
+     - 35% to 55%
+   * - GatPoly (no fill)
+     - 24.0%
+     - 24.0%
+     - 22.5% to 29.0%
+     - at least 15%
+   * - Metal1
+     - 25.8%
+     - 38.0%
+     - 35.4% to 39.2%
+     - 35% to 60%
+   * - Metal2
+     - 15.3%
+     - 38.0%
+     - 30.9% to 43.3%
+     - 35% to 60%
+   * - Metal3
+     - 18.2%
+     - 38.0%
+     - 31.1% to 42.7%
+     - 35% to 60%
+   * - Metal4
+     - 16.2%
+     - 38.0%
+     - 36.9% to 38.4%
+     - 35% to 60%
+   * - Metal5
+     - 10.0%
+     - 38.0%
+     - 35.5% to 46.8%
+     - 35% to 60%
+   * - TopMetal1
+     - 5.6%
+     - 29.9%
+     - 21.8% to 36.5%
+     - 25% to 70%
+   * - TopMetal2
+     - none
+     - none
+     - none
+     - 25% to 70%, the chip's
+
+TopMetal2 belongs to the chip, and the block draws nothing on it, so the kit's TM2.c rule fails on
+the block alone. The chip's TopMetal2 straps and fill must bring that layer to its density over the
+block's area. The block's timing was extracted without the fill, so the fill's coupling to the
+signal wires, which it keeps 0.5 um away, is not in the timing views.
+
 Pins
 ----
 

@@ -122,3 +122,12 @@ The compact placement is the best of the three on wire, power and slack, so the 
 is and the specification's Floorplan section now describes it: each bank's logic sits in a strip
 beside its macro, pulled toward the centre at the outer banks, and the east end of the band holds
 only bank 3's strips.
+
+After the split of the post-route stage
+---------------------------------------
+
+The layout of run ``closure`` (commit 99bd603 and later, 47,127 placed cells) has the same
+placement, since the stages up to routing did not change. Its table differs from the one above by
+a few cells per unit, from the repairs after routing, and by at most 2 um in any bank's offset:
+dwell banks +128, -56, -36 and -176 um, map banks +371, +120, -1 and -280 um. The floorplan check
+now holds each bank's named cells within its macro's width and within 150 um of its pin edge.
