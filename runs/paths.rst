@@ -151,6 +151,79 @@ Output ports differed more, by up to 0.18 ns in setup and 0.08 ns in hold, alway
 ``pc_ready`` (4.340 ns against sign-off's 4.482 ns) that timer takes the reference register's early
 clock arrival on the capture side of the output budget, where sign-off takes the late one.
 
+Run ``closure``
+---------------
+
+The same excerpt on the layout of run ``closure`` (the split flow with the post-route ECO stage, and
+fill), with that run's own parasitics. The paths are the same kind, and the margins moved by at
+most 0.18 ns.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 26 26 8 8 7 7 8
+
+   * - Path
+     - Start
+     - End
+     - Slack (ns)
+     - Levels (buffers)
+     - Cell (ns)
+     - Wire (ns)
+     - ``full`` (ns)
+   * - Setup, ``proc_clk``, functional
+     - ``u_map_bank1.u_sram.u_macro/A_DOUT[3]``
+     - ``u_map_bank1.read_data_q[3]/D``
+     - 0.870
+     - 1 (1)
+     - 7.113
+     - 0.007
+     - 0.861
+   * - Setup, ``hclk``, functional
+     - ``ahb_haddr[4]``
+     - ``u_regs.ahb_hrdata[18]/D``
+     - 5.338
+     - 9 (3)
+     - 3.583
+     - 0.043
+     - 5.162
+   * - Setup, ``proc_clk``, shift
+     - ``lockup_3/Q``
+     - ``u_cdc.copy_hold[156]/SCD``
+     - 18.680
+     - 0 (0)
+     - 0.510
+     - 0.005
+     - 18.713
+   * - Setup, ``hclk``, shift
+     - ``lockup_2/Q``
+     - ``u_cdc.u_reset_sync_proc_reset.stage1/SCD``
+     - 18.610
+     - 2 (0)
+     - 0.490
+     - 0.004
+     - 18.609
+   * - Hold, functional and shift
+     - ``scan_in[2]``
+     - ``u_cdc.u_reset_sync_hreset.stage1/SCD``
+     - 0.074
+     - 1 (1)
+     - 0.087
+     - 0.007
+     - 0.076
+   * - Hold into an SRAM, functional
+     - ``u_map_bank1.p3_sum[1]/Q``
+     - ``u_map_bank1.u_sram.u_macro/B_DIN[1]``
+     - 0.154
+     - 5 (3)
+     - 0.633
+     - 0.014
+     - 0.162
+
+What limits each path is as for ``full``. The SRAM read still takes most of the period, the
+``hclk`` path is address decoding behind the 10 ns input budget, and the hold paths are the scan
+inputs behind their port buffers and the SRAM data inputs behind their hold buffers. In shift mode
+the worst hold path is now the same ``scan_in[2]`` path as in the functional mode.
+
 Not covered
 -----------
 
