@@ -17,6 +17,8 @@ WINDOW = 800.0
 WINDOW_STEP = 400.0
 # Every target lies one point inside the kit's limit.
 MARGIN = 1.0
+# Least space between two fill tiles, over the kit's 0.42 um (MFil.b)
+FILL_SPACE = 0.45
 # Layers that mark a cell as holding devices: Activ, GatPoly, Cont, nSD:block,
 # pSD, TRANS, SalBlock, NWell, nBuLay, ThickGateOx and PWell:block
 DEVICE_LAYERS = {1, 5, 6, 7, 14, 26, 28, 31, 32, 44, 46}
@@ -216,8 +218,35 @@ def fill_boxes(layout, region, layer, pieces, wanted):
         remaining = left
         if sum(placed) >= 1.25 * wanted:
             break
+    # Snapping moves each tile by up to half a grid step, so tiles at the
+    # intended spacing stay within two steps of it.
+    boxes = spaced(boxes, max(dbu(FILL_SPACE), space - 2 * GRID))
+    placed = [0] * len(pieces.boxes)
+    for box in boxes:
+        placed[pieces.index(box)] += box.area()
     boxes.sort(key=lambda box: (box.bottom, box.left, box.top, box.right))
     return boxes, placed
+
+
+def spaced(boxes, space):
+    """The tiles less any that comes within space of one kept before it. Each
+    polygon of the free region gets its own tile offset, so tiles on either
+    side of a narrow gap in the region can lie closer than the tile spacing."""
+    bucket = 5 * space
+    kept = []
+    grid = {}
+    for box in boxes:
+        columns = range((box.left - space) // bucket, (box.right + space) // bucket + 1)
+        rows = range((box.bottom - space) // bucket, (box.top + space) // bucket + 1)
+        near = {index for column in columns for row in rows for index in grid.get((column, row), ())}
+        if any(max(other.left - box.right, box.left - other.right) < space and
+               max(other.bottom - box.top, box.bottom - other.top) < space for other in (kept[i] for i in near)):
+            continue
+        for column in range(box.left // bucket, box.right // bucket + 1):
+            for row in range(box.bottom // bucket, box.top // bucket + 1):
+                grid.setdefault((column, row), []).append(len(kept))
+        kept.append(box)
+    return kept
 
 
 def shares(pieces, drawn, placed, wanted):
