@@ -1,16 +1,17 @@
 name,figure,value
 seaboard_gmp,bench_drain_cycles,2102
 seaboard_gmp,bench_dwell_cycles,2048
-seaboard_gmp,cell_area_um2,925943
+seaboard_gmp,cell_area_um2,926523
 seaboard_gmp,core_area_um2,3.85728e+06
 seaboard_gmp,die_area_um2,3.9966e+06
+seaboard_gmp,die_aspect,3.00682
 seaboard_gmp,excepted_endpoints,448
 seaboard_gmp,exceptions,10
-seaboard_gmp,hold_slack_ns,0.075815
+seaboard_gmp,hold_slack_ns,0.074119
 seaboard_gmp,max_delays_ns,27.39
 seaboard_gmp,period_ns,8.695
-seaboard_gmp,power_mw,72.4076
-seaboard_gmp,setup_slack_ns,0.861015
+seaboard_gmp,power_mw,72.3873
+seaboard_gmp,setup_slack_ns,0.869575
 seaboard_gmp,synth_cells,37131
 seaboard_gmp,timed_endpoints,37461
-seaboard_gmp,wire_length_um,2.6801e+06
+seaboard_gmp,wire_length_um,2.6772e+06
