@@ -137,3 +137,69 @@ rebuilt from the RTL to GDS in 55 s and came out the same as for ``full``: the r
    == views passed, 9 s
    == fourstate passed, 1 s
    9 passed, 0 failed
+
+``closure``
+-----------
+
+``signoff run signoff/seaboard_gmp.toml --record -j 8`` on the layout of commit 99bd603: the split
+flow with the post-route ECO stage, the filled GDS, the kit's density rules, the committed views
+compared with the built ones, and the outline limits. It took 61 minutes, 48 of them in DRC.
+
+.. code-block:: text
+
+   PASS  rebuilt      8 of 8 items passed, 2 s
+   PASS  slack        36 of 36 items passed, 144 s
+   PASS  rtl          7 of 7 items passed, 577 s
+           note: not a full proof: 492 of 26904 compare points rest on 20000 random cycles
+   PASS  ir           2 of 2 items passed, 742 s
+   PASS  lvs          11 of 11 items passed, 749 s
+   PASS  mutants      2 of 2 items passed, 1273 s
+   FAIL  drc          3 of 8 items passed, 3660 s
+           fail rule/M2Fil.b: 110 of 'Min. Metal2:filler space = 0.42' at (1886.40, 610.45) ...
+           fail rule/M3Fil.b: 12 of 'Min. Metal3:filler space = 0.42' ...
+           fail rule/M4Fil.b: 3 of 'Min. Metal4:filler space = 0.42' ...
+           fail rule/M5Fil.b: 1 of 'Min. Metal5:filler space = 0.42' ...
+           fail rule/TM2.c: 1 of '5.25. TM2.c: Min. global TopMetal2 density [%]: 25.00.' [open: tool: ...]
+   PASS  goals        5 of 5 items passed, 0 s
+   N/A   record       16 figures were written to runs/signoff.csv, not compared
+   SIGNOFF FAIL seaboard_gmp (not signed off): 29 passed; failed: drc
+
+The fill script placed tiles in each polygon of the free region at that polygon's own offset, so
+tiles on either side of a narrow gap in the region came as close as 0.06 um. The kit's main fill
+rules, which the fill had been checked against, do not include MnFil.b, and only the extra rules
+found it. Commit 77233fb drops any tile that comes within 0.45 um of one kept before it. A space
+check of every filler layer then found no pair under 0.42 um in the new GDS, against 118 on Metal2
+and 14 on Metal3 in the old one, and the densities moved by under 0.01 points. TM2.c is the open item
+of ``signoff/pending``: the block leaves TopMetal2 to the chip. Every other figure comes from the
+DEF and the netlist, which the fix does not touch, so ``runs/signoff.csv`` keeps this run's figures.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ``full``
+     - ``closure``
+   * - Setup slack, slow (ns)
+     - 0.861
+     - 0.870
+   * - Hold slack, fast (ns)
+     - 0.076
+     - 0.074
+   * - Clock skew (ns)
+     - 0.286
+     - 0.323
+   * - Placed cells
+     - 47,012
+     - 47,127
+   * - Utilization
+     - 55.2%
+     - 55.2%
+   * - Control mutants caught
+     - 90.0%
+     - 95.0%
+   * - IR drop at the chip's crossings
+     - 0.095%
+     - 0.095%
+   * - DRC markers (density not run in ``full``)
+     - 0
+     - 127 (126 fill spacing, TM2.c)

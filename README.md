@@ -6,63 +6,90 @@ derotates them against the clutter Doppler, corner-turns each dwell through four
 Doppler FFTs, forms the monopulse ratio and angle of every Doppler cell, and accumulates each cell's
 power with bilinear weights into a 64 x 32 map tile held in four two-port SRAM banks. Finished tiles
 drain to the map memory controller over a 128-bit stream. A host programs it over AHB-Lite. The
-design is built with `DOPPLER_BINS` = 8 (8 pulses of 256 gates a dwell), has 47,012 placed cells
+design is built with `DOPPLER_BINS` = 8 (8 pulses of 256 gates a dwell), has 47,127 placed cells
 and eight SRAMs, fine-grained clock gating, operand isolation and eight scan chains.
 
 ![Routed layout](doc/layout.png)
 
 The layout is 3,466.56 x 1,152.90 um: dwell banks along the south edge, map banks along the north
-edge, logic in the band between them.
+edge, and the logic in the band between them, placed along the data flow. Each bank's logic sits in
+a strip beside its macro, and the east end of the band holds only bank 3's strips
+(`runs/placement_units.rst`).
+
+## Release 1.0
+
+Release 1.0 is built from this commit (tag `v1.0`): `make signoff` from a clean checkout with an
+empty build folder, and a whole sign-off run with the kit's extra DRC rules on the same layout. The
+commits that follow record both runs in `runs/signoff.rst` and give their figures here.
 
 ## Targets and results
 
-Figures are from the sign-off run `full` on commit 8810439 unless the row says otherwise (slow
+Figures are from the sign-off run `closure` on the layout of commit 99bd603, whose figures `runs/signoff.csv` holds, unless the row says otherwise (slow
 corner 1.08 V 125 C, hold also at the fast corner 1.32 V -40 C).
 
 | Target | Limit | Result | Status |
 |---|---|---|---|
-| Setup, both clocks, both modes | slack >= 0 | +0.861 ns (proc_clk, func, slow) | met |
-| Hold, both modes, all corners | slack >= 0 | +0.076 ns (fast) | met |
-| Static IR drop per rail | 3% | 0.095% (1.14 mV) | met |
-| Idle standard-cell power against full load | 15% | 6.7% (3.97 of 58.93 mW) | met |
-| Partial-load power against full load | 55% | 40.4% (35.87 of 88.81 mW) | met |
+| Setup, both clocks, both modes | slack >= 0 | +0.870 ns (proc_clk, func, slow) | met |
+| Hold, both modes, all corners | slack >= 0 | +0.074 ns (fast, both modes) | met |
+| Static IR drop per rail | 3% (the block's share 1%) | 0.095% (1.14 mV) | met |
+| Idle standard-cell power against full load, slow corner | 15% | 6.2% (2.48 of 40.10 mW) | met |
+| Partial-load power against full load, slow corner | 55% | 38.4% (24.82 of 64.62 mW) | met |
 | Dwell interval, back to back (`dwell_cycles`) | 2,048 cycles | 2,048 | met |
 | Last sample to first drain beat (`drain_cycles`) | 2,150 cycles | 2,102 | met |
-| DRC (main and extra rules) and LVS | no marker | 0 markers, LVS clean | met |
+| DRC (main and extra rules) and LVS, on the filled GDS | no marker | LVS clean; 126 fill-spacing markers (MnFil.b) in `closure`, fixed in 77233fb | rerun |
+| Density (kit's rules, on the filled GDS) | every rule | all but TM2.c; TopMetal2 belongs to the chip | open, tool |
 | Line and branch coverage | 90% | 99.8% lines, 98.5% branches | met |
-| Mutants caught | 85% and 70% | 93.3% and 90.0% | met |
+| Mutants caught | 85% and 70% | 93.3% and 95.0% | met |
+| Die area and aspect | 3,996,600 um2, 2.95 to 3.05 | 3,996,597 um2, 3.007 | met |
 | Scan chains balanced | within 10% | 8 chains, 1,011 to 1,025 flops | met |
 | Flops on ungated clocks | 10% | 4.7% | met |
 
-Power at the three loads comes from `make power-loads` on the same layout, at the typical corner,
-with activity from the testbench's `workload`, `partial` and `idle` runs on the routed netlist.
-Ungated flops come from `make check-clocks`. Sign-off's own power figure, 72.4 mW, averages the
-whole `workload` run including its idle tail, while `power-loads` stops at the last drain beat.
+Power at the three loads comes from `make power-loads` on the same layout, with activity from the
+testbench's `workload`, `partial` and `idle` runs on the routed netlist (`runs/power.rst`). At the
+typical corner the ratios are the same, 6.2% and 38.4% (3.02 of 48.42 mW cells, 30.05 of 78.33 mW).
+Sign-off's own power figure averages the whole `workload` run, including its idle tail, at the
+typical corner, while `power-loads` stops at the last drain beat. Ungated flops come from
+`make check-clocks`.
 
 ## What is closed and what is open
 
-The sign-off command gives **SIGNOFF PASS** for the run `full` on commit 8810439, with every check
-that applies passing (`runs/signoff.rst`, figures in `runs/signoff.csv`). A release run of
-`make signoff` from a clean checkout of commit 8acc793 rebuilt the layout to GDS in 55 s and gave
-SIGNOFF PASS again, this time with the record check comparing its figures to `runs/signoff.csv`
-(30 checks pass), and all nine steps of `make signoff` passed in 63 minutes. Later commits change only
-the testbench and the documents. The project's own checks pass on the same layout: the four-state
-reset check on the final netlist, the scan shift through all eight chains, the floorplan and scan
-check, the clock and utilization check (34 of 34) and the power at three loads. No item is open,
-so the project has no `signoff/pending` list.
+The sign-off run `closure` judged the layout of this release with `--record` (`runs/signoff.rst`).
+Every check passed but `drc`: the fill then left 126 pairs of fill tiles closer than the kit's
+0.42 um (MnFil.b, an extra rule), and TM2.c stood open as below. Commit 77233fb keeps the tiles
+apart; the layout, netlist and every other figure are unchanged, and the next whole run judges the
+new fill. The project's own checks pass on this layout: the routed-netlist equivalence, the
+four-state reset check, the scan shift through all eight chains, the floorplan and scan check (71 of
+71), the clock and utilization check (34 of 34) and the power at three loads.
 
-Not run or not judged: the kit's density rules (no metal fill is inserted, so the layout is not
-ready for the chip's density check without the chip's fill), glitch power, and current density.
-The block is one level, so its own timing is the flat timing. 483 of 26,904 compare points of the
-RTL-to-layout check rest on 20,000 random cycles rather than a proof, as the sign-off report notes.
-Three mutants survive because no port can see them; `tb/README.rst` gives the reason for each.
-The placed design has 47,012 cells against the plan's estimate of 32,000, mostly because 8,104 scan
-flops need 1,310 scan-enable buffers at the kit's fanout limit of eight, plus port, hold and clock
-buffers; the limit on synthesized size is met.
+One item is open, in `signoff/pending`. The kit's density rule TM2.c asks for 25% of TopMetal2 over
+the die, and the block draws nothing on TopMetal2, which the specification leaves to the chip. The
+sign-off command judges the block's GDS alone, so the row's reason starts with `tool:`. The fill
+script stands in for it and fails on any TopMetal2 shape in the block. Every other density rule
+passes, and the integration notes give each layer's density.
+
+The routed netlist is proved equal to the RTL by the project's equivalence job (`make
+eqcheck-final`, in `make signoff`), with `scan_en` held at 0, both clocks listed, the SRAMs compared
+at their pins and glitches on clocks and resets not looked for (`tools/README.rst`). Sign-off's own
+`rtl` check leaves 492 of 26,904 compare points on 20,000 random cycles, as its report notes.
+
+Not run or not judged: glitch power, power at the fast corner and in scan shift, current density,
+and the fill's coupling to signal wires, which the timing extraction leaves out. The block is one
+level, so its own timing is the flat timing. Three mutants survive because no port can see them;
+`tb/README.rst` gives the reason for each. The placed design has 47,127 cells against the plan's
+estimate of 32,000, mostly because 8,114 scan flops need 1,311 scan-enable buffers at the kit's
+fanout limit of eight, plus clock, hold and repair buffers (specification, Dwell geometry); the
+limit on synthesized size is met.
 
 The RTL is frozen at commit f7c99cb. The outline is fixed at a core of 3,435.84 x 1,122.66 um in a
-die of 3,466.56 x 1,152.90 um (die_area_um2 3,996,597), derived from the frozen netlist at 52%
-utilization of cells, scan growth and macros.
+die of 3,466.56 x 1,152.90 um.
+
+## Hand-off views
+
+`views/` keeps the text views that the chip team takes: the abstract, the Liberty models of the
+functional mode at the slow, typical and fast corners and of the shift mode at slow and fast, and
+both SDCs, written from the routed layout as plain SDC. Sign-off holds each equal to the view that
+`make views` just built. The filled GDS, the netlist and the SPEF are built only; the release
+record lists their SHA-256 sums. `doc/integration.rst` says how to use them.
 
 ## Building and testing
 
@@ -73,10 +100,11 @@ failing cases, and the model's unit tests, and ends with a line `N passed, M fai
 
 | Command | What it does |
 |---|---|
-| `make ci` | the checks above, about 6 minutes |
-| `make gds` | synthesis, floorplan, grid, scan, placement, clock trees, routing and GDS in `build/flow/` |
-| `make views` | hand-off views: GDS, LEF, Liberty at three corners, netlist, SPEF, SDC |
-| `make signoff` | rebuilds through GDS, runs the sign-off command and the project's own checks |
+| `make ci` | the checks above, about 5 minutes |
+| `make fill` | synthesis, floorplan, grid, scan, placement, clock trees, routing, the post-route ECO stage, GDS and fill in `build/flow/` |
+| `make views` | hand-off views and their checks |
+| `make signoff` | rebuilds through the filled GDS, runs the sign-off command with `--release` and the project's own checks |
+| `make worst-paths` | the worst setup and hold paths of the signed-off layout |
 | `make model` | the write-queue study and the two Murphi models (needs the `rumur` package) |
 
 The project needs the sign-off command `signoff`, the synthesis, place-and-route, simulation and
@@ -90,11 +118,12 @@ the checks use.
 |---|---|
 | `rtl/` | the Verilog, one module per file; `gmp_sine_rom.v` and `gmp_twiddle_rom.v` come from `model/gen_tables.py` |
 | `model/` | the bit-exact reference model, its unit tests, the write-queue study and the Murphi models |
-| `tb/`, `tests/` | the testbench, its cases from `tests/gen_cases.py`, and the own checks (four-state, scan, clocks, power) |
-| `constraints/` | functional and shift-mode SDC |
-| `flow/` | the layout flow: setup, floorplan, grid, placement and scan, clock trees, routing, views |
+| `tb/`, `tests/` | the testbench, its cases from `tests/gen_cases.py`, and the own checks (four-state, scan, clocks, power, paths) |
+| `constraints/` | functional and shift-mode SDC for the flow |
+| `flow/` | the layout flow: setup, floorplan, grid, placement and scan, clock trees, routing, ECO, views, GDS and fill |
+| `views/` | the text views for the chip, generated by `make views` |
 | `tools/` | synthesis, equivalence and simulator rules, and the tools' notes |
-| `signoff/` | the sign-off configuration, the specification's limits and the feed points |
-| `scripts/` | the floorplan, clock, power and feed-point scripts |
+| `signoff/` | the sign-off configuration, the specification's limits, the feed points and the open item |
+| `scripts/` | the floorplan, unit placement, clock, power, path and feed-point scripts |
 | `doc/` | specification, interface, integration notes, design review |
 | `runs/` | the run table and a record of each run that decided something |
