@@ -362,9 +362,10 @@ west centre below map banks 0 and 1, and the two FFTs east of the centre. Each d
 stage and each map bank's read-modify-write sit in a strip beside their macro, so the long runs
 along the strip (dwell read data, the scatter's swizzle to the map banks, drain data) end in a
 register stage next to the far bank. The outer banks' strips lie toward the centre, overlapping the
-inner half of their macros, and the band east of about 2,800 um holds only bank 3's strips. The
-runs record "Unit placement against the floorplan" measures this per unit. Spreading the cells or holding each bank's registers to a
-region under its macro cost wire, power and slack there, so the compact placement stands.
+inner half of their macros, and the band east of about 2,800 um holds only bank 3's strips. The runs
+record "Unit placement against the floorplan" measures this per unit. Spreading the cells or holding
+each bank's registers to a region under its macro cost wire, power and slack there, so the compact
+placement stands.
 
 Signals route on Metal1 to Metal5. TopMetal2 belongs to the chip.
 

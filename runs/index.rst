@@ -73,3 +73,21 @@ folder.
      - 0
      - 0
      - same layout as ``full`` (``signoff.rst``)
+   * - ``density-0.40``, ``density-0.48``, ``bank-regions``
+     - df16ab0, trials
+     - routing; clock trees
+     - +0.923, +0.863; +0.283 at placement
+     - 0
+     - n/a
+     - 0
+     - n/a
+     - routed wire +13% and +8%; bank regions stopped at the clock stage (``placement_units.rst``)
+   * - ``closure``
+     - 99bd603
+     - sign-off
+     - +0.870
+     - 0
+     - +0.074
+     - 0
+     - 127 (126 fill spacing, fixed; TM2.c open)
+     - die 3.997 mm², 47,127 cells (``signoff.rst``, ``eco.rst``, ``paths.rst``, ``power.rst``)

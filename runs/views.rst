@@ -134,24 +134,26 @@ Slack summary
 
 ``build/flow/views_slack.txt`` holds the summary. Block is the worst slack of the clock's path group
 in the flat timing of the views, ports is the worst over the port paths of that group, and model is
-the same port paths timed on the models.
+the same port paths timed on the models. The figures below are for the layout of run ``closure``,
+from ``make views`` on commit 99bd603. The first version of this record, on the layout of run
+``full``, read within 0.2 ns of them.
 
 .. code-block:: text
 
    mode  corner clock      setup: block  ports  model   hold: block  ports  model
-   func  slow   hclk               5.380  5.380  5.392           0.344  0.344  0.340
-   func  slow   proc_clk           0.905  1.473  1.477           0.297  0.315  0.315
-   func  fast   hclk               7.822  7.822  7.831           0.103  0.103  0.098
-   func  fast   proc_clk           3.634  3.634  3.637           0.099  0.111  0.110
-   shift slow   hclk              18.689 25.380 25.392           0.179  0.179  0.174
-   shift slow   proc_clk          18.644 26.078 26.082           0.297  0.315  0.315
-   shift fast   hclk              19.126 27.822 27.831           0.057  0.057  0.052
-   shift fast   proc_clk          19.328 28.239 28.242           0.099  0.111  0.110
+   func  slow   hclk               5.545  5.545  5.556           0.348  0.348  0.343
+   func  slow   proc_clk           0.914  1.457  1.461           0.287  0.354  0.353
+   func  fast   hclk               7.899  7.899  7.907           0.102  0.102  0.097
+   func  fast   proc_clk           3.628  3.628  3.631           0.098  0.109  0.108
+   shift slow   hclk              18.692 25.545 25.556           0.295  0.306  0.302
+   shift slow   proc_clk          18.613 26.056 26.061           0.287  0.354  0.353
+   shift fast   hclk              19.127 27.899 27.907           0.102  0.102  0.097
+   shift fast   proc_clk          19.317 28.207 28.209           0.098  0.109  0.108
 
-The models read setup at the ports up to 12 ps better than the flat timing and hold up to 5 ps worse.
+The models read setup at the ports up to 11 ps better than the flat timing and hold up to 5 ps worse.
 A top that times the block on its models should therefore keep 12 ps of setup margin at the ports.
-The worst hold at a port is 0.057 ns, in shift mode at the fast corner, on the chain input that
-enters an hclk register.
+The worst hold at a port is 0.097 ns on the model, at the fast corner in both modes, on the hclk
+port paths.
 
 Views in the repository
 -----------------------
@@ -168,10 +170,10 @@ each SDC and each model, and 1 to 2 s for each check.
 Not checked
 -----------
 
-- The views come from the routed database as it stood. ``make`` ran with ``-o`` on the
-  ``6_final`` files, because the post-route fixes had just become a stage of their own, which
-  would have routed the block again.
+- The first build of these views came from the routed database of run ``full`` with ``make -o`` on
+  the ``6_final`` files, so that the block was not routed again. The views now kept were rebuilt by
+  ``make views`` from the layout of run ``closure``, and sign-off's ``rebuilt`` check passed on them
+  in that run.
 - The typical model gets its arc checks but no slack row, because the flow times only slow and
   fast.
 - The agreement between model and flat port slack is reported, not bounded by the check.
-- The sign-off command's comparison of the committed views with a fresh build has not run.
