@@ -131,6 +131,25 @@ few flop outputs switch, so there it about doubles the internal power of the flo
 OpenROAD's own figures at the slow corner, with the same rules and scaling, also meet both limits
 (6.6% and 40.5%, with 73.28 mW at full load).
 
+Layout of run ``closure``
+-------------------------
+
+``make power-loads`` on the layout of run ``closure`` (commit 99bd603), as one of the own checks of
+that layout, gave the same ratios:
+
+.. code-block:: text
+
+   corner   load        total mW  cells mW  macros mW  annotated
+   slow     workload       64.62     40.10      24.52    100.0%
+   slow     partial        24.82     21.24       3.59    100.0%
+   slow     idle            2.56      2.48       0.08    100.0%
+   typical  workload       78.33     48.42      29.91    100.0%
+   typical  partial        30.05     25.68       4.37    100.0%
+   typical  idle            3.10      3.02       0.07    100.0%
+   PASS idle cells / full-load cells at the slow corner (1.08 V, 125 C, max RC): 6.2% (at most 15%)
+   PASS partial / full load at the slow corner (1.08 V, 125 C, max RC): 38.4% (at most 55%)
+   POWER PASS
+
 What was not judged
 -------------------
 
