@@ -91,3 +91,21 @@ folder.
      - 0
      - 127 (126 fill spacing, fixed; TM2.c open)
      - die 3.997 mm², 47,127 cells (``signoff.rst``, ``eco.rst``, ``paths.rst``, ``power.rst``)
+   * - ``closure2``
+     - 1709f6a
+     - sign-off, extra DRC rules
+     - +0.870
+     - 0
+     - +0.074
+     - 0
+     - 1 (TM2.c, open)
+     - same layout as ``release-1.0`` (``signoff.rst``)
+   * - ``release-1.0``
+     - 1709f6a
+     - sign-off ``--release``, clean checkout
+     - +0.870
+     - 0
+     - +0.074
+     - 0
+     - 1 (TM2.c; the release bars take no open row)
+     - 31 minutes, 13 of 14 steps pass (``release.rst``)

@@ -143,7 +143,7 @@ rebuilt from the RTL to GDS in 55 s and came out the same as for ``full``: the r
 
 ``signoff run signoff/seaboard_gmp.toml --record -j 8`` on the layout of commit 99bd603: the split
 flow with the post-route ECO stage, the filled GDS, the kit's density rules, the committed views
-compared with the built ones, and the outline limits. It took 61 minutes, 48 of them in DRC.
+compared with the built ones, and the outline limits. It took 61 minutes, and DRC, the last check to end, ended at 3,660 s.
 
 .. code-block:: text
 
@@ -203,3 +203,30 @@ DEF and the netlist, which the fix does not touch, so ``runs/signoff.csv`` keeps
    * - DRC markers (density not run in ``full``)
      - 0
      - 127 (126 fill spacing, TM2.c)
+
+``closure2``
+------------
+
+``signoff run signoff/seaboard_gmp.toml --record -j 8`` on commit 1709f6a, the layout of release
+1.0 with the spaced fill, and the kit's extra DRC rules. It took 60 minutes, and DRC ended at 3,572 s.
+The verdict is OPEN: every check passed but ``drc``, whose one failing item is the open row of
+``signoff/pending``. The recorded figures were the same as those of ``closure``, so
+``runs/signoff.csv`` did not change.
+
+.. code-block:: text
+
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  rebuilt      8 of 8 items passed, 2 s
+   PASS  slack        36 of 36 items passed, 129 s
+   PASS  lvs          11 of 11 items passed, 897 s
+   PASS  ir           2 of 2 items passed, 1270 s
+   PASS  mutants      2 of 2 items passed, 1357 s
+   OPEN  drc          3 of 4 items passed, 3572 s
+           fail rule/TM2.c: 1 of '5.25. TM2.c: Min. global TopMetal2 density [%]: 25.00.' ... [open: tool: ...]
+   PASS  goals        5 of 5 items passed, 0 s
+   N/A   record       16 figures were written to runs/signoff.csv, not compared
+   figures: ... setup_slack_ns=0.86957 hold_slack_ns=0.074119 ... die_aspect=3.0068
+   SIGNOFF OPEN seaboard_gmp (not signed off): 29 passed; open: drc; not applicable: frozen, levels, faults, record
+
+The kit's main, extra and density decks found no marker but TM2.c. The fill-spacing markers of
+``closure`` are gone (``extra5`` has no item, against 126 before).

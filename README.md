@@ -18,14 +18,19 @@ a strip beside its macro, and the east end of the band holds only bank 3's strip
 
 ## Release 1.0
 
-Release 1.0 is built from this commit (tag `v1.0`): `make signoff` from a clean checkout with an
-empty build folder, and a whole sign-off run with the kit's extra DRC rules on the same layout. The
-commits that follow record both runs in `runs/signoff.rst` and give their figures here.
+Release 1.0 is commit 1709f6a, tagged `v1.0`. `make signoff` in a clean clone of it, with an empty
+build folder, rebuilt the layout to the filled GDS, wrote and checked the views, and ran the
+sign-off command with `--release` and the project's own checks in 31 minutes (`runs/release.rst`).
+The sign-off command passed 29 checks and failed `drc` on one item alone, the open TM2.c below, so
+the release is **not signed off at the release bars**; 13 of the 14 steps of `make signoff` passed.
+The whole run `closure2` judged the same layout, byte for byte, with the kit's extra DRC rules and
+gave SIGNOFF OPEN: 29 checks pass and `drc` is open on TM2.c alone (`runs/signoff.rst`). Later
+commits change only the run records and this README.
 
 ## Targets and results
 
-Figures are from the sign-off run `closure` on the layout of commit 99bd603, whose figures `runs/signoff.csv` holds, unless the row says otherwise (slow
-corner 1.08 V 125 C, hold also at the fast corner 1.32 V -40 C).
+Figures are from the sign-off run `closure2` on the layout of release 1.0 (commit 1709f6a) unless
+the row says otherwise (slow corner 1.08 V 125 C, hold also at the fast corner 1.32 V -40 C).
 
 | Target | Limit | Result | Status |
 |---|---|---|---|
@@ -36,8 +41,8 @@ corner 1.08 V 125 C, hold also at the fast corner 1.32 V -40 C).
 | Partial-load power against full load, slow corner | 55% | 38.4% (24.82 of 64.62 mW) | met |
 | Dwell interval, back to back (`dwell_cycles`) | 2,048 cycles | 2,048 | met |
 | Last sample to first drain beat (`drain_cycles`) | 2,150 cycles | 2,102 | met |
-| DRC (main and extra rules) and LVS, on the filled GDS | no marker | LVS clean; 126 fill-spacing markers (MnFil.b) in `closure`, fixed in 77233fb | rerun |
-| Density (kit's rules, on the filled GDS) | every rule | all but TM2.c; TopMetal2 belongs to the chip | open, tool |
+| DRC (main and extra rules) and LVS, on the filled GDS | no marker | 0 markers, LVS clean | met |
+| Density (kit's rules, on the filled GDS) | every rule | all pass but TM2.c (TopMetal2, which belongs to the chip) | open |
 | Line and branch coverage | 90% | 99.8% lines, 98.5% branches | met |
 | Mutants caught | 85% and 70% | 93.3% and 95.0% | met |
 | Die area and aspect | 3,996,600 um2, 2.95 to 3.05 | 3,996,597 um2, 3.007 | met |
@@ -53,13 +58,15 @@ typical corner, while `power-loads` stops at the last drain beat. Ungated flops 
 
 ## What is closed and what is open
 
-The sign-off run `closure` judged the layout of this release with `--record` (`runs/signoff.rst`).
-Every check passed but `drc`: the fill then left 126 pairs of fill tiles closer than the kit's
-0.42 um (MnFil.b, an extra rule), and TM2.c stood open as below. Commit 77233fb keeps the tiles
-apart; the layout, netlist and every other figure are unchanged, and the next whole run judges the
-new fill. The project's own checks pass on this layout: the routed-netlist equivalence, the
-four-state reset check, the scan shift through all eight chains, the floorplan and scan check (71 of
-71), the clock and utilization check (34 of 34) and the power at three loads.
+The whole sign-off run `closure2` on the release layout, with the kit's extra DRC rules and its
+density rules, passed every check but `drc`, and `drc` failed only on the open item below, so its
+verdict is SIGNOFF OPEN. The release run gave SIGNOFF FAIL for the same item, since the release bars
+take no open row. The block is therefore not signed off. Run `closure` before it had also found 126
+fill tiles closer than 0.42 um under the kit's extra rules, which commit 77233fb fixed. The project's
+own checks pass on the release layout: the routed-netlist equivalence, the four-state reset check,
+the scan shift through all eight chains, the floorplan and scan check (71 of 71), the clock and
+utilization check (34 of 34), the power at three loads and the worst-path excerpt
+(`runs/paths.rst`).
 
 One item is open, in `signoff/pending`. The kit's density rule TM2.c asks for 25% of TopMetal2 over
 the die, and the block draws nothing on TopMetal2, which the specification leaves to the chip. The
