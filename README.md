@@ -75,9 +75,10 @@ script stands in for it and fails on any TopMetal2 shape in the block. Every oth
 passes, and the integration notes give each layer's density.
 
 The routed netlist is proved equal to the RTL by the project's equivalence job (`make
-eqcheck-final`, in `make signoff`), with `scan_en` held at 0, both clocks listed, the SRAMs compared
-at their pins and glitches on clocks and resets not looked for (`tools/README.rst`). Sign-off's own
-`rtl` check leaves 492 of 26,904 compare points on 20,000 random cycles, as its report notes.
+equivalence-final`, in `make signoff`), with `scan_en` held at 0, both clocks listed, the SRAMs
+compared at their pins and glitches on clocks and resets not looked for (`tools/README.rst`).
+Sign-off's own `rtl` check leaves 492 of 26,904 compare points on 20,000 random cycles, as its
+report notes.
 
 Not run or not judged: glitch power, power at the fast corner and in scan shift, current density,
 and the fill's coupling to signal wires, which the timing extraction leaves out. The block is one
