@@ -74,9 +74,7 @@ reason = "the slave tells a transfer from an idle or busy cycle by HTRANS[1] alo
 [power]
 workload = "test=workload"
 
-# The kit's density rules, on the filled GDS
-[decks]
-density = true
+# The kit's density deck is left out: its rules are global over a filled chip, and TopMetal2 is the chip's
 
 # Hand-off views kept in the repository
 [[rebuilt]]
