@@ -232,7 +232,7 @@ Read-write registers reset to 0 on ``hresetn``, and unused bits read 0.
      - EVENTS
      - RW1C
      - [0] DWELL_DONE, [1] TILE_DONE, [2] SHORT_PULSE, [3] LONG_PULSE, [4] SHORT_DWELL,
-       [5] LONG_DWELL, [6] PROC_RESET, [7] TILE_LOST.
+       [5] LONG_DWELL, [6] PROC_RESET, [7] TILE_LOST, [8] MAP_SATURATED (release 1.1 on).
    * - 0x030
      - IRQ_ENABLE
      - RW
@@ -258,6 +258,14 @@ end of its processing, so a dwell is always processed with one complete committe
 DWELL_DONE is set when a dwell's last map write has landed. TILE_DONE is set when the beat with
 ``md_last`` is taken. PROC_RESET is set when ``proc_rst_n`` is asserted, and TILE_LOST when that
 reset cut a drain short. ``dwell_irq`` is high while ``EVENTS & IRQ_ENABLE`` is not zero.
+
+MAP_SATURATED (release 1.1 on) is set in the same hclk cycle as a tile's TILE_DONE when at least
+one map write of that tile clipped, that is, when the word's sum exceeded 0xFFFF_FFFF and
+0xFFFF_FFFF was written in its place. An update that leaves a word at exactly 0xFFFF_FFFF, or
+adds 0 to a word already there, does not clip. The flag covers the writes of the tile's own dwells
+and nothing else, so a host that reads EVENTS after each TILE_DONE knows whether the tile just
+drained holds a clipped word. Release 1.0 reads 0 in bit 8 of EVENTS and IRQ_ENABLE and ignores
+writes to it.
 
 Transfers
 ---------
@@ -318,8 +326,28 @@ Requests that meet
        cleared. A drain in progress ends without ``md_last`` and sets TILE_LOST. The registers
        keep their values. On release, the processing side fetches the committed set, keeps
        ``pc_ready`` low until it has it, and drops samples until the next dwell marker.
+   * - MAP_SATURATED, a tile closed by FLUSH
+     - The flag covers the dwells that the flushed tile holds. A tile with no dwell, which drains
+       512 beats of zeros, never sets MAP_SATURATED.
+   * - MAP_SATURATED, closed tiles waiting behind a stalled drain
+     - The map holds one tile at a time. The dwells of a waiting tile are read and written to the
+       map only after the drain ahead of it has read and cleared its last word, so each tile's
+       TILE_DONE carries the flag of its own writes, whatever waits in the queue.
+   * - MAP_SATURATED, TILE_DONE and a clear in one cycle
+     - A write of 1 to EVENTS bit 1 or bit 8 in the cycle in which TILE_DONE and MAP_SATURATED are
+       set leaves both set, as for every event.
+   * - ``proc_rst_n`` during a tile or its drain
+     - The reset clears the map and the clip record of the tile in progress. A drain cut short sets
+       TILE_LOST and neither TILE_DONE nor MAP_SATURATED. Clips before the reset never reach a later
+       tile. A tile whose last beat was taken before the reset sets TILE_DONE, and MAP_SATURATED with
+       it if it clipped, even when PROC_RESET is set in the same or a nearby hclk cycle.
    * - ``hresetn`` alone
      - The registers, the committed set and the counters return to reset. The processing side
        keeps its configuration, its NCO word, the map and the stream. A copy in progress is
        discarded and the processing side keeps the set it had. The first transfer after release
        is taken.
+   * - ``hresetn`` during a tile or its drain
+     - EVENTS, with MAP_SATURATED, returns to 0. The processing side keeps the tile's clip record,
+       so a tile that drains after the release sets TILE_DONE, and MAP_SATURATED if any of its
+       writes clipped, including writes made before or during the reset. A tile whose last beat is
+       taken while ``hresetn`` is low sets neither.

@@ -172,6 +172,26 @@ no new dwell and a flush is held back, and the fourth place takes the one dwell 
 on its way in, so no closed tile is lost. After a processing reset all four banks are cleared before
 the first read or drain.
 
+Map saturation flag
+~~~~~~~~~~~~~~~~~~~
+
+Release 1.1 tells the host, for each drained tile, whether any of its map writes clipped, so that
+the host can lower the gain for the next tile. Each bank marks a write whose 33-bit sum had its top
+bit set, one stage after the sum, beside the write itself. The tile control keeps one clip record
+for the tile that the map holds, set by a mark from any bank. When the drain of a tile starts, the
+record moves into the drain's own flag and clears. The interlock of the drain and the reader
+already keeps every update of the next tile away from the map until the drain has read its last
+word, and the drain starts only after the tile's last write, so the record at that moment holds
+exactly the tile's own writes. When the beat with ``md_last`` is taken, the drain's flag is copied
+into a held bit beside the tile-done pulse.
+
+The tile-done pulse reaches hclk as a toggle. The held bit changes only at a tile-done pulse,
+and two of them are at least 512 cycles apart, so hclk reads it as qualified data in the cycle in
+which it sees the toggle, and sets MAP_SATURATED together with TILE_DONE. The held bit has no
+reset, since a reset of either side that falls between the pulse and the toggle's arrival must not
+separate the two bits. A processing reset clears the record and the drain's flag with the map, so
+a drain that it cuts short raises TILE_LOST and no flag.
+
 Clutter lock
 ~~~~~~~~~~~~
 
