@@ -130,3 +130,75 @@ Test names are runs of the top-level testbench (``test=NAME``).
      - LOAD_NCO takes priority at its dwell and cancels every step decided by earlier dwells,
        including those whose sums are not finished yet.
      - ``lock``, model unit tests.
+
+Release 1.1 change
+------------------
+
+The map saturation flag of release 1.1 was read the same way before its patch was written, from
+the change and the specification alone. Cases at resets, flushes, a stalled drain and the crossing
+to hclk were worked through cycle by cycle. Rows C1 to C7 are the result. Runs named here are
+runs of the patched testbench.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - C1
+     - The mark of a tile's very last write reaches the clip record one edge after the write,
+       and the drain may start on that edge. Moving only the record into the drain's flag would
+       lose the mark or charge it to the next tile.
+     - Serious
+     - At the drain start the flag takes the record together with any mark of that cycle, and
+       the record clears.
+     - ``saturation`` (the one clip of the run is its tile's last update, followed by a clean
+       tile).
+   * - C2
+     - The plan let the next tile be read while the previous tile's beat with md_last waited in
+       the skid buffer. A second drain starting then would overwrite the single drain flag
+       before the first tile's TILE_DONE.
+     - Serious
+     - No change to the mechanism. A drain starts only once the previous tile's last beat has
+       been taken, which release 1.0 already does, and the specification now says so.
+     - ``saturation_edges`` (md_ready low after beat 509, with an empty FLUSH behind a clipped
+       tile, and a clean tile behind a long stall followed by a clipped one).
+   * - C3
+     - A mark register that loads only on a valid stage would keep its last value while the
+       bank idles and set the cleared record again.
+     - Lesser
+     - The mark is a one-cycle pulse with an update's write, never with a drain clear or the map
+       clear, and proc_rst_n resets it.
+     - ``saturation_edges`` (clip on a bank's last update, then 3,000 idle cycles and a clean
+       tile).
+   * - C4
+     - The plan did not say how either reset treats the tile-done toggle, so a lost, doubled or
+       late TILE_DONE with a stale flag could not be ruled out.
+     - Lesser
+     - Either reset clears both halves of the toggle at once, as in release 1.0. An event still
+       crossing is lost together with its flag. The held bit is read only when a toggle
+       arrives.
+     - ``saturation_resets`` (proc_rst_n swept over the cycles after a clipped tile's last
+       beat).
+   * - C5
+     - The window in which hresetn loses a tile-done event was not exact.
+     - Lesser
+     - The interface gives the window and states that MAP_SATURATED never comes without
+       TILE_DONE.
+     - ``saturation_resets`` (hresetn swept across a clipped tile's last beat).
+   * - C6
+     - IRQ_ENABLE[8] becomes writable, so a release 1.0 driver that writes ones to unused bits
+       and clears only EVENTS[7:0] would keep dwell_irq high.
+     - Lesser
+     - The interface tells drivers how to detect release 1.1 and to clear EVENTS[8].
+     - ``saturation`` (IRQ_ENABLE reads back 0x1FF after a write of all ones).
+   * - C7
+     - The testbench checked event counts only, and a clip that arises through a forwarded sum
+       was not named.
+     - Lesser
+     - The testbench checks MAP_SATURATED against the model at every TILE_DONE, and one case
+       clips only through the forwarded sum.
+     - ``saturation_edges`` (one word updated 1, 2 and 3 cycles apart).

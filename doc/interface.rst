@@ -265,7 +265,9 @@ one map write of that tile clipped, that is, when the word's sum exceeded 0xFFFF
 adds 0 to a word already there, does not clip. The flag covers the writes of the tile's own dwells
 and nothing else, so a host that reads EVENTS after each TILE_DONE knows whether the tile just
 drained holds a clipped word. Release 1.0 reads 0 in bit 8 of EVENTS and IRQ_ENABLE and ignores
-writes to it.
+writes to it, so software can tell release 1.1 by writing 1 to IRQ_ENABLE[8] and reading it back.
+A driver that writes 1 to unused bits of IRQ_ENABLE must clear EVENTS[8] too, or ``dwell_irq``
+stays high after the first clipped tile.
 
 Transfers
 ---------
@@ -331,16 +333,19 @@ Requests that meet
        512 beats of zeros, never sets MAP_SATURATED.
    * - MAP_SATURATED, closed tiles waiting behind a stalled drain
      - The map holds one tile at a time. The dwells of a waiting tile are read and written to the
-       map only after the drain ahead of it has read and cleared its last word, so each tile's
-       TILE_DONE carries the flag of its own writes, whatever waits in the queue.
+       map only after the drain ahead of it has read and cleared its last word, and a drain starts
+       only once the previous tile's beat with ``md_last`` has been taken. Each tile's TILE_DONE
+       therefore carries the flag of its own writes, whatever waits in the queue and however long
+       ``md_ready`` stays low.
    * - MAP_SATURATED, TILE_DONE and a clear in one cycle
      - A write of 1 to EVENTS bit 1 or bit 8 in the cycle in which TILE_DONE and MAP_SATURATED are
        set leaves both set, as for every event.
    * - ``proc_rst_n`` during a tile or its drain
      - The reset clears the map and the clip record of the tile in progress. A drain cut short sets
        TILE_LOST and neither TILE_DONE nor MAP_SATURATED. Clips before the reset never reach a later
-       tile. A tile whose last beat was taken before the reset sets TILE_DONE, and MAP_SATURATED with
-       it if it clipped, even when PROC_RESET is set in the same or a nearby hclk cycle.
+       tile. A tile whose last beat was taken at least three hclk cycles before the reset sets
+       TILE_DONE, and MAP_SATURATED with it if it clipped. Within those three cycles the tile-done
+       event may be lost, as in release 1.0, and MAP_SATURATED is then lost with it.
    * - ``hresetn`` alone
      - The registers, the committed set and the counters return to reset. The processing side
        keeps its configuration, its NCO word, the map and the stream. A copy in progress is
@@ -350,4 +355,6 @@ Requests that meet
      - EVENTS, with MAP_SATURATED, returns to 0. The processing side keeps the tile's clip record,
        so a tile that drains after the release sets TILE_DONE, and MAP_SATURATED if any of its
        writes clipped, including writes made before or during the reset. A tile whose last beat is
-       taken while ``hresetn`` is low sets neither.
+       taken from three hclk cycles before ``hresetn`` falls to three ``proc_clk`` cycles after it
+       rises may set both TILE_DONE and MAP_SATURATED, or neither. MAP_SATURATED is never set
+       without TILE_DONE.

@@ -177,20 +177,26 @@ Map saturation flag
 
 Release 1.1 tells the host, for each drained tile, whether any of its map writes clipped, so that
 the host can lower the gain for the next tile. Each bank marks a write whose 33-bit sum had its top
-bit set, one stage after the sum, beside the write itself. The tile control keeps one clip record
-for the tile that the map holds, set by a mark from any bank. When the drain of a tile starts, the
-record moves into the drain's own flag and clears. The interlock of the drain and the reader
-already keeps every update of the next tile away from the map until the drain has read its last
-word, and the drain starts only after the tile's last write, so the record at that moment holds
-exactly the tile's own writes. When the beat with ``md_last`` is taken, the drain's flag is copied
-into a held bit beside the tile-done pulse.
+bit set, one stage after the sum, beside the write itself. A mark is a one-cycle pulse that comes
+only with the write of an update, never with a drain clear or the map clear, and
+``proc_rst_n`` resets it. The tile control keeps one clip record for the tile that the map holds,
+set by a mark from any bank. When the drain of a tile starts, the drain's own flag takes the record
+together with any mark of that cycle, and the record clears. The interlock of the drain and the
+reader already keeps every update of the next tile away from the map until the drain has read its
+last word, and the drain starts only after the tile's last write, so the flag holds exactly the
+tile's own writes. A drain starts only once the previous tile's beat with ``md_last`` has been
+taken, so the next tile's clips can reach the record while that beat waits in the skid buffer, but
+never the flag. When the beat with ``md_last`` is taken, the drain's flag is copied into a held bit
+beside the tile-done pulse.
 
 The tile-done pulse reaches hclk as a toggle. The held bit changes only at a tile-done pulse,
 and two of them are at least 512 cycles apart, so hclk reads it as qualified data in the cycle in
-which it sees the toggle, and sets MAP_SATURATED together with TILE_DONE. The held bit has no
-reset, since a reset of either side that falls between the pulse and the toggle's arrival must not
-separate the two bits. A processing reset clears the record and the drain's flag with the map, so
-a drain that it cuts short raises TILE_LOST and no flag.
+which it sees the toggle, and sets MAP_SATURATED together with TILE_DONE. Either reset clears both
+halves of the toggle at once, as in release 1.0, so a tile-done pulse that is still crossing is
+lost, and MAP_SATURATED with it. The held bit has no reset. It is read only in the cycle in which a
+toggle arrives, and no toggle arrives without a pulse that wrote it first. A processing reset clears
+the record and the drain's flag with the map, so a drain that it cuts short raises TILE_LOST and no
+flag, and no clip from before the reset reaches a later tile.
 
 Clutter lock
 ~~~~~~~~~~~~
@@ -403,7 +409,7 @@ Verification
 ------------
 
 The reference model is bit-exact per map word, drain beat and status register. The top-level
-testbench drives the ports only and checks every drain beat and the event counts against the model.
+testbench drives the ports only and checks every drain beat and the event counts against the model, and MAP_SATURATED at every TILE_DONE from release 1.1 on.
 Its runs are listed in the testbench's own notes. The full-load run ``workload`` prints two figures:
 ``dwell_cycles``, the largest interval between the first samples of consecutive dwells of one tile
 (goal 2,048), and ``drain_cycles``, the largest time from the last sample of a tile's last dwell to
