@@ -118,6 +118,9 @@ check-floorplan-bad:
 -include tests/power/power.mk
 -include tests/paths/paths.mk
 
+# Release 1.1 as an ECO on release 1.0
+-include eco/eco.mk
+
 .PHONY: model-test
 model-test:
 	python3 -m pytest -q model/test_model.py
