@@ -47,6 +47,10 @@ define run_layout
 	@test -f $@ || { echo "$(2) wrote no $@"; exit 1; }
 endef
 
+# A run of the view rules on the ECO's folder (ECO_VIEWS) leaves the stage
+# rules out, so that it reads the ECO's database as it stands.
+ifndef ECO_VIEWS
+
 $(FLOW_DIR)/stamps/floorplan.sha: $(FLOW_DIR)/1_synth.v $(LAYOUT_COMMON) $(LAYOUT_SCRIPTS)/floorplan.tcl FORCE
 	$(content_stamp)
 
@@ -76,6 +80,9 @@ place: $(FLOW_DIR)/3_place.odb
 
 # Clock trees, routing, final views and GDS
 -include flow/backend.mk
+
+endif
+
 -include flow/views.mk
 
 # Layout picture for the README

@@ -2,7 +2,7 @@
 # release 1.0. The patches in eco/map_saturation/ are applied to a copy of the
 # sources, so that the committed RTL keeps rebuilding release 1.0.
 
-ifndef ECO_SYNTHESIS
+ifeq ($(ECO_SYNTHESIS)$(ECO_VIEWS),)
 
 ECO_NAME := map_saturation
 ECO_DIR := build/eco
@@ -32,6 +32,7 @@ $(ECO_DIR)/design.json: $(ECO_SRC)/patched eco/prefix_design.py
 
 # Synthesis of the patched copy, with the same script as release 1.0
 # The inner make leaves these rules out, since its FLOW_DIR is this folder.
+# So does the one that writes the ECO's views below.
 $(ECO_DIR)/flow/1_synth.v: $(ECO_SRC)/patched
 	@$(MAKE) --no-print-directory synth ECO_SYNTHESIS=1 FLOW_DIR=$(ECO_DIR)/flow RTL_FILES="$(ECO_RTL_FILES)"
 
@@ -39,7 +40,50 @@ $(ECO_DIR)/flow/1_synth.v: $(ECO_SRC)/patched
 eco-src: $(ECO_DIR)/design.json
 eco-synth: $(ECO_DIR)/flow/1_synth.v
 
-# The layout ECO and its views
+# The layout ECO, and the equivalence of its netlist with the patched RTL
 -include eco/layout.mk
+-include tools/eco.mk
+
+# Hand-off views of release 1.1
+# The release's view rules run on the ECO's folder, and the text views are
+# kept in views_1v1/.
+ECO_VIEW_FILES := $(addprefix $(ECO_DIR)/views/,$(notdir $(VIEW_TEXT)))
+
+.PHONY: eco-views eco-views-commit
+eco-views: $(ECO_DIR)/6_final.odb $(ECO_DIR)/6_final.spef $(ECO_DIR)/6_final.v $(ECO_DIR)/6_final_filled.gds
+	@$(MAKE) --no-print-directory views FLOW_DIR=$(ECO_DIR) ECO_VIEWS=1
+
+eco-views-commit: eco-views
+	@mkdir -p views_1v1
+	cp $(ECO_VIEW_FILES) views_1v1/
+
+# Sign-off of release 1.1 and the project's own checks on its layout
+ECO_SIGNOFF_CONFIG := signoff/seaboard_gmp_eco.toml
+ECO_SIGNOFF_STEPS := eco-fill eco-views signoff-run-eco eco-equivalence eco-fourstate eco-fourstate-netlist \
+	eco-scan-sim eco-check-floorplan eco-check-clocks eco-power-loads
+
+.PHONY: signoff-run-eco eco-fourstate eco-fourstate-netlist eco-scan-sim eco-check-floorplan eco-check-clocks eco-power-loads
+signoff-run-eco: $(ECO_DIR)/6_final_filled.gds $(ECO_DIR)/design.json
+	signoff run $(ECO_SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/eco
+
+eco-fourstate: $(ECO_SRC)/patched
+	@$(MAKE) --no-print-directory fourstate FOURSTATE_RTL="$(ECO_RTL_FILES)" FOURSTATE_DIR=$(ECO_DIR)/fourstate
+
+eco-fourstate-netlist: $(ECO_DIR)/6_final.v
+	@$(MAKE) --no-print-directory fourstate-netlist FOURSTATE_NETLIST=$< FOURSTATE_DIR=$(ECO_DIR)/fourstate
+
+eco-scan-sim: $(ECO_DIR)/6_final.v $(ECO_DIR)/6_final.scan
+	@$(MAKE) --no-print-directory scan-sim SCAN_NETLIST=$< SCAN_REPORT=$(ECO_DIR)/6_final.scan SCAN_DIR=$(ECO_DIR)/scan
+
+eco-check-floorplan: $(FLOW_DIR)/2_1_floorplan.def $(ECO_DIR)/6_final.def
+	python3 scripts/check_floorplan.py --floorplan $(FLOW_DIR)/2_1_floorplan.def --placed $(ECO_DIR)/6_final.def
+
+eco-check-clocks: $(ECO_DIR)/6_final.def $(ECO_DIR)/6_final.spef
+	@$(MAKE) --no-print-directory check-clocks CLOCKS_DEF=$(ECO_DIR)/6_final.def CLOCKS_SPEF=$(ECO_DIR)/6_final.spef \
+		CLOCKS_DIR=$(ECO_DIR)/clocks
+
+eco-power-loads: $(ECO_DIR)/6_final.v $(ECO_DIR)/6_final.def
+	@$(MAKE) --no-print-directory power-loads POWER_NETLIST=$(ECO_DIR)/6_final.v POWER_DEF=$(ECO_DIR)/6_final.def \
+		POWER_DIR=$(ECO_DIR)/power
 
 endif
