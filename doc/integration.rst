@@ -107,10 +107,15 @@ it. Densities over the die after fill, from the fill script on the layout of thi
      - none
      - 25% to 70%, the chip's
 
-TopMetal2 belongs to the chip, and the block draws nothing on it, so the kit's TM2.c rule fails on
-the block alone. The chip's TopMetal2 straps and fill must bring that layer to its density over the
-block's area. The block's timing was extracted without the fill, so the fill's coupling to the
-signal wires, which it keeps 0.5 um away, is not in the timing views.
+TopMetal2 over the block is the chip's to fill and strap. The block draws nothing on it, and its
+own fill script fails on any TopMetal2 shape, because the chip's straps cross the block's TopMetal1
+pins there. The kit's density rules are global rules over a filled die, so they belong to the
+chip's sign-off, not to the block's. The chip's check counts on the block's fill for Activ,
+Metal1 to Metal5 and TopMetal1, since the abstract closes those layers to the chip's own fill. The
+last run of the kit's density deck on the block alone, ``closure2`` on this layout, passed every
+rule but TM2.c, which found 0% TopMetal2 against its global 25%. The block's timing was extracted
+without the fill, so the fill's coupling to the signal wires, which it keeps 0.5 um away, is not
+in the timing views.
 
 Pins
 ----

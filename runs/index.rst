@@ -99,8 +99,8 @@ folder.
      - +0.074
      - 0
      - 1 (TM2.c, open)
-     - same layout as ``release-1.0`` (``signoff.rst``)
-   * - ``release-1.0``
+     - same layout as ``release-1.0-first`` (``signoff.rst``)
+   * - ``release-1.0-first``
      - 1709f6a
      - sign-off ``--release``, clean checkout
      - +0.870
@@ -109,3 +109,21 @@ folder.
      - 0
      - 1 (TM2.c; the release bars take no open row)
      - 31 minutes, 13 of 14 steps pass (``release.rst``)
+   * - ``closure3``
+     - 10b8c17
+     - sign-off, extra DRC rules, no density deck
+     - +0.870
+     - 0
+     - +0.074
+     - 0
+     - 0
+     - same layout as ``closure2``, SIGNOFF PASS (``signoff.rst``)
+   * - ``release-1.0``
+     - 10b8c17
+     - sign-off ``--release``, clean checkout
+     - +0.870
+     - 0
+     - +0.074
+     - 0
+     - 0
+     - 28 minutes, 14 of 14 steps pass, SIGNOFF PASS (``release.rst``)

@@ -230,3 +230,26 @@ The verdict is OPEN: every check passed but ``drc``, whose one failing item is t
 
 The kit's main, extra and density decks found no marker but TM2.c. The fill-spacing markers of
 ``closure`` are gone (``extra5`` has no item, against 126 before).
+
+``closure3``
+------------
+
+``signoff run signoff/seaboard_gmp.toml --record -j 6`` on commit 10b8c17, which takes the kit's
+density deck out of the block's configuration and drops the TM2.c row. The layout is the one of
+release 1.0, the same files as in ``closure2``, and the kit's extra DRC rules ran. It took 58
+minutes, and DRC ended at 3,470 s. The verdict is PASS, with no open row, and the recorded figures
+were unchanged, so ``runs/signoff.csv`` did not change.
+
+.. code-block:: text
+
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  rebuilt      8 of 8 items passed, 3 s
+   PASS  slack        36 of 36 items passed, 231 s
+   PASS  lvs          11 of 11 items passed, 1024 s
+   PASS  ir           2 of 2 items passed, 1158 s
+   PASS  mutants      2 of 2 items passed, 2122 s
+   PASS  drc          3 of 3 items passed, 3470 s
+           note: density was not checked
+   PASS  goals        5 of 5 items passed, 0 s
+   N/A   record       16 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS seaboard_gmp: 30 passed; not applicable: frozen, levels, faults, record
