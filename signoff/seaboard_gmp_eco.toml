@@ -7,6 +7,33 @@ synth = "build/eco/flow/1_synth.v"   # the patched copy, resynthesized
 def = "build/eco/6_final.def"
 gds = "build/eco/6_final_filled.gds"
 
+# Release 1.0's routed layout is the start
+[frozen]
+start = "build/flow/6_final.def"
+keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
+except = [
+    "_34464_", "_34465_", "_34467_", "_34468_",            # placement: the old read and interrupt gates that the new cones replace
+    "u_map_bank0.clipped$_DFF_PP0_", "u_map_bank1.clipped$_DFF_PP0_",
+    "u_map_bank2.clipped$_DFF_PP0_", "u_map_bank3.clipped$_DFF_PP0_",   # clock_tree: each bank's clip mark, on its unit gate
+    "u_tile_drain.clip_record$_DFFE_PP0P_", "u_tile_drain.drain_saturated$_DFFE_PP0P_",
+    "u_tile_drain.tile_saturated$_DFFE_PP_",                 # clock_tree: the tile's clip record, drain flag and held bit
+    "u_regs.events[8]$_DFFE_PN0P_", "u_regs.irq_enable[8]$_DFF_PN0_",  # clock_tree: EVENTS[8] and IRQ_ENABLE[8]
+]
+reason = "release 1.1 is a functional ECO on the routed database of release 1.0: the four gates that it leaves dead are removed, and its nine new flops join existing clock leaves"
+
+# The ECO's own targets, from the estimate written before its layout (runs/eco_saturation.rst)
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_added"
+max = 78                       # 39 cells from the two synthesized netlists, and at most one buffer or delay cell for each
+
+[[goal]]
+figure = "nets_rerouted"
+max = 232                      # 116 nets that the patch touches, and at most one more for each
+
 # Memories
 [[macro]]
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"   # dwell banks, 48 of 64 columns used

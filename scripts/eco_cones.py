@@ -1,0 +1,955 @@
+#!/usr/bin/env python3
+"""Functional ECO patch: compares a netlist with its patched resynthesis and copies the changed cones."""
+
+import argparse
+import collections
+import hashlib
+import math
+import re
+import sys
+
+import numpy
+
+WORDS = 512
+PATTERNS = WORDS * 64
+# A net that is almost constant over the patterns matches too many others, so
+# it is copied rather than reused, down to nets that toggle often enough.
+WEAK_COUNT = 64
+MAX_FANOUT = 8
+SITE_WIDTH = 480
+SPLIT_BUFFER = "sg13g2_buf_1"
+# A candidate with room is taken over a full nearer one only within this reach, in nm
+SPLIT_REACH = 50000
+ROW_HEIGHT = 3780
+
+FLOP = re.compile(r"sg13g2_s?dfrbp")
+LATCH = re.compile(r"sg13g2_dl(lrq|hq|hr|hrq|lr)")
+GATE = re.compile(r"sg13g2_s?lgcp")
+PHYSICAL = re.compile(r"sg13g2_(fill|decap|antennanp)")
+REPEATER = re.compile(r"sg13g2_(buf|dlygate\w*)_\d+$")
+SCAN_TWINS = {
+    "sg13g2_dfrbp_1": "sg13g2_sdfrbp_1", "sg13g2_dfrbp_2": "sg13g2_sdfrbp_2",
+    "sg13g2_dfrbpq_1": "sg13g2_sdfrbpq_1", "sg13g2_dfrbpq_2": "sg13g2_sdfrbpq_2",
+}
+SCAN_ENABLE = "scan_en"
+
+
+# Liberty functions
+
+def read_liberty(path):
+    """{cell: {pin: function or None}} for the output pins, and {cell: [input pins]}."""
+    text = open(path).read()
+    outputs, inputs = {}, {}
+    for match in re.finditer(r"\n\s*cell\s*\(\s*\"?(\w+)\"?\s*\)\s*\{", text):
+        cell = match.group(1)
+        end = text.find("\n  cell (", match.end())
+        body = text[match.end():end if end > 0 else len(text)]
+        outputs[cell], inputs[cell] = {}, []
+        for pin in re.finditer(r"\n\s*pin\s*\(\s*\"?(\w+)\"?\s*\)\s*\{", body):
+            block = body[pin.end():pin.end() + 4000]
+            direction = re.search(r"direction\s*:\s*\"?(\w+)", block).group(1)
+            function = re.search(r"function\s*:\s*\"([^\"]*)\"", block.split("timing ()")[0].split("internal_power")[0])
+            if direction == "output":
+                outputs[cell][pin.group(1)] = function.group(1) if function else None
+            else:
+                inputs[cell].append(pin.group(1))
+    return outputs, inputs
+
+
+def compile_function(function):
+    expression = function.replace("!", "~").replace("+", "|").replace("*", "&")
+    expression = re.sub(r"\b([A-Za-z_]\w*)\b", r'v["\1"]', expression)
+    expression = re.sub(r"\b1\b", "ONES", expression)
+    expression = re.sub(r"\b0\b", "ZEROS", expression)
+    return eval(f"lambda v: {expression}", {"ONES": ONES, "ZEROS": ZEROS})
+
+
+ONES = numpy.full(WORDS, numpy.uint64(0xFFFFFFFFFFFFFFFF), dtype=numpy.uint64)
+ZEROS = numpy.zeros(WORDS, dtype=numpy.uint64)
+
+
+# Netlists
+
+def net_name(text):
+    text = text.strip()
+    if text.startswith("\\"):
+        return text[1:].split()[0]
+    return re.sub(r"\s+", "", text)
+
+
+class Netlist:
+    def __init__(self, path, library):
+        text = open(path).read()
+        text = re.sub(r"//[^\n]*", "", text)
+        text = re.sub(r"/\*.*?\*/", "", text, flags=re.S)
+        self.ports = {}
+        self.cells = {}
+        identifier = r"(?:\\\S+|[A-Za-z_][\w$]*)"
+        for statement in text.split(";"):
+            statement = statement.strip()
+            declaration = re.match(r"(input|output)\s+(?:\[(\d+):(\d+)\]\s+)?(\w+)$", statement)
+            if declaration:
+                direction, high, low, name = declaration.groups()
+                if high is None:
+                    self.ports[name] = direction
+                else:
+                    for bit in range(min(int(high), int(low)), max(int(high), int(low)) + 1):
+                        self.ports[f"{name}[{bit}]"] = direction
+                continue
+            cell = re.match(rf"(sg13g2_\w+|RM_\w+)\s+({identifier})\s*\((.*)\)$", statement, flags=re.S)
+            if not cell:
+                continue
+            master, name, body = cell.group(1), net_name(cell.group(2)), cell.group(3)
+            pins = {}
+            for pin, value in re.findall(r"\.(\w+)\s*\(((?:[^()]|\([^()]*\))*)\)", body):
+                value = value.strip()
+                if not value:
+                    continue
+                if value.startswith("{"):
+                    parts = [part.strip() for part in value.strip("{} ").split(",")]
+                    for index, part in enumerate(parts):
+                        pins[f"{pin}[{len(parts) - 1 - index}]"] = net_name(part)
+                else:
+                    pins[pin] = net_name(value)
+            self.cells[name] = (master, pins)
+        self.outputs_of, self.inputs_of = library
+        self.index()
+
+    def is_output(self, master, pin):
+        if master.startswith("RM_"):
+            return "_DOUT[" in pin
+        return pin in self.outputs_of[master]
+
+    def index(self):
+        self.driver = {}
+        self.loads = collections.defaultdict(list)
+        for name, direction in self.ports.items():
+            if direction == "input":
+                self.driver[name] = ("port", name)
+            else:
+                self.loads[name].append(("port", name))
+        for name, (master, pins) in self.cells.items():
+            if PHYSICAL.match(master):
+                continue
+            for pin, net in pins.items():
+                if self.is_output(master, pin):
+                    self.driver[net] = (name, pin)
+                else:
+                    self.loads[net].append((name, pin))
+
+    def kind(self, master):
+        if master.startswith("RM_"):
+            return "macro"
+        if FLOP.match(master):
+            return "flop"
+        if GATE.match(master):
+            return "gate"
+        if LATCH.match(master):
+            return "latch"
+        if PHYSICAL.match(master):
+            return "physical"
+        return "logic"
+
+
+# Simulation
+
+def random_words(key):
+    seed = int.from_bytes(hashlib.blake2b(key.encode(), digest_size=8).digest(), "little")
+    return numpy.random.Generator(numpy.random.PCG64(seed)).integers(0, 2**64, WORDS, dtype=numpy.uint64, endpoint=False)
+
+
+def digest(words):
+    return hashlib.blake2b(words.tobytes(), digest_size=16).digest()
+
+
+def ones_count(words):
+    return int(numpy.unpackbits(words.view(numpy.uint8)).sum())
+
+
+def simulate(netlist):
+    """Values of every net, from random values on ports, register and macro outputs."""
+    values = {}
+    for name, direction in netlist.ports.items():
+        if direction == "input":
+            values[name] = ZEROS if name == SCAN_ENABLE else random_words(f"port {name}")
+    functions = {}
+    pending = collections.Counter()
+    for name, (master, pins) in netlist.cells.items():
+        kind = netlist.kind(master)
+        if kind == "flop" or kind == "latch":
+            q = random_words(f"register {name}")
+            if "Q" in pins:
+                values[pins["Q"]] = q
+            if "Q_N" in pins:
+                values[pins["Q_N"]] = ~q
+        elif kind == "gate":
+            values[pins["GCLK"]] = random_words(f"gate {name}")
+        elif kind == "macro":
+            for pin, net in pins.items():
+                if netlist.is_output(master, pin):
+                    values[net] = random_words(f"macro {name}/{pin}")
+    order = []
+    waiting = collections.defaultdict(list)
+    for name, (master, pins) in netlist.cells.items():
+        if netlist.kind(master) != "logic":
+            continue
+        inputs = [pins[pin] for pin in netlist.inputs_of[master] if pin in pins]
+        missing = {net for net in inputs if net not in values and net in netlist.driver}
+        pending[name] = len(missing)
+        for net in missing:
+            waiting[net].append(name)
+        if not missing:
+            order.append(name)
+    compiled = {}
+    position = 0
+    while position < len(order):
+        name = order[position]
+        position += 1
+        master, pins = netlist.cells[name]
+        if master not in compiled:
+            compiled[master] = {pin: compile_function(function) for pin, function in netlist.outputs_of[master].items()}
+        inputs = {pin: values.get(pins.get(pin), ZEROS) for pin in netlist.inputs_of[master]}
+        for pin, function in compiled[master].items():
+            if pin in pins:
+                net = pins[pin]
+                values[net] = function(inputs)
+                for follower in waiting.pop(net, []):
+                    pending[follower] -= 1
+                    if pending[follower] == 0:
+                        order.append(follower)
+    stuck = [name for name, count in pending.items() if count > 0]
+    if stuck:
+        sys.exit(f"combinational loop or undriven logic at {len(stuck)} cells, such as {stuck[:3]}")
+    return values
+
+
+# Clock paths and endpoints
+
+def clock_path(netlist, values, net):
+    """(root clock, gates from the flop up, enable values ANDed) of a clock net."""
+    gates = []
+    enable = ONES
+    for _ in range(200):
+        driver = netlist.driver.get(net)
+        if driver is None:
+            return None, gates, enable
+        cell, pin = driver
+        if cell == "port":
+            return pin, gates, enable
+        master, pins = netlist.cells[cell]
+        if netlist.kind(master) == "gate":
+            gates.append(cell)
+            enable = enable & values.get(pins["GATE"], ZEROS)
+            net = pins["CLK"]
+        elif re.match(r"sg13g2_(buf|inv)_\d+$", master):
+            net = pins["A"]
+        else:
+            return None, gates, enable
+    return None, gates, enable
+
+
+def endpoints(netlist, values):
+    """{key: net} of the registers' data and reset pins, the macros' inputs and the output ports."""
+    found = {}
+    clocks = {}
+    for name, (master, pins) in netlist.cells.items():
+        kind = netlist.kind(master)
+        if kind == "flop":
+            found[("D", name)] = pins.get("D")
+            found[("RESET_B", name)] = pins.get("RESET_B")
+            root, gates, enable = clock_path(netlist, values, pins["CLK"])
+            clocks[name] = (root, gates, enable)
+        elif kind == "macro":
+            for pin, net in pins.items():
+                if not netlist.is_output(master, pin) and not pin.endswith("CLK"):
+                    found[("macro", f"{name}/{pin}")] = net
+    for name, direction in netlist.ports.items():
+        if direction == "output" and not name.startswith("scan_out"):
+            found[("port", name)] = name
+    return found, clocks
+
+
+def value_of(values, net):
+    if net in ("1'b1", "1'h1"):
+        return ONES
+    if net is None or net not in values:
+        return ZEROS
+    return values[net]
+
+
+# Comparison
+
+class Comparison:
+    def __init__(self, reference, patched, library):
+        self.reference = reference
+        self.patched = patched
+        self.reference_values = simulate(reference)
+        self.patched_values = simulate(patched)
+        self.reference_ends, self.reference_clocks = endpoints(reference, self.reference_values)
+        self.patched_ends, self.patched_clocks = endpoints(patched, self.patched_values)
+        self.by_digest = collections.defaultdict(list)
+        for net, words in self.reference_values.items():
+            self.by_digest[digest(words)].append(net)
+
+    def changed(self):
+        new_flops = sorted(name for name, (master, _) in self.patched.cells.items()
+                           if self.patched.kind(master) == "flop" and name not in self.reference.cells)
+        lost = sorted(name for name, (master, _) in self.reference.cells.items()
+                      if self.reference.kind(master) == "flop" and name not in self.patched.cells)
+        changed = []
+        for key, net in sorted(self.patched_ends.items()):
+            if key[0] in ("D", "RESET_B") and key[1] in new_flops:
+                continue
+            if key not in self.reference_ends:
+                changed.append(key)
+                continue
+            if not self.same(key, value_of(self.patched_values, net), value_of(self.reference_values, self.reference_ends[key])):
+                changed.append(key)
+        enables = []
+        for name, (root, gates, enable) in sorted(self.patched_clocks.items()):
+            if name in new_flops:
+                continue
+            old_root, old_gates, old_enable = self.reference_clocks[name]
+            if root != old_root or digest(enable) != digest(old_enable):
+                enables.append(name)
+        return new_flops, lost, changed, enables
+
+    def same(self, key, patched_words, words):
+        """A register's data counts only where its clock is enabled, which is all that synthesis keeps.
+
+        An enable that the patterns seldom or never set (a wide address decode)
+        can hide a change, so such a register's data must match everywhere.
+        """
+        if key[0] == "D":
+            enable = self.patched_clocks[key[1]][2]
+            if ones_count(enable) >= WEAK_COUNT:
+                return digest(patched_words & enable) == digest(words & enable)
+        return digest(patched_words) == digest(words)
+
+    def strong(self, words):
+        count = ones_count(words)
+        return WEAK_COUNT <= count <= PATTERNS - WEAK_COUNT
+
+
+# Patch
+
+class Patch:
+    """Cells and connections that bring the patched cones into the reference netlist."""
+
+    def __init__(self, comparison, excluded):
+        self.comparison = comparison
+        self.excluded = excluded
+        self.cells = {}
+        self.resolved = {}
+        self.counter = 0
+        self.new_flop_nets = {}
+
+    def new_name(self, kind):
+        self.counter += 1
+        return f"eco_{kind}_{self.counter}"
+
+    def candidates(self, words):
+        nets = [net for net in self.comparison.by_digest.get(digest(words), []) if net not in self.excluded]
+        return nets
+
+    def resolve(self, net):
+        """The reference net (existing or new) that carries the patched net's function."""
+        if net in self.resolved:
+            return self.resolved[net]
+        patched = self.comparison.patched
+        values = self.comparison.patched_values
+        driver = patched.driver.get(net)
+        words = value_of(values, net)
+        result = None
+        if driver is not None and driver[0] != "port":
+            cell, pin = driver
+            master, pins = patched.cells[cell]
+            kind = patched.kind(master)
+            if kind == "flop" and cell in self.new_flop_nets:
+                result = self.new_flop_nets[cell]
+            elif kind == "logic" and master.startswith("sg13g2_tie"):
+                result = self.add_cell(master, {pin: None}, pin)
+        if result is None and (driver is None or driver[0] == "port" or self.comparison.strong(words)
+                               or patched.kind(patched.cells[driver[0]][0]) != "logic"):
+            found = self.candidates(words)
+            if found:
+                result = ("choose", net, found)
+            else:
+                inverse = self.candidates(~words)
+                if inverse and (self.comparison.strong(words) or driver is None or driver[0] == "port"):
+                    result = self.add_cell("sg13g2_inv_1", {"Y": None, "A": ("choose", net + " inverted", inverse)}, "Y")
+        if result is None:
+            if driver is None or driver[0] == "port" or patched.kind(patched.cells[driver[0]][0]) != "logic":
+                sys.exit(f"no match for {net}, driven by {driver}")
+            cell, pin = driver
+            master, pins = patched.cells[cell]
+            connections = {}
+            for input_pin, input_net in pins.items():
+                if input_pin != pin:
+                    connections[input_pin] = self.resolve(input_net)
+            connections[pin] = None
+            result = self.add_cell(master, connections, pin)
+        self.resolved[net] = result
+        return result
+
+    def add_cell(self, master, connections, output):
+        name = self.new_name("cell")
+        net = self.new_name("net")
+        connections = dict(connections)
+        connections[output] = net
+        self.cells[name] = [master, connections]
+        return net
+
+
+# Placement of the new cells
+
+def read_def(path):
+    """Component places, rows, and port places of a DEF."""
+    components, rows, ports = {}, [], {}
+    section = None
+    pending_port = None
+    with open(path) as file:
+        for line in file:
+            if line.startswith("COMPONENTS"):
+                section = "components"
+                continue
+            if line.startswith("PINS"):
+                section = "pins"
+                continue
+            if line.startswith("END "):
+                section = None
+                continue
+            if line.startswith("ROW "):
+                words = line.split()
+                rows.append((int(words[4]), int(words[3]), words[5], int(words[7]), int(words[11])))
+                continue
+            if section == "components":
+                match = re.match(r"\s*- (\S+) (\S+) .*\+ (PLACED|FIRM|FIXED|LOCKED) \( (-?\d+) (-?\d+) \) (\S+)", line)
+                if match:
+                    name = re.sub(r"\\(.)", r"\1", match.group(1))
+                    components[name] = (match.group(2), int(match.group(4)), int(match.group(5)), match.group(6))
+            elif section == "pins":
+                match = re.match(r"\s*- (\S+) \+ NET", line)
+                if match:
+                    pending_port = match.group(1)
+                match = re.search(r"\+ (PLACED|FIXED) \( (-?\d+) (-?\d+) \)", line)
+                if match and pending_port:
+                    ports[pending_port] = (int(match.group(2)), int(match.group(3)))
+                    pending_port = None
+    return components, rows, ports
+
+
+def read_widths(lef_path):
+    widths = {}
+    master = None
+    for line in open(lef_path):
+        words = line.split()
+        if len(words) >= 2 and words[0] == "MACRO":
+            master = words[1]
+        elif len(words) >= 4 and words[0] == "SIZE" and master:
+            widths[master] = round(float(words[1]) * 1000)
+    return widths
+
+
+class Rows:
+    """Free spans of each row, made of fill cells, which new cells take in turn."""
+
+    def __init__(self, components, rows, widths, site):
+        self.site = site
+        self.rows = {y: (x, orient, count) for y, x, orient, count, _ in rows}
+        self.fill = collections.defaultdict(list)
+        for name, (master, x, y, orient) in components.items():
+            if master.startswith("sg13g2_fill") or master.startswith("sg13g2_decap"):
+                self.fill[y].append((x, x + widths[master], name))
+        self.spans = {}
+        for y, cells in self.fill.items():
+            cells.sort()
+            spans = []
+            for x0, x1, name in cells:
+                if spans and spans[-1][1] == x0:
+                    spans[-1][1] = x1
+                else:
+                    spans.append([x0, x1])
+            self.spans[y] = spans
+        self.removed = []
+
+    def take(self, width, x, y):
+        best = None
+        for row_y, spans in self.spans.items():
+            dy = abs(row_y - y)
+            if best and dy > best[0]:
+                continue
+            for span in spans:
+                if span[1] - span[0] < width:
+                    continue
+                start = min(max(x, span[0]), span[1] - width)
+                start = span[0] + ((start - span[0]) // self.site) * self.site
+                cost = abs(start - x) + dy
+                if best is None or cost < best[0]:
+                    best = (cost, row_y, span, start)
+        if best is None:
+            sys.exit(f"no room for a cell of {width} nm")
+        _, row_y, span, start = best
+        spans = self.spans[row_y]
+        index = spans.index(span)
+        pieces = [piece for piece in ([span[0], start], [start + width, span[1]]) if piece[1] > piece[0]]
+        spans[index:index + 1] = pieces
+        for x0, x1, name in self.fill[row_y]:
+            if x0 < start + width and start < x1 and name not in self.removed:
+                self.removed.append(name)
+        return start, row_y, self.rows[row_y][1]
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("reference", help="netlist that the layout holds")
+    parser.add_argument("patched", help="synthesized netlist of the patched RTL")
+    parser.add_argument("--liberty", required=True)
+    parser.add_argument("--def", dest="def_file", help="layout of the reference, for the new cells' places")
+    parser.add_argument("--lef", help="cell LEF, for the cells' widths")
+    parser.add_argument("--scan", help="chain list of the reference")
+    parser.add_argument("--patch", help="Tcl patch to write")
+    parser.add_argument("--scan-output", help="chain list with the new flops")
+    parser.add_argument("--summary", help="summary to write")
+    parser.add_argument("--counts", nargs=2, metavar=("BEFORE", "AFTER"),
+                        help="cell counts of the two synthesized netlists, for the net change")
+    arguments = parser.parse_args()
+
+    library = read_liberty(arguments.liberty)
+    reference = Netlist(arguments.reference, library)
+    patched = Netlist(arguments.patched, library)
+    comparison = Comparison(reference, patched, library)
+    new_flops, lost, changed, enables = comparison.changed()
+    lines = []
+    if arguments.counts:
+        before, after = (dict(line.split() for line in open(path) if len(line.split()) == 2) for path in arguments.counts)
+        lines.append("net change between the synthesized netlists")
+        for key in ("cells", "flops", "clock_gates", "logic_cells", "repeaters", "ties"):
+            change = int(float(after[key])) - int(float(before[key]))
+            lines.append(f"  {key} {before[key]} -> {after[key]} ({change:+d})")
+        lines.append("functional comparison")
+    lines += [
+        f"patterns {PATTERNS}",
+        f"new registers {len(new_flops)}: {' '.join(new_flops)}",
+        f"registers gone {len(lost)}: {' '.join(lost)}",
+        f"changed endpoints {len(changed)}: {' '.join(f'{kind}:{name}' for kind, name in changed)}",
+        f"changed clock enables {len(enables)}: {' '.join(enables)}",
+    ]
+    if not arguments.patch:
+        patch = Patch(comparison, set())
+        for name in new_flops:
+            patch.new_flop_nets[name] = f"new {name}"
+        for kind, name in changed:
+            patch.resolve(patched_endpoint_net(comparison, kind, name))
+        for name in new_flops:
+            master, pins = patched.cells[name]
+            for pin in ("D", "RESET_B"):
+                patch.resolve(pins[pin])
+        gates = new_gates(comparison, new_flops, enables)
+        for gate in gates:
+            patch.resolve(patched.cells[gate][1]["GATE"])
+        tally = collections.Counter(patched.kind(master) if patched.kind(master) != "logic" or not REPEATER.match(master)
+                                    else "repeater" for master, _ in patch.cells.values())
+        added = len(patch.cells) + len(new_flops) + len(gates)
+        lines.append(f"cells to add {added}: {len(new_flops)} registers, {len(gates)} clock gates, "
+                     f"{tally['logic']} logic, {tally['repeater']} repeaters")
+        write_lines(lines, arguments.summary)
+        return
+    build_patch(arguments, comparison, new_flops, changed, enables, lines)
+
+
+def patched_endpoint_net(comparison, kind, name):
+    if kind == "port":
+        return name
+    if kind == "macro":
+        cell, pin = name.split("/", 1)
+        return comparison.patched.cells[cell][1].get(pin)
+    return comparison.patched.cells[name][1].get(kind)
+
+
+def new_gates(comparison, new_flops, enables):
+    """Clock gates of the patched netlist whose enable the reference has on no gate of the same clock."""
+    patched = comparison.patched
+    reference = comparison.reference
+    existing = set()
+    for name, (root, gates, enable) in comparison.reference_clocks.items():
+        if gates:
+            existing.add((root, digest(enable)))
+    wanted = []
+    for name in new_flops:
+        root, gates, enable = comparison.patched_clocks[name]
+        if gates and (root, digest(enable)) not in existing and gates[0] not in wanted:
+            wanted.append(gates[0])
+    return wanted
+
+
+def write_lines(lines, path):
+    for line in lines:
+        print(line)
+    if path:
+        with open(path, "w") as file:
+            file.write("\n".join(lines) + "\n")
+
+
+def odb_name(name, ports):
+    if name in ports:
+        return name
+    return name.replace("[", "\\[").replace("]", "\\]")
+
+
+def build_patch(arguments, comparison, new_flops, changed, enables, lines):
+    reference = comparison.reference
+    patched = comparison.patched
+    components, rows, port_places = read_def(arguments.def_file)
+    widths = read_widths(arguments.lef)
+
+    def place_of(cell):
+        if cell in components:
+            master, x, y, _ = components[cell]
+            return x + widths.get(master, 0) / 2, y + ROW_HEIGHT / 2
+        return port_places.get(cell)
+
+    def net_place(net):
+        driver = reference.driver.get(net)
+        if driver and driver[0] == "port":
+            return port_places.get(net)
+        if driver:
+            return place_of(driver[0])
+        places = [place_of(cell) for cell, _ in reference.loads.get(net, []) if cell != "port"]
+        places = [place for place in places if place]
+        return centroid(places) if places else None
+
+    # Each moved pin is the head of the repeaters that serve its endpoint alone
+    def chain_head(cell, pin):
+        net = pin if cell == "port" else reference.cells[cell][1][pin]
+        owned = []
+        while True:
+            driver = reference.driver.get(net)
+            if driver is None or driver[0] == "port":
+                break
+            master, pins = reference.cells[driver[0]]
+            if not REPEATER.match(master) or len(reference.loads[net]) != 1:
+                break
+            owned.append(net)
+            cell, pin, net = driver[0], "A", pins["A"]
+        return cell, pin, net, owned
+
+    targets = []
+    excluded = set()
+    for kind, name in changed:
+        if kind == "port":
+            head = chain_head("port", name)
+            source = name
+        elif kind == "macro":
+            cell, pin = name.split("/", 1)
+            head = chain_head(cell, pin)
+            source = patched.cells[cell][1][pin]
+        else:
+            head = chain_head(name, kind)
+            source = patched.cells[name][1][kind]
+        excluded.update(head[3])
+        targets.append((head[0], head[1], head[2], source))
+
+    # Clock gates whose enable changed
+    for name in enables:
+        root, gates, enable = comparison.patched_clocks[name]
+        old_root, old_gates, old_enable = comparison.reference_clocks[name]
+        if root != old_root or len(gates) != 1 or len(old_gates) != 1:
+            sys.exit(f"{name} changes clock structure ({old_root} {old_gates} to {root} {gates})")
+        members = [flop for flop, (_, flop_gates, _) in comparison.reference_clocks.items() if flop_gates[:1] == old_gates]
+        strays = [flop for flop in members if comparison.patched_clocks[flop][1][:1] != gates]
+        if strays:
+            sys.exit(f"gate {old_gates[0]} also clocks {strays[:3]}, which {gates[0]} does not")
+        cell, pin, old_net, owned = chain_head(old_gates[0], "GATE")
+        if (cell, pin, old_net) not in [target[:3] for target in targets]:
+            excluded.update(owned)
+            targets.append((cell, pin, old_net, patched.cells[gates[0]][1]["GATE"]))
+
+    patch = Patch(comparison, excluded)
+    for name in new_flops:
+        net = patched.cells[name][1]["Q"]
+        known = net in reference.driver or net in reference.loads
+        patch.new_flop_nets[name] = patch.new_name("net") if known else net
+    connections = [[cell, pin, old_net, patch.resolve(source)] for cell, pin, old_net, source in targets]
+
+    # New clock gates and registers
+    gates = new_gates(comparison, new_flops, enables)
+    gate_enables = collections.defaultdict(set)
+    for flop, (root, flop_gates, enable) in comparison.reference_clocks.items():
+        if flop_gates:
+            gate_enables[flop_gates[0]].add((root, digest(enable)))
+    gate_nets = {}
+    for gate in gates:
+        master, pins = patched.cells[gate]
+        root, upper, enable = clock_path(patched, comparison.patched_values, pins["CLK"])
+        gate_nets[gate] = patch.new_name("net")
+        patch.cells[gate] = [master, {"GATE": patch.resolve(pins["GATE"]), "CLK": ("clock", (root, digest(enable))),
+                                      "SCE": ("scan_enable",), "GCLK": gate_nets[gate]}]
+    for name in new_flops:
+        master, pins = patched.cells[name]
+        root, flop_gates, enable = comparison.patched_clocks[name]
+        if flop_gates and flop_gates[0] in gate_nets:
+            clock = gate_nets[flop_gates[0]]
+        elif flop_gates and (root, digest(enable)) in gate_enables.get(flop_gates[0], ()):
+            clock = ("clock", flop_gates[0])
+        else:
+            clock = ("clock", (root, digest(enable)))
+        patch.cells[name] = [SCAN_TWINS.get(master, master), {
+            "D": patch.resolve(pins["D"]), "RESET_B": patch.resolve(pins["RESET_B"]), "CLK": clock,
+            "SCE": ("scan_enable",), "Q": patch.new_flop_nets[name]}]
+
+    # Clock leaves by clock and enable, and the scan enable's leaves
+    leaves = collections.defaultdict(set)
+    for flop, (root, flop_gates, enable) in comparison.reference_clocks.items():
+        leaves[(root, digest(enable))].add(reference.cells[flop][1]["CLK"])
+        if flop_gates:
+            leaves[flop_gates[0]].add(reference.cells[flop][1]["CLK"])
+    for gate, (master, pins) in reference.cells.items():
+        if reference.kind(master) == "gate":
+            root, upper, enable = clock_path(reference, comparison.reference_values, pins["CLK"])
+            leaves[(root, digest(enable))].add(pins["CLK"])
+    scan_leaves = sorted({pins["SCE"] for master, pins in reference.cells.values() if "SCE" in pins})
+
+    # Places: each new cell settles at the mean of what it connects to
+    drivers = {}
+    for name, (master, pins) in patch.cells.items():
+        for pin, connection in pins.items():
+            if isinstance(connection, str) and patched_output(master, pin, reference):
+                drivers[connection] = name
+    readers = collections.defaultdict(list)
+    for name, (master, pins) in patch.cells.items():
+        for pin, connection in pins.items():
+            if isinstance(connection, str) and not patched_output(master, pin, reference):
+                readers[connection].append(name)
+    for cell, pin, old_net, new_net in connections:
+        if isinstance(new_net, str):
+            readers[new_net].append(("fixed", place_of(cell) if cell != "port" else port_places.get(pin)))
+    anchors = collections.defaultdict(list)
+    neighbours = collections.defaultdict(list)
+    for name, (master, pins) in patch.cells.items():
+        for pin, connection in pins.items():
+            if isinstance(connection, tuple):
+                if connection[0] == "choose":
+                    places = [net_place(net) for net in connection[2]]
+                    places = [place for place in places if place]
+                    if places:
+                        anchors[name].append(min(places, key=lambda place: place))
+                continue
+            if connection in drivers and drivers[connection] != name:
+                neighbours[name].append(drivers[connection])
+            elif connection in reference.driver:
+                anchors[name].append(net_place(connection))
+            for reader in readers.get(connection, []):
+                if isinstance(reader, tuple):
+                    if reader[1]:
+                        anchors[name].append(reader[1])
+                elif reader != name:
+                    neighbours[name].append(reader)
+    positions = {name: centroid(anchors[name]) if anchors[name] else None for name in patch.cells}
+    for _ in range(100):
+        for name in sorted(patch.cells):
+            points = list(anchors[name]) + [positions[other] for other in neighbours[name] if positions[other]]
+            if points:
+                positions[name] = centroid(points)
+    for name, place in positions.items():
+        if place is None:
+            sys.exit(f"no place for {name}")
+
+    # Nearest candidate with room on its fanout
+    # Where every candidate is full, a new buffer on the nearest one takes over
+    # the old load nearest to the new reader, so that no net grows past the limit.
+    loads_now = {net: len(loads) for net, loads in reference.loads.items()}
+    splits = collections.defaultdict(list)
+    split_places = {}
+    moved = set()
+
+    def choose(nets, place):
+        nets = list(nets) + [extra for net in nets for extra in splits[net]]
+        reach = {net: distance(split_places.get(net) or net_place(net), place) for net in nets}
+        ranked = sorted(nets, key=lambda net: (reach[net], net))
+        roomy = [net for net in ranked if loads_now.get(net, 0) < MAX_FANOUT and reach[net] <= reach[ranked[0]] + SPLIT_REACH]
+        net = roomy[0] if roomy else split(ranked[0], place)
+        loads_now[net] = loads_now.get(net, 0) + 1
+        return net
+
+    def split(net, place):
+        loads = [load for load in reference.loads[net] if load[0] != "port" and load not in moved]
+        cell, pin = min(loads, key=lambda load: (distance(place_of(load[0]), place), load))
+        moved.add((cell, pin))
+        buffer, output = patch.new_name("cell"), patch.new_name("net")
+        patch.cells[buffer] = [SPLIT_BUFFER, {"A": net, "X": output}]
+        positions[buffer] = centroid([place, place_of(cell)])
+        connections.append([cell, pin, net, output])
+        loads_now[output] = 1
+        splits[net].append(output)
+        split_places[output] = positions[buffer]
+        return output
+
+    for name, (master, pins) in sorted(patch.cells.items()):
+        place = positions[name]
+        for pin, connection in sorted(pins.items()):
+            if not isinstance(connection, tuple):
+                continue
+            if connection[0] == "choose":
+                pins[pin] = choose(connection[2], place)
+            elif connection[0] == "clock":
+                found = sorted(leaves[connection[1]])
+                if not found:
+                    sys.exit(f"no clock leaf for {name}")
+                pins[pin] = min(found, key=lambda net: (distance(net_place(net), place), net))
+            elif connection[0] == "scan_enable":
+                pins[pin] = choose(scan_leaves, place)
+    for connection in connections:
+        if isinstance(connection[3], tuple):
+            cell, pin = connection[0], connection[1]
+            connection[3] = choose(connection[3][2], place_of(cell) if cell != "port" else port_places.get(pin))
+
+    # Scan: each new register joins the tail of the nearest chain of its clock, ahead of scan_out
+    chains = collections.defaultdict(list)
+    scan_lines = [line.split() for line in open(arguments.scan) if len(line.split()) == 3]
+    for chain, domain, name in scan_lines:
+        chains[int(chain)].append((domain, name.replace("\\", "")))
+    tails = {}
+    for chain, elements in chains.items():
+        buffer_cell = reference.driver[f"scan_out[{chain}]"][0]
+        tails[chain] = {"domain": elements[-1][0], "net": reference.cells[buffer_cell][1]["A"],
+                        "buffer": buffer_cell, "place": place_of(elements[-1][1])}
+    appended = collections.defaultdict(list)
+    for name in new_flops:
+        root = comparison.patched_clocks[name][0]
+        fitting = [chain for chain in sorted(tails) if tails[chain]["domain"] == root]
+        chain = min(fitting, key=lambda chain: (len(appended[chain]), distance(tails[chain]["place"], positions[name]), chain))
+        patch.cells[name][1]["SCD"] = tails[chain]["net"]
+        tails[chain]["net"] = patch.cells[name][1]["Q"]
+        tails[chain]["place"] = positions[name]
+        appended[chain].append(name)
+    for chain in sorted(appended):
+        buffer_cell = tails[chain]["buffer"]
+        connections.append([buffer_cell, "A", reference.cells[buffer_cell][1]["A"], tails[chain]["net"]])
+
+    # Legal places in the free spans of fill cells
+    free = Rows(components, rows, widths, SITE_WIDTH)
+    places = {}
+    for name in sorted(patch.cells, key=lambda cell: (positions[cell][1], positions[cell][0], cell)):
+        master = patch.cells[name][0]
+        x, y = positions[name]
+        places[name] = free.take(widths[master], round(x - widths[master] / 2), round(y - ROW_HEIGHT / 2))
+
+    # Dead cells: drivers left without a load by the moved pins, swept back through their inputs
+    model = apply_patch(reference, patch.cells, connections, [])
+    removed = []
+    pending = sorted({old_net for _, _, old_net, _ in connections}, reverse=True)
+    while pending:
+        net = pending.pop()
+        if model.loads.get(net) or net in reference.ports:
+            continue
+        driver = model.driver.get(net)
+        if driver is None or driver[0] == "port" or driver[0] in removed:
+            continue
+        cell = driver[0]
+        master, pins = model.cells[cell]
+        if model.kind(master) != "logic":
+            continue
+        if any(model.loads.get(other) for other_pin, other in pins.items() if model.is_output(master, other_pin)):
+            continue
+        removed.append(cell)
+        for pin, input_net in sorted(pins.items()):
+            if not model.is_output(master, pin):
+                model.loads[input_net] = [load for load in model.loads.get(input_net, []) if load[0] != cell]
+                pending.append(input_net)
+
+    # Check: the layout netlist with the patch must match the patched netlist at every endpoint
+    check = apply_patch(reference, patch.cells, connections, removed)
+    check_values = simulate(check)
+    check_ends, check_clocks = endpoints(check, check_values)
+    mismatches = []
+    for key, net in comparison.patched_ends.items():
+        if key not in check_ends or not comparison.same(key, value_of(comparison.patched_values, net), value_of(check_values, check_ends[key])):
+            mismatches.append(key)
+    for name, (root, gates, enable) in comparison.patched_clocks.items():
+        check_root, check_gates, check_enable = check_clocks[name]
+        if check_root != root or digest(check_enable) != digest(enable):
+            mismatches.append(("clock", name))
+    if mismatches:
+        sys.exit(f"the patched layout netlist differs from the patched netlist at {len(mismatches)} endpoints: {mismatches[:5]}")
+
+    # Tcl patch
+    ports = reference.ports
+    with open(arguments.patch, "w") as tcl:
+        tcl.write("# Generated by scripts/eco_cones.py from the routed netlist and the patched synthesis\n")
+        tcl.write("\n# New nets\n")
+        made = set()
+        for name, (master, pins) in sorted(patch.cells.items()):
+            for pin, net in sorted(pins.items()):
+                if net not in reference.driver and net not in reference.loads and net not in made:
+                    made.add(net)
+                    tcl.write(f"eco_add_net {{{odb_name(net, ports)}}}\n")
+        tcl.write("\n# Fill cells that give way\n")
+        for name in free.removed:
+            tcl.write(f"eco_remove_cell {{{odb_name(name, ports)}}}\n")
+        tcl.write("\n# New cells\n")
+        for name, (master, pins) in sorted(patch.cells.items()):
+            x, y, orient = places[name]
+            tcl.write(f"eco_add_cell {{{odb_name(name, ports)}}} {master} {x} {y} {orient}\n")
+            for pin, net in sorted(pins.items()):
+                tcl.write(f"eco_connect {{{odb_name(name, ports)}}} {pin} {{{odb_name(net, ports)}}}\n")
+        tcl.write("\n# Moved pins\n")
+        for cell, pin, old_net, new_net in connections:
+            if cell == "port":
+                sys.exit(f"output port {pin} has no buffer whose input can move")
+            tcl.write(f"eco_connect {{{odb_name(cell, ports)}}} {pin} {{{odb_name(new_net, ports)}}}\n")
+        tcl.write("\n# Gates left without a load\n")
+        for cell in removed:
+            tcl.write(f"eco_remove_cell {{{odb_name(cell, ports)}}}\n")
+
+    if arguments.scan_output:
+        with open(arguments.scan_output, "w") as out:
+            for chain in sorted(chains):
+                for words in scan_lines:
+                    if int(words[0]) == chain:
+                        out.write(" ".join(words) + "\n")
+                for name in appended.get(chain, []):
+                    out.write(f"{chain} {comparison.patched_clocks[name][0]} {odb_name(name, ports)}\n")
+
+    tally = collections.Counter(master for master, _ in patch.cells.values())
+    lines.append(f"cells added {len(patch.cells)}: " + ", ".join(f"{count} {master}" for master, count in sorted(tally.items())))
+    lines.append(f"new registers: {' '.join(odb_name(name, ports) for name in new_flops)}")
+    lines.append(f"cells removed {len(removed)}: {' '.join(odb_name(name, ports) for name in removed)}")
+    lines.append(f"fill cells removed {len(free.removed)}: {' '.join(free.removed)}")
+    lines.append(f"pins moved {len(connections)}")
+    lines.append("scan: " + ", ".join(f"chain {chain} + {len(names)}" for chain, names in sorted(appended.items())))
+    lines.append("check: every endpoint of the patched layout netlist matches the patched netlist")
+    write_lines(lines, arguments.summary)
+
+
+def patched_output(master, pin, netlist):
+    if master.startswith("RM_"):
+        return "_DOUT[" in pin
+    return pin in netlist.outputs_of.get(master, {})
+
+
+def apply_patch(reference, cells, connections, removed):
+    result = Netlist.__new__(Netlist)
+    result.ports = reference.ports
+    result.outputs_of, result.inputs_of = reference.outputs_of, reference.inputs_of
+    result.cells = {name: (master, dict(pins)) for name, (master, pins) in reference.cells.items() if name not in removed}
+    for name, (master, pins) in cells.items():
+        result.cells[name] = (master, dict(pins))
+    for cell, pin, old_net, new_net in connections:
+        result.cells[cell][1][pin] = new_net
+    result.index()
+    return result
+
+
+def centroid(points):
+    return (sum(point[0] for point in points) / len(points), sum(point[1] for point in points) / len(points))
+
+
+def distance(a, b):
+    if a is None or b is None:
+        return math.inf
+    return abs(a[0] - b[0]) + abs(a[1] - b[1])
+
+
+if __name__ == "__main__":
+    main()
