@@ -814,11 +814,30 @@ def build_patch(arguments, comparison, new_flops, changed, enables, lines):
         buffer_cell = reference.driver[f"scan_out[{chain}]"][0]
         tails[chain] = {"domain": elements[-1][0], "net": reference.cells[buffer_cell][1]["A"],
                         "buffer": buffer_cell, "place": place_of(elements[-1][1])}
+    # A flop without a reset would leave scan_out unknown after reset, so it goes
+    # in ahead of the chain's last flop instead, whose scan input it takes over.
+    def unreset(name):
+        driver = patched.driver.get(patched.cells[name][1].get("RESET_B"))
+        return driver is not None and driver[0] != "port" and patched.cells[driver[0]][0].startswith("sg13g2_tiehi")
+
     appended = collections.defaultdict(list)
-    for name in new_flops:
+    inserted = collections.defaultdict(list)
+    last_links = {}
+    for name in sorted(new_flops, key=lambda name: not unreset(name)):
         root = comparison.patched_clocks[name][0]
         fitting = [chain for chain in sorted(tails) if tails[chain]["domain"] == root]
-        chain = min(fitting, key=lambda chain: (len(appended[chain]), distance(tails[chain]["place"], positions[name]), chain))
+        chain = min(fitting, key=lambda chain: (len(appended[chain]) + len(inserted[chain]),
+                                                distance(tails[chain]["place"], positions[name]), chain))
+        if unreset(name):
+            last = chains[chain][-1][1]
+            last_scan_in = reference.cells[last][1]["SCD"]
+            patch.cells[name][1]["SCD"] = patch.cells[inserted[chain][-1]][1]["Q"] if inserted[chain] else last_scan_in
+            if chain not in last_links:
+                last_links[chain] = [last, "SCD", last_scan_in, None]
+                connections.append(last_links[chain])
+            last_links[chain][3] = patch.cells[name][1]["Q"]
+            inserted[chain].append(name)
+            continue
         patch.cells[name][1]["SCD"] = tails[chain]["net"]
         tails[chain]["net"] = patch.cells[name][1]["Q"]
         tails[chain]["place"] = positions[name]
@@ -905,9 +924,12 @@ def build_patch(arguments, comparison, new_flops, changed, enables, lines):
     if arguments.scan_output:
         with open(arguments.scan_output, "w") as out:
             for chain in sorted(chains):
-                for words in scan_lines:
-                    if int(words[0]) == chain:
-                        out.write(" ".join(words) + "\n")
+                lines_of_chain = [words for words in scan_lines if int(words[0]) == chain]
+                for words in lines_of_chain[:-1]:
+                    out.write(" ".join(words) + "\n")
+                for name in inserted.get(chain, []):
+                    out.write(f"{chain} {comparison.patched_clocks[name][0]} {odb_name(name, ports)}\n")
+                out.write(" ".join(lines_of_chain[-1]) + "\n")
                 for name in appended.get(chain, []):
                     out.write(f"{chain} {comparison.patched_clocks[name][0]} {odb_name(name, ports)}\n")
 
@@ -917,7 +939,8 @@ def build_patch(arguments, comparison, new_flops, changed, enables, lines):
     lines.append(f"cells removed {len(removed)}: {' '.join(odb_name(name, ports) for name in removed)}")
     lines.append(f"fill cells removed {len(free.removed)}: {' '.join(free.removed)}")
     lines.append(f"pins moved {len(connections)}")
-    lines.append("scan: " + ", ".join(f"chain {chain} + {len(names)}" for chain, names in sorted(appended.items())))
+    lines.append("scan: " + ", ".join(f"chain {chain} + {len(appended[chain]) + len(inserted[chain])}"
+                                      for chain in sorted(set(appended) | set(inserted))))
     lines.append("check: every endpoint of the patched layout netlist matches the patched netlist")
     write_lines(lines, arguments.summary)
 
