@@ -343,9 +343,11 @@ Requests that meet
    * - ``proc_rst_n`` during a tile or its drain
      - The reset clears the map and the clip record of the tile in progress. A drain cut short sets
        TILE_LOST and neither TILE_DONE nor MAP_SATURATED. Clips before the reset never reach a later
-       tile. A tile whose last beat was taken at least three hclk cycles before the reset sets
-       TILE_DONE, and MAP_SATURATED with it if it clipped. Within those three cycles the tile-done
-       event may be lost, as in release 1.0, and MAP_SATURATED is then lost with it.
+       tile. A tile whose last beat was taken at least four hclk cycles before the reset sets
+       TILE_DONE, and MAP_SATURATED with it if it clipped. Within those four cycles the tile-done
+       event may be lost, as in release 1.0, and MAP_SATURATED is then lost with it. The event
+       takes one proc_clk cycle to its toggle and up to three hclk cycles through the synchronizer
+       to EVENTS, about 69 ns at the latest.
    * - ``hresetn`` alone
      - The registers, the committed set and the counters return to reset. The processing side
        keeps its configuration, its NCO word, the map and the stream. A copy in progress is

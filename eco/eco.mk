@@ -59,8 +59,13 @@ eco-views-commit: eco-views
 
 # Sign-off of release 1.1 and the project's own checks on its layout
 ECO_SIGNOFF_CONFIG := signoff/seaboard_gmp_eco.toml
-ECO_SIGNOFF_STEPS := eco-fill eco-views signoff-run-eco eco-equivalence eco-fourstate eco-fourstate-netlist \
-	eco-scan-sim eco-check-floorplan eco-check-clocks eco-power-loads
+ECO_SIGNOFF_STEPS := eco-fill eco-views signoff-run-eco eco-bench-extra eco-equivalence eco-fourstate \
+	eco-fourstate-netlist eco-scan-sim eco-check-floorplan eco-check-clocks eco-power-loads
+
+# A release run leaves the extra bench entry out, so its runs are judged here
+.PHONY: eco-bench-extra
+eco-bench-extra: $(ECO_DIR)/design.json
+	signoff run $(ECO_SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --only design,bench --out $(SIGNOFF_OUT)/eco_bench
 
 .PHONY: signoff-run-eco eco-fourstate eco-fourstate-netlist eco-scan-sim eco-check-floorplan eco-check-clocks eco-power-loads
 signoff-run-eco: $(ECO_DIR)/6_final_filled.gds $(ECO_DIR)/design.json

@@ -23,9 +23,9 @@ design["inc"] = [moved(path) for path in design.get("inc", [])]
 bench = design["bench"]
 bench["files"] = [moved(path) for path in bench["files"]]
 bench["inc"] = [moved(path) for path in bench.get("inc", [])]
-for key in ("spec", "model"):
-    if design.get(key):
-        design[key] = moved(design[key])
+# The specification is shared: its Map saturation flag section is marked as release 1.1
+if design.get("model"):
+    design["model"] = moved(design["model"])
 
 with open(args.output, "w") as file:
     json.dump(design, file, indent=2)

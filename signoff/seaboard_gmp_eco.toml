@@ -102,6 +102,14 @@ what = "unread_input"
 names = ["ahb_htrans[0]"]
 reason = "the slave tells a transfer from an idle or busy cycle by HTRANS[1] alone"
 
+# The bench takes twelve runs at most, and release 1.0 has eleven, so the
+# saturation runs beyond the first are a second entry of the same bench.
+# A release run leaves it out, and make signoff runs it on its own.
+[[extra_bench]]
+top = "seaboard_gmp_tb"
+files = ["build/eco/src/tb/seaboard_gmp_tb.sv"]
+plusargs = ["+test=unsaturated", "+test=saturation_edges", "+test=saturation_resets"]
+
 # Power from the full-load run
 [power]
 workload = "test=workload"
