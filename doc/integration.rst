@@ -8,10 +8,20 @@ Seaboard-GMP is delivered as a hard macro of 3,466.56 x 1,152.90 um in IHP SG13G
 Views
 -----
 
-``make views`` writes the hand-off views under ``build/flow/views/`` from the routed block. The text
-views that a chip team takes (the abstract, the five timing models and both constraint files) are
-also kept under ``views/``, and sign-off holds each equal to the one just built. The layout, netlist
-and parasitics are built only, and the release record lists their SHA-256 sums.
+``make views`` writes the hand-off views of release 1.0 under ``build/flow/views/`` from the routed
+block. The text views that a chip team takes (the abstract, the five timing models and both
+constraint files) are also kept under ``views/``, and sign-off holds each equal to the one just
+built. The layout, netlist and parasitics are built only, and the release record lists their SHA-256
+sums.
+
+Release 1.1 adds EVENTS[8] MAP_SATURATED. It is an ECO on the routed block of release 1.0, so its
+outline, pins, pin order, supply straps and placement are those of release 1.0, and a chip that
+placed release 1.0 takes release 1.1 without a floorplan change. ``make eco-views`` writes its views
+under ``build/eco/views/`` with the same names, and its text views are kept under ``views_1v1/``.
+The timing models and constraints of the two releases differ slightly, since the ECO adds nine flops
+and some hold buffers. The port budgets of release 1.1 count from other reference registers whose
+clock arrivals lie within 4 ps of release 1.0's, so a chip must take the SDC and the models of the
+release whose layout it places.
 
 .. list-table::
    :header-rows: 1

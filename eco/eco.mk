@@ -62,10 +62,11 @@ ECO_SIGNOFF_CONFIG := signoff/seaboard_gmp_eco.toml
 ECO_SIGNOFF_STEPS := eco-fill eco-views signoff-run-eco eco-bench-extra eco-equivalence eco-fourstate \
 	eco-fourstate-netlist eco-scan-sim eco-check-floorplan eco-check-clocks eco-power-loads
 
-# A release run leaves the extra bench entry out, so its runs are judged here
+# A release run leaves the extra bench entry out. The coverage check runs it
+# with the design's own runs, and fails if any of them fails.
 .PHONY: eco-bench-extra
 eco-bench-extra: $(ECO_DIR)/design.json
-	signoff run $(ECO_SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --only design,bench --out $(SIGNOFF_OUT)/eco_bench
+	signoff run $(ECO_SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --only design,bench,coverage --out $(SIGNOFF_OUT)/eco_bench
 
 .PHONY: signoff-run-eco eco-fourstate eco-fourstate-netlist eco-scan-sim eco-check-floorplan eco-check-clocks eco-power-loads
 signoff-run-eco: $(ECO_DIR)/6_final_filled.gds $(ECO_DIR)/design.json

@@ -710,6 +710,16 @@ def build_patch(arguments, comparison, new_flops, changed, enables, lines):
             leaves[(root, digest(enable))].add(pins["CLK"])
     scan_leaves = sorted({pins["SCE"] for master, pins in reference.cells.values() if "SCE" in pins})
 
+    # A new flop takes a net that already clocks flops. The nets into the clock
+    # gates lie higher in the tree and would clock it about 0.4 ns early.
+    flop_clock_nets = {reference.cells[flop][1]["CLK"] for flop in comparison.reference_clocks}
+
+    def clock_leaves(name, key):
+        found = sorted(leaves[key])
+        if patch.cells[name][0] in SCAN_TWINS.values():
+            found = [net for net in found if net in flop_clock_nets] or found
+        return found
+
     # Places: each new cell settles at the mean of what it connects to
     drivers = {}
     for name, (master, pins) in patch.cells.items():
@@ -726,14 +736,11 @@ def build_patch(arguments, comparison, new_flops, changed, enables, lines):
             readers[new_net].append(("fixed", place_of(cell) if cell != "port" else port_places.get(pin)))
     anchors = collections.defaultdict(list)
     neighbours = collections.defaultdict(list)
+    # A choice among equal nets (a reset or scan-enable leaf) follows the cell,
+    # so it does not pull on it.
     for name, (master, pins) in patch.cells.items():
         for pin, connection in pins.items():
             if isinstance(connection, tuple):
-                if connection[0] == "choose":
-                    places = [net_place(net) for net in connection[2]]
-                    places = [place for place in places if place]
-                    if places:
-                        anchors[name].append(min(places, key=lambda place: place))
                 continue
             if connection in drivers and drivers[connection] != name:
                 neighbours[name].append(drivers[connection])
@@ -745,12 +752,26 @@ def build_patch(arguments, comparison, new_flops, changed, enables, lines):
                         anchors[name].append(reader[1])
                 elif reader != name:
                     neighbours[name].append(reader)
+    def settle():
+        for _ in range(100):
+            for name in sorted(patch.cells):
+                points = list(anchors[name]) + [positions[other] for other in neighbours[name] if positions[other]]
+                if points:
+                    positions[name] = centroid(points)
+
     positions = {name: centroid(anchors[name]) if anchors[name] else None for name in patch.cells}
-    for _ in range(100):
-        for name in sorted(patch.cells):
-            points = list(anchors[name]) + [positions[other] for other in neighbours[name] if positions[other]]
-            if points:
-                positions[name] = centroid(points)
+    settle()
+
+    # A new flop then moves toward the clock leaf nearest to it, twice as strongly
+    # as toward its data, so that its clock wire stays as short as its neighbours'.
+    for name, (master, pins) in sorted(patch.cells.items()):
+        clock = pins.get("CLK")
+        if isinstance(clock, tuple) and clock[0] == "clock" and positions[name]:
+            found = [net for net in clock_leaves(name, clock[1]) if net_place(net)]
+            if found:
+                leaf = min(found, key=lambda net: (distance(net_place(net), positions[name]), net))
+                anchors[name].extend([net_place(leaf)] * 2 * max(1, len(anchors[name]) + len(neighbours[name])))
+    settle()
     for name, place in positions.items():
         if place is None:
             sys.exit(f"no place for {name}")
@@ -793,7 +814,7 @@ def build_patch(arguments, comparison, new_flops, changed, enables, lines):
             if connection[0] == "choose":
                 pins[pin] = choose(connection[2], place)
             elif connection[0] == "clock":
-                found = sorted(leaves[connection[1]])
+                found = clock_leaves(name, connection[1])
                 if not found:
                     sys.exit(f"no clock leaf for {name}")
                 pins[pin] = min(found, key=lambda net: (distance(net_place(net), place), net))

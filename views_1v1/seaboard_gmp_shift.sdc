@@ -33,23 +33,23 @@ set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
 
 # Port budgets count from the mean clock arrival at the port registers
-# proc_clk budgets count from the clock at u_scatter.s7_far_x[20]$_DFFE_PP_/CLK, 1.637 to 1.810 ns at slow and 0.725 to 0.801 ns at fast
-# hclk budgets count from the clock at u_regs.range_step[3]$_DFFE_PN0P_/CLK, 1.685 to 1.862 ns at slow and 0.719 to 0.794 ns at fast
+# proc_clk budgets count from the clock at u_scatter.s7_far_x[24]$_DFFE_PP_/CLK, 1.635 to 1.807 ns at slow and 0.723 to 0.799 ns at fast
+# hclk budgets count from the clock at u_regs.committed_set[101]$_DFFE_PN0P_/CLK, 1.679 to 1.856 ns at slow and 0.718 to 0.793 ns at fast
 
 # Scan chains
-set_input_delay -clock proc_clk -reference_pin [get_pins {u_scatter.s7_far_x[20]$_DFFE_PP_/CLK}] -max 10.0 [get_ports scan_in[*]]
-set_input_delay -clock proc_clk -reference_pin [get_pins {u_scatter.s7_far_x[20]$_DFFE_PP_/CLK}] -min 0.0 [get_ports scan_in[*]]
-set_output_delay -clock proc_clk -reference_pin [get_pins {u_scatter.s7_far_x[20]$_DFFE_PP_/CLK}] -max 10.0 [get_ports scan_out[*]]
-set_output_delay -clock proc_clk -reference_pin [get_pins {u_scatter.s7_far_x[20]$_DFFE_PP_/CLK}] -min 0.0 [get_ports scan_out[*]]
+set_input_delay -clock proc_clk -reference_pin [get_pins {u_scatter.s7_far_x[24]$_DFFE_PP_/CLK}] -max 10.0 [get_ports scan_in[*]]
+set_input_delay -clock proc_clk -reference_pin [get_pins {u_scatter.s7_far_x[24]$_DFFE_PP_/CLK}] -min 0.0 [get_ports scan_in[*]]
+set_output_delay -clock proc_clk -reference_pin [get_pins {u_scatter.s7_far_x[24]$_DFFE_PP_/CLK}] -max 10.0 [get_ports scan_out[*]]
+set_output_delay -clock proc_clk -reference_pin [get_pins {u_scatter.s7_far_x[24]$_DFFE_PP_/CLK}] -min 0.0 [get_ports scan_out[*]]
 
 # South and north edges
-set_input_delay -clock proc_clk -reference_pin [get_pins {u_scatter.s7_far_x[20]$_DFFE_PP_/CLK}] -max 10.0 [get_ports {pc_valid pc_data[*] pc_pulse_start pc_dwell_start md_ready}]
-set_input_delay -clock proc_clk -reference_pin [get_pins {u_scatter.s7_far_x[20]$_DFFE_PP_/CLK}] -min 0.0 [get_ports {pc_valid pc_data[*] pc_pulse_start pc_dwell_start md_ready}]
-set_output_delay -clock proc_clk -reference_pin [get_pins {u_scatter.s7_far_x[20]$_DFFE_PP_/CLK}] -max 10.0 [get_ports {pc_ready md_valid md_data[*] md_last}]
-set_output_delay -clock proc_clk -reference_pin [get_pins {u_scatter.s7_far_x[20]$_DFFE_PP_/CLK}] -min 0.0 [get_ports {pc_ready md_valid md_data[*] md_last}]
+set_input_delay -clock proc_clk -reference_pin [get_pins {u_scatter.s7_far_x[24]$_DFFE_PP_/CLK}] -max 10.0 [get_ports {pc_valid pc_data[*] pc_pulse_start pc_dwell_start md_ready}]
+set_input_delay -clock proc_clk -reference_pin [get_pins {u_scatter.s7_far_x[24]$_DFFE_PP_/CLK}] -min 0.0 [get_ports {pc_valid pc_data[*] pc_pulse_start pc_dwell_start md_ready}]
+set_output_delay -clock proc_clk -reference_pin [get_pins {u_scatter.s7_far_x[24]$_DFFE_PP_/CLK}] -max 10.0 [get_ports {pc_ready md_valid md_data[*] md_last}]
+set_output_delay -clock proc_clk -reference_pin [get_pins {u_scatter.s7_far_x[24]$_DFFE_PP_/CLK}] -min 0.0 [get_ports {pc_ready md_valid md_data[*] md_last}]
 
 # West edge
-set_input_delay -clock hclk -reference_pin [get_pins {u_regs.range_step[3]$_DFFE_PN0P_/CLK}] -max 10.0 [get_ports {ahb_hsel ahb_haddr[*] ahb_htrans[*] ahb_hwrite ahb_hsize[*] ahb_hwdata[*] ahb_hready}]
-set_input_delay -clock hclk -reference_pin [get_pins {u_regs.range_step[3]$_DFFE_PN0P_/CLK}] -min 0.0 [get_ports {ahb_hsel ahb_haddr[*] ahb_htrans[*] ahb_hwrite ahb_hsize[*] ahb_hwdata[*] ahb_hready}]
-set_output_delay -clock hclk -reference_pin [get_pins {u_regs.range_step[3]$_DFFE_PN0P_/CLK}] -max 10.0 [get_ports {ahb_hreadyout ahb_hresp ahb_hrdata[*] dwell_irq}]
-set_output_delay -clock hclk -reference_pin [get_pins {u_regs.range_step[3]$_DFFE_PN0P_/CLK}] -min 0.0 [get_ports {ahb_hreadyout ahb_hresp ahb_hrdata[*] dwell_irq}]
+set_input_delay -clock hclk -reference_pin [get_pins {u_regs.committed_set[101]$_DFFE_PN0P_/CLK}] -max 10.0 [get_ports {ahb_hsel ahb_haddr[*] ahb_htrans[*] ahb_hwrite ahb_hsize[*] ahb_hwdata[*] ahb_hready}]
+set_input_delay -clock hclk -reference_pin [get_pins {u_regs.committed_set[101]$_DFFE_PN0P_/CLK}] -min 0.0 [get_ports {ahb_hsel ahb_haddr[*] ahb_htrans[*] ahb_hwrite ahb_hsize[*] ahb_hwdata[*] ahb_hready}]
+set_output_delay -clock hclk -reference_pin [get_pins {u_regs.committed_set[101]$_DFFE_PN0P_/CLK}] -max 10.0 [get_ports {ahb_hreadyout ahb_hresp ahb_hrdata[*] dwell_irq}]
+set_output_delay -clock hclk -reference_pin [get_pins {u_regs.committed_set[101]$_DFFE_PN0P_/CLK}] -min 0.0 [get_ports {ahb_hreadyout ahb_hresp ahb_hrdata[*] dwell_irq}]
