@@ -15,3 +15,18 @@ seaboard_gmp,setup_slack_ns,0.869575
 seaboard_gmp,synth_cells,37131
 seaboard_gmp,timed_endpoints,37461
 seaboard_gmp,wire_length_um,2.6772e+06
+seaboard_gmp_eco,bench_drain_cycles,2102
+seaboard_gmp_eco,bench_dwell_cycles,2048
+seaboard_gmp_eco,cell_area_um2,927403
+seaboard_gmp_eco,core_area_um2,3.85728e+06
+seaboard_gmp_eco,die_area_um2,3.9966e+06
+seaboard_gmp_eco,excepted_endpoints,454
+seaboard_gmp_eco,exceptions,10
+seaboard_gmp_eco,hold_slack_ns,0.071651
+seaboard_gmp_eco,max_delays_ns,27.39
+seaboard_gmp_eco,period_ns,8.695
+seaboard_gmp_eco,power_mw,72.4436
+seaboard_gmp_eco,setup_slack_ns,0.868082
+seaboard_gmp_eco,synth_cells,37174
+seaboard_gmp_eco,timed_endpoints,37505
+seaboard_gmp_eco,wire_length_um,2.69736e+06

@@ -32,7 +32,7 @@ max = 78                       # 39 cells from the two synthesized netlists, and
 
 [[goal]]
 figure = "nets_rerouted"
-max = 232                      # 116 nets that the patch touches, and at most one more for each
+max = 234                      # every pin of the 39 cells on a net routed again, at most six pins a cell
 
 # Memories
 [[macro]]
