@@ -15,16 +15,20 @@ ECO_RTL_FILES = $(addprefix $(ECO_SRC)/,$(shell python3 -c 'import json; print("
 $(ECO_DIR)/stamps/src.sha: $(ECO_PATCHES) $(shell git ls-files $(ECO_SOURCES) 2>/dev/null) FORCE
 	$(content_stamp)
 
+# The copy is patched beside the old one and then put in its place, so that a
+# run that reads the old copy never sees it half written.
 $(ECO_SRC)/patched: $(ECO_DIR)/stamps/src.sha
-	rm -rf $(ECO_SRC)
-	mkdir -p $(ECO_SRC)
-	cp -r $(ECO_SOURCES) $(ECO_SRC)/
+	rm -rf $(ECO_SRC).new $(ECO_SRC).old
+	mkdir -p $(ECO_SRC).new
+	cp -r $(ECO_SOURCES) $(ECO_SRC).new/
 	@for patch in $(ECO_PATCHES); do \
-		patch -p1 -s -d $(ECO_SRC) --no-backup-if-mismatch < $$patch \
+		patch -p1 -s -d $(ECO_SRC).new --no-backup-if-mismatch < $$patch \
 			|| { echo "$$patch does not apply"; exit 1; }; \
 	done
+	@touch $(ECO_SRC).new/patched
+	@if [ -d $(ECO_SRC) ]; then mv $(ECO_SRC) $(ECO_SRC).old; fi
+	mv $(ECO_SRC).new $(ECO_SRC)
 	@echo "patched copy: $(notdir $(ECO_PATCHES))"
-	@touch $@
 
 # Design file of the patched copy, for the sign-off configuration
 $(ECO_DIR)/design.json: $(ECO_SRC)/patched eco/prefix_design.py
