@@ -325,7 +325,10 @@ Requests that meet
        cancelled, including steps whose sums are not finished yet.
    * - ``proc_rst_n`` alone
      - The processing side returns to reset, ``pc_ready`` and ``md_valid`` fall, and the map is
-       cleared. A drain in progress ends without ``md_last`` and sets TILE_LOST. The registers
+       cleared. A drain in progress ends without ``md_last`` and sets TILE_LOST. A drain counts as
+       in progress from its first beat on. A reset that comes after a drain has started inside the
+       block but before any hclk edge has seen it, at most about one hclk cycle before the first
+       beat, may end it without TILE_LOST. The registers
        keep their values. On release, the processing side fetches the committed set, keeps
        ``pc_ready`` low until it has it, and drops samples until the next dwell marker.
    * - MAP_SATURATED, a tile closed by FLUSH
