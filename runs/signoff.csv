@@ -20,6 +20,7 @@ seaboard_gmp_eco,bench_dwell_cycles,2048
 seaboard_gmp_eco,cell_area_um2,927403
 seaboard_gmp_eco,core_area_um2,3.85728e+06
 seaboard_gmp_eco,die_area_um2,3.9966e+06
+seaboard_gmp_eco,die_aspect,3.00682
 seaboard_gmp_eco,excepted_endpoints,454
 seaboard_gmp_eco,exceptions,10
 seaboard_gmp_eco,hold_slack_ns,0.071651
