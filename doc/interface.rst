@@ -203,7 +203,7 @@ Read-write registers reset to 0 on ``hresetn``, and unused bits read 0.
    * - 0x010
      - THRESHOLD
      - RW
-     - [23:0] |Σ|² threshold. Cells below it skip the ratio and the map.
+     - [23:0] \|Σ\|² threshold. Cells below it skip the ratio and the map.
    * - 0x014
      - ANGLE
      - RW

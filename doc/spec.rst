@@ -105,7 +105,7 @@ invalid samples, so no frame is left behind when the stream pauses.
 Monopulse ratio and angle
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-For each Doppler cell we form P = |Σ|² = ΣI² + ΣQ² (24 bits, unsigned) and R = Re(ΔΣ*) = ΔI·ΣI +
+For each Doppler cell we form P = \|Σ\|² = ΣI² + ΣQ² (24 bits, unsigned) and R = Re(ΔΣ*) = ΔI·ΣI +
 ΔQ·ΣQ (25 bits, signed). A cell passes when P ≥ THRESHOLD and P ≠ 0. Cells that fail skip the
 divider and the scatter, and the operands of those units are held so that they do not toggle.
 Every cell, passing or not, feeds the clutter lock.
@@ -203,7 +203,7 @@ Clutter lock
 
 Over each dwell the clutter lock sums P of all cells into a total, of bins 1 to N/2 - 1 into P+,
 and of bins N/2 + 1 to N - 1 into P-. Bins 0 and N/2 count only toward the total. When the dwell's
-LOCK_EN is set and |P+ - P-| · 256 > LOCK_FRACTION · total, the dwell decides a step of +LOCK_STEP
+LOCK_EN is set and \|P+ - P-\| · 256 > LOCK_FRACTION · total, the dwell decides a step of +LOCK_STEP
 if P+ is heavier and -LOCK_STEP otherwise.
 
 In back-to-back operation a dwell's sums finish after the next dwell has started, so a step
@@ -250,7 +250,7 @@ budget, in proc_clk cycles.
      - 12 at 8 bins (as built), 22 at 16, 40 at 32.
    * - Monopulse
      - ``gmp_monopulse``
-     - 3. |Σ|², Re(ΔΣ*), threshold test, operand isolation.
+     - 3. \|Σ\|², Re(ΔΣ*), threshold test, operand isolation.
    * - Divider
      - ``gmp_divider``
      - 13. Pipelined, saturated 12-bit ratio.

@@ -127,3 +127,39 @@ folder.
      - 0
      - 0
      - 28 minutes, 14 of 14 steps pass, SIGNOFF PASS (``release.rst``)
+   * - ``eco-first``
+     - 353436c
+     - release 1.1 ECO, own checks and sign-off trials
+     - +0.642
+     - 0
+     - +0.073
+     - 0
+     - n/a
+     - 73 cells added, 23 for hold; clock slew 410 ps at a new flop, fixed (``eco_saturation.rst``)
+   * - ``eco_full``
+     - 2ff45b5
+     - release 1.1 sign-off, extra DRC rules
+     - +0.868
+     - 0
+     - +0.072
+     - 0
+     - 0
+     - 47,175 cells, 52 added, 4 removed, 0 moved, 148 nets rerouted, SIGNOFF PASS (``eco_saturation.rst``)
+   * - ``release-1.1-first``
+     - 2ff45b5
+     - sign-off ``--release`` of both releases, clean checkout
+     - +0.868
+     - 0
+     - +0.072
+     - 0
+     - 0
+     - 52 minutes, 24 of 25 steps pass; record lacked die_aspect (``release.rst``)
+   * - ``release-1.1``
+     - 7162dcb
+     - sign-off ``--release`` of both releases, clean checkout
+     - +0.868
+     - 0
+     - +0.072
+     - 0
+     - 0
+     - 55 minutes, 25 of 25 steps pass, SIGNOFF PASS for both (``release.rst``)

@@ -1,5 +1,8 @@
+Releases
+========
+
 Release 1.0
-===========
+-----------
 
 Release 1.0 is commit 10b8c17, tagged ``v1.0``. ``make signoff`` ran in a clean clone of that
 commit, with an empty build folder and an empty ``HOME``. It rebuilt the layout from the RTL through
@@ -54,7 +57,7 @@ for byte: the same SHA-256 for ``6_final.def``, ``6_final.v``, ``6_final.spef`` 
 ``6_final_filled.gds``.
 
 The kit's density deck
-----------------------
+~~~~~~~~~~~~~~~~~~~~~~
 
 The first release run, of commit 1709f6a, failed ``drc`` on the density rule TM2.c alone and was
 not signed off. That rule asks for 25% of TopMetal2 over the die, and the block draws nothing on
@@ -66,8 +69,8 @@ fill on Activ, Metal1 to Metal5 and TopMetal1, which the main and extra DRC rule
 density deck on this fill: every rule passed but TM2.c (0% TopMetal2 against 25%). The integration
 notes give the density of each layer.
 
-Built views
------------
+Built views of release 1.0
+~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The text views are kept in ``views/``, and ``rebuilt`` passed on them. The other views are built
 only, under ``build/flow/views/``:
@@ -83,3 +86,88 @@ only, under ``build/flow/views/``:
      - ``0c051a57696cf8bb361267e0eadf9cfc34b8690504d798fd7eafcce42ff42a6b``
    * - ``seaboard_gmp.spef``
      - ``35f721349856244593d278138c6bf012c6c52aeed507b08e9ec20ce25d5ac15a``
+
+Release 1.1
+-----------
+
+Release 1.1 is commit 7162dcb, tagged ``v1.1``. ``make signoff`` ran in a clean clone of that
+commit, with an empty build folder and an empty ``HOME``. It rebuilt release 1.0 and signed it off
+as above, then applied the patches to a copy of the sources, synthesized it, patched the change
+into release 1.0's routed database, streamed and filled the GDS, wrote and checked the views of
+release 1.1, and ran the sign-off command with ``--release`` on its configuration and the project's
+own checks on its layout. The whole run took 55 minutes, and all 25 steps passed.
+
+.. code-block:: text
+
+   == fill passed, 174 s
+   == views passed, 20 s
+   == signoff-run passed, 1018 s
+   == worst-paths passed, 134 s
+   == equivalence-final passed, 21 s
+   == signoff-fourstate-netlist passed, 1 s
+   == signoff-scan-sim passed, 4 s
+   == signoff-check-floorplan passed, 10 s
+   == check-clocks passed, 38 s
+   == power-loads passed, 77 s
+   == feed-points-bad passed, 0 s
+   == worst-paths-bad passed, 20 s
+   == fill-bad passed, 55 s
+   == fourstate passed, 1 s
+   == eco-fill passed, 190 s
+   == eco-views passed, 24 s
+   == signoff-run-eco passed, 1216 s
+   == eco-bench-extra passed, 72 s
+   == eco-equivalence passed, 85 s
+   == eco-fourstate passed, 1 s
+   == eco-fourstate-netlist passed, 3 s
+   == eco-scan-sim passed, 5 s
+   == eco-check-floorplan passed, 12 s
+   == eco-check-clocks passed, 44 s
+   == eco-power-loads passed, 79 s
+   25 passed, 0 failed
+
+The sign-off command's report for release 1.1, in part:
+
+.. code-block:: text
+
+   PASS  slack        36 of 36 items passed, 244 s
+   PASS  frozen       7 of 7 items passed, 272 s
+           note: placement: frozen.except allows 4 changes
+           note: clock_tree: frozen.except allows 9 changes
+   PASS  equiv        6 of 6 items passed, 351 s
+   PASS  lvs          11 of 11 items passed, 921 s
+   PASS  drc          3 of 3 items passed, 1126 s
+           note: the kit's extra rules were not run: this is a release of over 10,000 cells
+   PASS  ir           2 of 2 items passed, 1134 s
+   PASS  mutants      2 of 2 items passed, 1207 s
+   PASS  goals        8 of 8 items passed, 0 s
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS seaboard_gmp_eco: 31 passed; not applicable: lock, levels, faults
+
+A release run leaves out the kit's extra DRC rules at this size and the extra bench entry.
+``eco-bench-extra`` ran the three runs of that entry under the coverage check, and they passed. Run
+``eco_full`` judged the same layout with the extra DRC rules and gave SIGNOFF PASS
+(``eco_saturation.rst``). Release 1.0 in the same clone gave the same files as its own release run.
+The ECO's files equal those of the working build that ``eco_full`` judged, byte for byte.
+
+The first release run of release 1.1, of commit 2ff45b5, passed 24 of 25 steps. The sign-off
+command failed only ``record``, since the partial run that had written release 1.1's figures to
+``runs/signoff.csv`` left out ``die_aspect``. Run ``eco_full`` wrote it, and commit 7162dcb holds it.
+
+Built views of release 1.1
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The text views are kept in ``views_1v1/``, and ``rebuilt`` passed on them. The other views are built
+only, under ``build/eco/views/``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - SHA-256
+   * - ``seaboard_gmp.gds`` (filled)
+     - ``7e11cc264fcc912b577ce8d6b3fa497c4646ff308f5186ba7c650701f2fd747b``
+   * - ``seaboard_gmp.v``
+     - ``a907771141820dda4263b05df95000a3bcde8d4249e38748bca587429328075d``
+   * - ``seaboard_gmp.spef``
+     - ``1e4f5fa108232e04b8ecd30d4608e79f2965a58d6726173312856d21bed08d22``
