@@ -39,11 +39,11 @@ Release 1.1 is commit 7162dcb and is signed off. Its RTL, model and testbench ch
 `eco/map_saturation/`, which `make` applies to a copy, so the committed RTL still rebuilds release
 1.0 byte for byte. A script patches the change into the routed database of release 1.0: 52 cells
 added, 4 removed, none moved and 148 nets rerouted, against bounds of 78 added and 234 rerouted that
-the estimate set before the layout (`runs/eco_saturation.rst`). `make signoff` in a clean clone of
+follow from the estimate of 39 cells, written before the first layout (`runs/eco_saturation.rst`). `make signoff` in a clean clone of
 7162dcb rebuilt release 1.0, patched release 1.1 into it, and gave SIGNOFF PASS with `--release` for
 both, with every project check passing on both (`runs/release.rst`). The whole run `eco_full`, with
 the kit's extra DRC rules, gave SIGNOFF PASS for release 1.1 too. The interface gives the new bit
-with the release that has it.
+with the release that has it. Commits after 7162dcb change only the run records and this README.
 
 ## Targets and results
 
