@@ -43,7 +43,7 @@ follow from the estimate of 39 cells, written before the first layout (`runs/eco
 7162dcb rebuilt release 1.0, patched release 1.1 into it, and gave SIGNOFF PASS with `--release` for
 both, with every project check passing on both (`runs/release.rst`). The whole run `eco_full`, with
 the kit's extra DRC rules, gave SIGNOFF PASS for release 1.1 too. The interface gives the new bit
-with the release that has it. Commits after 7162dcb change only the run records and this README.
+with the release that has it. Commits after 7162dcb change only the documents, the run records and this README.
 
 ## Targets and results
 
