@@ -125,8 +125,9 @@ check-floorplan-bad:
 -include tests/power/power.mk
 -include tests/paths/paths.mk
 
-# Release 1.1 as an ECO on release 1.0
+# Release 1.1 as an ECO on release 1.0, and release 1.2's spare cells
 -include eco/eco.mk
+-include eco/spares.mk
 
 .PHONY: model-test
 model-test:

@@ -1,0 +1,97 @@
+# Release 1.2: spare-cell clusters added to the routed database of release 1.1
+# The release's database is read, never rebuilt from here: its files are
+# hashed into the stamp rather than named as prerequisites.
+
+ifeq ($(ECO_SYNTHESIS)$(ECO_VIEWS),)
+
+SPARE_DIR := build/spare
+SPARE_START := build/eco
+SPARE_START_FILES := $(addprefix $(SPARE_START)/,6_final.odb 6_final.v 6_final.def 6_final.spef 6_final.scan)
+SPARES := python3 scripts/spares.py
+SPARE_LEF := $(KIT_PLATFORM)/lef/sg13g2_stdcell.lef
+
+# Plan
+$(SPARE_DIR)/stamps/plan.sha: scripts/spares.py FORCE
+	@mkdir -p $(@D)
+	@for file in $(SPARE_START_FILES); do test -f $$file || { echo "$$file is missing: make eco-fill first"; exit 1; }; done
+	@sha256sum $(filter-out FORCE,$^) $(SPARE_START)/6_final.def > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(SPARE_DIR)/spare_plan.tcl: $(SPARE_DIR)/stamps/plan.sha
+	$(SPARES) plan $(SPARE_START)/6_final.def --lef $(SPARE_LEF) --output $@ --summary $(SPARE_DIR)/spare_plan.txt
+
+# Layout stage
+$(SPARE_DIR)/stamps/layout.sha: $(SPARE_DIR)/spare_plan.tcl $(LAYOUT_COMMON) $(LAYOUT_SCRIPTS)/spare_cells.tcl FORCE
+	@mkdir -p $(@D)
+	@sha256sum $(filter-out FORCE,$^) $(SPARE_START_FILES) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(SPARE_DIR)/6_final.odb: $(SPARE_DIR)/stamps/layout.sha
+	@test -n "$(PNR)" || { echo "PNR, the place-and-route command, is not set by tools/tools.mk"; exit 1; }
+	@mkdir -p $(SPARE_DIR)/logs
+	@rm -f $@
+	@start=$$(date +%s); \
+	FLOW_RESULTS=$(SPARE_DIR) SPARE_START=$(SPARE_START) SPARE_PLAN=$(SPARE_DIR)/spare_plan.tcl \
+		$(PNR) $(LAYOUT_SCRIPTS)/spare_cells.tcl > $(SPARE_DIR)/logs/6_final.log 2>&1 \
+		|| { tail -n 30 $(SPARE_DIR)/logs/6_final.log; exit 1; }; \
+	echo "spare layout: $$(( $$(date +%s) - start )) s"
+	@test -f $@ || { echo "the spare stage wrote no $@"; exit 1; }
+	@grep -h "^spares:\|^route:" $(SPARE_DIR)/logs/6_final.log
+
+$(SPARE_DIR)/6_final.def $(SPARE_DIR)/6_final.v $(SPARE_DIR)/6_final.spef $(SPARE_DIR)/6_final.spares: $(SPARE_DIR)/6_final.odb ;
+
+# The scan chains are release 1.1's
+$(SPARE_DIR)/6_final.scan: $(SPARE_DIR)/6_final.odb
+	cp $(SPARE_START)/6_final.scan $@
+
+# GDS and fill, with the release's arguments
+$(SPARE_DIR)/stamps/gds.sha: $(SPARE_DIR)/6_final.def flow/gds.py FORCE
+	$(content_stamp)
+
+$(SPARE_DIR)/6_final.gds: $(SPARE_DIR)/stamps/gds.sha
+	@mkdir -p $(SPARE_DIR)/logs
+	@rm -f $@
+	$(PYTHON_EXE) flow/gds.py $(SPARE_DIR)/6_final.def $@ $(addprefix --lef ,$(GDS_LEFS)) \
+		$(addprefix --gds ,$(GDS_LIBRARIES)) --map $(KIT_PLATFORM)/sg13g2.map \
+		--allow-empty '$(GDS_EMPTY_CELLS)' > $(SPARE_DIR)/logs/6_final_gds.log 2>&1 \
+		|| { tail -n 20 $(SPARE_DIR)/logs/6_final_gds.log; exit 1; }
+	@grep -h "^gds:" $(SPARE_DIR)/logs/6_final_gds.log
+
+$(SPARE_DIR)/stamps/fill.sha: $(SPARE_DIR)/6_final.gds flow/fill.py FORCE
+	$(content_stamp)
+
+$(SPARE_DIR)/6_final_filled.gds: $(SPARE_DIR)/stamps/fill.sha
+	@mkdir -p $(SPARE_DIR)/logs
+	@rm -f $@
+	$(PYTHON_EXE) flow/fill.py $(SPARE_DIR)/6_final.gds --output $@ $(addprefix --macro ,$(KIT_MACROS)) --threads 4 \
+		> $(SPARE_DIR)/logs/6_final_fill.log 2>&1 \
+		|| { tail -n 20 $(SPARE_DIR)/logs/6_final_fill.log; rm -f $@; exit 1; }
+	@grep -h "^fill:" $(SPARE_DIR)/logs/6_final_fill.log
+
+.PHONY: spare-plan spare-layout spare-gds spare-fill
+spare-plan: $(SPARE_DIR)/spare_plan.tcl
+spare-layout: $(SPARE_DIR)/6_final.odb
+spare-gds: $(SPARE_DIR)/6_final.gds
+spare-fill: $(SPARE_DIR)/6_final_filled.gds
+
+# Mix and reach of the clusters
+# The second run takes cluster c00 out of the DEF and passes only if the
+# check then finds it missing.
+.PHONY: spare-check spare-check-bad
+spare-check: $(SPARE_DIR)/6_final.def
+	$(SPARES) check $< --lef $(SPARE_LEF) --plan $(SPARE_DIR)/spare_plan.tcl --summary $(SPARE_DIR)/spare_check.txt
+
+spare-check-bad: $(SPARE_DIR)/6_final.def
+	@mkdir -p $(SPARE_DIR)/bad
+	@awk '/^COMPONENTS/ { inside = 1 } /^END COMPONENTS/ { inside = 0 } \
+		inside && /^ *- spare_c00_/ { skip = 1 } !skip { print } skip && /;/ { skip = 0 }' $< \
+		| sed -E 's/^COMPONENTS [0-9]+ ;/COMPONENTS 0 ;/' > $(SPARE_DIR)/bad/6_final.def
+	@if $(SPARES) check $(SPARE_DIR)/bad/6_final.def --lef $(SPARE_LEF) --plan $(SPARE_DIR)/spare_plan.tcl \
+		> $(SPARE_DIR)/bad/result.txt 2>&1; then \
+		cat $(SPARE_DIR)/bad/result.txt; echo "the check passed without cluster c00"; exit 1; fi
+	@grep -q "^FAIL cluster c00 of the plan is missing" $(SPARE_DIR)/bad/result.txt \
+		|| { cat $(SPARE_DIR)/bad/result.txt; echo "the check failed, but did not find cluster c00 missing"; exit 1; }
+	@echo "the check failed as expected without cluster c00:"
+	@grep "^FAIL" $(SPARE_DIR)/bad/result.txt
+
+endif
