@@ -405,6 +405,83 @@ the drop. The limit is 3% static drop per rail, taken over the whole block becau
 The drop analysis feeds each rail at the TopMetal1 straps where the chip's TopMetal2 straps would
 cross them, at the pitch given in the integration notes.
 
+Spare cells
+~~~~~~~~~~~
+
+From release 1.2 on, the base layers hold clusters of spare cells, so that a later functional fix
+can be made by changing metal and via masks alone. A cluster holds what the fixes that this block is
+likely to need are built from:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cells
+     - Each
+     - For
+   * - sg13g2_inv_2
+     - 2
+     - an inverted enable or a polarity fix
+   * - sg13g2_nand2_1, sg13g2_nor2_1
+     - 2, 2
+     - a decode term or a qualifier on a strobe
+   * - sg13g2_a21oi_1, sg13g2_o21ai_1
+     - 1, 1
+     - a set or clear term on a flop's next state
+   * - sg13g2_mux2_1
+     - 2
+     - a mux leg, such as a new read-back bit or a hold on a register
+   * - sg13g2_xor2_1, sg13g2_xnor2_1
+     - 1, 1
+     - a counter bit or a comparison
+   * - sg13g2_buf_4, sg13g2_buf_2
+     - 1, 1
+     - a fanout split, or a load taken off a full net
+   * - sg13g2_dlygate4sd3_1
+     - 1
+     - a hold fix
+   * - sg13g2_sdfrbpq_1
+     - 2
+     - a status or state flop, or a counter bit, with reset and scan
+   * - sg13g2_antennanp
+     - 1
+     - an antenna repair on a rerouted net
+   * - sg13g2_tielo, sg13g2_tiehi
+     - 5, 1
+     - the ties of the 40 spare inputs, and a constant 1 for a fix
+
+A cluster is 24 cells and 342.9 um² of cell area. The flop pair is there because a new event, flag or count needs a register (release 1.1 added
+nine), and a crossing into the other clock needs two.
+
+Every logic cell must lie within 200 um (Manhattan) of every cell of one complete cluster, so that a
+fix's wires stay short at 115 MHz. At the slow corner a 200 um wire on Metal2 or Metal3 (35 fF and
+415 ohm from the flow's layer values) adds about 0.40 ns behind a spare NAND2 and 0.08 ns behind the
+spare sg13g2_buf_4, against release 1.1's worst setup slack of 0.868 ns. A cluster covers a diamond
+of 2r² around its site, so the 2.65 mm² of the core that the macros leave needs at least 46 clusters
+at r = 170 um. The macro rows and the core's edges bring the cover to 75. We plan at 170 um, which
+leaves 30 um for the spread of a cluster's own cells after legalization. The 75 clusters add 1,800
+cells and 25,719 um², 2.77% of the 927,403 um² of placed standard cells, within the 1% to 3% that
+we allow for spares.
+
+Every spare input is tied low through its cluster's sg13g2_tielo cells, at most eight inputs to a
+tie, and every spare output is left open. A spare flop's clock, reset, scan enable, scan data and
+data pins are all tied, so it sits in reset with a stopped clock and its output holds 0. Spare flops
+are on no scan chain. A fix that uses a spare flop joins it to the design in metal:
+
+- Its clock pin moves to a clock-tree leaf net of its clock with fewer than eight sinks. In release
+  1.2, 1,372 of the 1,662 leaf nets that clock the flops have room, and the median spare flop lies
+  16 um from one (460 um at worst, where the fix has to time the longer wire).
+- Its reset pin moves to the domain's reset net at a leaf with fewer than eight loads (813 of 1,404
+  have room, at a median of 21 um).
+- It joins the nearest chain between two stitched flops: the first one's output goes to the spare's
+  scan data pin, and the spare's output to the second one's scan data pin. Nearly every scan-enable
+  leaf already has eight loads, so a spare buffer takes one load's place on the leaf and drives that
+  load and the spare's scan enable pin. A chain grows by one flop and stays within its balance.
+
+Spare cells carry the names ``spare_cNN_KIND_K`` (cluster NN, kind as in the first column's cell
+name, such as ``nand2``, ``flop`` or ``tielo``, and index K), and their tie nets ``spare_cNN_lo_K``.
+``make spare-check`` measures the mix and the reach on a layout, and ``make spare-check-bad`` shows it
+failing on a layout that lacks cluster c00.
+
 Verification
 ------------
 

@@ -1,19 +1,21 @@
 # Release 1.2: spare-cell clusters added to the routed database of release 1.1
 # The release's database is read, never rebuilt from here: its files are
-# hashed into the stamp rather than named as prerequisites.
+# hashed into the stamp rather than named as prerequisites. Its .odb differs
+# from run to run in bytes alone, so the DEF, netlist and SPEF stand for it.
 
 ifeq ($(ECO_SYNTHESIS)$(ECO_VIEWS),)
 
 SPARE_DIR := build/spare
 SPARE_START := build/eco
-SPARE_START_FILES := $(addprefix $(SPARE_START)/,6_final.odb 6_final.v 6_final.def 6_final.spef 6_final.scan)
+SPARE_START_FILES := $(addprefix $(SPARE_START)/,6_final.v 6_final.def 6_final.spef 6_final.scan)
 SPARES := python3 scripts/spares.py
 SPARE_LEF := $(KIT_PLATFORM)/lef/sg13g2_stdcell.lef
 
 # Plan
 $(SPARE_DIR)/stamps/plan.sha: scripts/spares.py FORCE
 	@mkdir -p $(@D)
-	@for file in $(SPARE_START_FILES); do test -f $$file || { echo "$$file is missing: make eco-fill first"; exit 1; }; done
+	@for file in $(SPARE_START)/6_final.odb $(SPARE_START_FILES); do \
+		test -f $$file || { echo "$$file is missing: make eco-fill first"; exit 1; }; done
 	@sha256sum $(filter-out FORCE,$^) $(SPARE_START)/6_final.def > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
@@ -93,5 +95,45 @@ spare-check-bad: $(SPARE_DIR)/6_final.def
 		|| { cat $(SPARE_DIR)/bad/result.txt; echo "the check failed, but did not find cluster c00 missing"; exit 1; }
 	@echo "the check failed as expected without cluster c00:"
 	@grep "^FAIL" $(SPARE_DIR)/bad/result.txt
+
+# Equivalence of the netlist with release 1.1's patched RTL
+-include tools/spares.mk
+
+# Hand-off views of release 1.2, kept in views_1v2/
+SPARE_VIEW_FILES := $(addprefix $(SPARE_DIR)/views/,$(notdir $(VIEW_TEXT)))
+
+.PHONY: spare-views spare-views-commit
+spare-views: $(SPARE_DIR)/6_final.odb $(SPARE_DIR)/6_final.spef $(SPARE_DIR)/6_final.v $(SPARE_DIR)/6_final_filled.gds
+	@$(MAKE) --no-print-directory views FLOW_DIR=$(SPARE_DIR) ECO_VIEWS=1
+
+spare-views-commit: spare-views
+	@mkdir -p views_1v2
+	cp $(SPARE_VIEW_FILES) views_1v2/
+
+# Sign-off of release 1.2 and the project's own checks on its layout
+SPARE_SIGNOFF_CONFIG := signoff/seaboard_gmp_spare.toml
+SPARE_SIGNOFF_STEPS := spare-fill spare-views signoff-run-spare spare-check spare-check-bad spare-equivalence \
+	spare-fourstate-netlist spare-scan-sim spare-check-floorplan spare-check-clocks spare-power-loads
+
+.PHONY: signoff-run-spare spare-fourstate-netlist spare-scan-sim spare-check-floorplan spare-check-clocks spare-power-loads
+signoff-run-spare: $(SPARE_DIR)/6_final_filled.gds $(ECO_DIR)/design.json
+	signoff run $(SPARE_SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/spare
+
+spare-fourstate-netlist: $(SPARE_DIR)/6_final.v
+	@$(MAKE) --no-print-directory fourstate-netlist FOURSTATE_NETLIST=$< FOURSTATE_DIR=$(SPARE_DIR)/fourstate
+
+spare-scan-sim: $(SPARE_DIR)/6_final.v $(SPARE_DIR)/6_final.scan
+	@$(MAKE) --no-print-directory scan-sim SCAN_NETLIST=$< SCAN_REPORT=$(SPARE_DIR)/6_final.scan SCAN_DIR=$(SPARE_DIR)/scan
+
+spare-check-floorplan: $(FLOW_DIR)/2_1_floorplan.def $(SPARE_DIR)/6_final.def
+	python3 scripts/check_floorplan.py --floorplan $(FLOW_DIR)/2_1_floorplan.def --placed $(SPARE_DIR)/6_final.def
+
+spare-check-clocks: $(SPARE_DIR)/6_final.def $(SPARE_DIR)/6_final.spef
+	@$(MAKE) --no-print-directory check-clocks CLOCKS_DEF=$(SPARE_DIR)/6_final.def CLOCKS_SPEF=$(SPARE_DIR)/6_final.spef \
+		CLOCKS_DIR=$(SPARE_DIR)/clocks
+
+spare-power-loads: $(SPARE_DIR)/6_final.v $(SPARE_DIR)/6_final.def
+	@$(MAKE) --no-print-directory power-loads POWER_NETLIST=$(SPARE_DIR)/6_final.v POWER_DEF=$(SPARE_DIR)/6_final.def \
+		POWER_DIR=$(SPARE_DIR)/power
 
 endif

@@ -491,9 +491,15 @@ def check_chains(report, design, masters, settings):
 
     flops = [[c for c in cells if components[c]["master"] in scan_masters] for cells in chains]
     stitched = [c for cells in flops for c in cells]
-    every = [name for name, c in components.items() if c["master"] in scan_masters]
+    # A spare flop joins a chain only when a fix uses it, so unused spares stay off the chains
+    every = [name for name, c in components.items() if c["master"] in scan_masters and not name.startswith("spare_")]
+    spares = [name for name, c in components.items() if c["master"] in scan_masters and name.startswith("spare_")]
+    faults += [f"spare flop {name} is on chain {chain}" for chain, cells in enumerate(flops)
+               for name in cells if name.startswith("spare_")]
     report.check("chains", not faults and len(stitched) == len(set(stitched)) == len(every),
-                 f"{len(stitched)} of {len(every)} scan flops on {SCAN_CHAINS} chains" + (f"; {faults[:3]}" if faults else ""))
+                 f"{len(stitched)} of {len(every)} scan flops on {SCAN_CHAINS} chains"
+                 + (f", {len(spares)} spare flops off them" if spares else "")
+                 + (f"; {faults[:3]}" if faults else ""))
 
     lengths = [len(cells) for cells in flops]
     longest = max(lengths) if lengths else 0

@@ -9,6 +9,7 @@ check  measures each cluster's mix and the reach of the complete clusters on a
 """
 
 import argparse
+import math
 import re
 import sys
 
@@ -33,6 +34,7 @@ MIX = [
 TIE_LOW = "sg13g2_tielo"
 TIE_HIGH = "sg13g2_tiehi"
 TIE_FANOUT = 8
+SITE_UM = 0.48
 REACH_UM = 200.0
 FILL_PREFIX = "sg13g2_fill_"
 MACRO_PREFIX = "RM_IHPSG13_"
@@ -149,6 +151,27 @@ def free_map(rows, components, cells, units, die, bin_um):
     return np.clip(free, 0, None) * height
 
 
+def row_gaps(rows, components, cells, units):
+    """Free spans of each row, fill counted as free, in um: (start, end, y)."""
+    taken = {}
+    for name, (master, x, y) in components.items():
+        if master.startswith(FILL_PREFIX) or master.startswith(MACRO_PREFIX):
+            continue
+        taken.setdefault(y, []).append((x, x + int(round(cells[master]["size"][0] * units))))
+    gaps = []
+    for x, y, count, step in rows:
+        start, end = x, x + count * step
+        for left, right in sorted(taken.get(y, [])):
+            if right <= start or left >= end:
+                continue
+            if left > start:
+                gaps.append((start / units, left / units, y / units))
+            start = max(start, right)
+        if end > start:
+            gaps.append((start / units, end / units, y / units))
+    return gaps
+
+
 def plan(arguments):
     cells = read_lef(arguments.lef)
     units, die, rows, components, _ = read_def(arguments.def_file)
@@ -165,6 +188,18 @@ def plan(arguments):
     size = 2 * window + 1
     room = summed[size:, size:] - summed[:-size, size:] - summed[size:, :-size] + summed[:-size, :-size]
     allowed = room >= arguments.room * area
+
+    # Flops are the widest spares, so each site also needs two whole gaps for them near it
+    flop_width = max(cells[master]["size"][0] for _, master, _ in MIX)
+    flops = sum(count for kind, _, count in MIX if kind == "flop")
+    gaps = [list(gap) for gap in row_gaps(rows, components, cells, units) if gap[1] - gap[0] >= flop_width]
+    slots = np.zeros(free.shape)
+    for start, end, y in gaps:
+        slots[int(y / bin_um), int((start + end) / 2 / bin_um)] += int((end - start) // flop_width)
+    padded = np.pad(slots, window).cumsum(0).cumsum(1)
+    padded = np.pad(padded, ((1, 0), (1, 0)))
+    near = padded[size:, size:] - padded[:-size, size:] - padded[size:, :-size] + padded[:-size, :-size]
+    allowed &= near >= flops
     if not allowed.any():
         raise SystemExit("FAIL no site has room for a cluster")
 
@@ -202,7 +237,22 @@ def plan(arguments):
                 index = sum(1 for name, _ in members if name.startswith(f"{prefix}_{kind}_"))
                 members.append((f"{prefix}_{kind}_{index}", master))
         for name, master in members:
-            lines.append(f"spare_cell {name} {master}")
+            if cells[master]["size"][0] < flop_width:
+                lines.append(f"spare_cell {name} {master}")
+                continue
+            best = None
+            for index, (start, end, row) in enumerate(gaps):
+                if end - start < flop_width:
+                    continue
+                place = min(max(x - flop_width / 2, start), end - flop_width)
+                place = start + math.floor(round((place - start) / SITE_UM, 6)) * SITE_UM
+                cost = abs(place + flop_width / 2 - x) + abs(row - y)
+                if best is None or cost < best[0]:
+                    best = (cost, index, place)
+            _, index, place = best
+            start, end, row = gaps.pop(index)
+            gaps += [[start, place, row], [place + flop_width, end, row]]
+            lines.append(f"spare_cell {name} {master} {int(round(place * units))} {int(round(row * units))}")
         lines.append(f"spare_cell {prefix}_tiehi_0 {TIE_HIGH}")
         pins = [(name, pin) for name, master in members for pin in cells[master]["inputs"]]
         for tie in range(ties):

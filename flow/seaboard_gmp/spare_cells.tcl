@@ -51,8 +51,9 @@ set wires_before [wire_shapes]
 global_route -start_incremental
 
 # Clusters
-# Each cluster's cells start in three short rows around its site, and the
-# legalizer then moves them to the nearest free sites.
+# The plan puts each cluster's flops in free gaps of their width, and its
+# other cells start in three short rows around its site. The legalizer then
+# moves them to the nearest free sites.
 remove_fillers
 set new_cells {}
 set new_nets {}
@@ -68,19 +69,21 @@ proc spare_cluster {name x y} {
     set ::slot 0
 }
 
-proc spare_cell {name master} {
+proc spare_cell {name master {x {}} {y {}}} {
     set found [[ord::get_db] findMaster $master]
     if {$found eq "NULL" || [$::block findInst $name] ne "NULL"} {
         flow_stop "cannot add $name ($master)"
     }
     set inst [odb::dbInst_create $::block $found $name]
-    set line [expr {$::slot % 3 - 1}]
-    set step [expr {$::slot / 3}]
-    set x [expr {$::cluster_x + (($step % 2) ? -1 : 1) * (($step + 1) / 2) * 3840}]
-    $inst setLocation $x [expr {$::cluster_y + $line * $::row_height}]
+    if {$x eq ""} {
+        set line [expr {$::slot % 3 - 1}]
+        set step [expr {$::slot / 3}]
+        set x [expr {$::cluster_x + (($step % 2) ? -1 : 1) * (($step + 1) / 2) * 3840}]
+        set y [expr {$::cluster_y + $line * $::row_height}]
+        incr ::slot
+    }
+    $inst setLocation $x $y
     $inst setPlacementStatus PLACED
-    $inst setDoNotTouch 1
-    incr ::slot
     lappend ::new_cells $name
 }
 
@@ -102,12 +105,21 @@ proc spare_tie {net_name tie_cell args} {
         }
         $iterm connect $net
     }
-    $net setDoNotTouch 1
     lappend ::new_nets $net_name
 }
 
 source $plan_file
+
+# The supply rules of the grid stage, which a database read back may lack
+add_global_connection -net $power_net -pin_pattern {^VDD$} -power
+add_global_connection -net $ground_net -pin_pattern {^VSS$} -ground
 global_connect
+foreach name $new_cells {
+    [$block findInst $name] setDoNotTouch 1
+}
+foreach name $new_nets {
+    [$block findNet $name] setDoNotTouch 1
+}
 puts "spares: plan adds [llength $new_cells] cells and [llength $new_nets] tie nets"
 
 # Placement of the spares alone

@@ -147,7 +147,9 @@ def trace(cells, nets):
                 break
         chains.append({"elements": elements, "inverted": inverted})
 
-    stray = [name for name, (master, pins) in cells.items() if "SCD" in pins and name not in used]
+    # A spare flop joins a chain only when a fix uses it
+    stray = [name for name, (master, pins) in cells.items()
+             if "SCD" in pins and name not in used and not name.startswith("spare_")]
     if stray:
         problems.append(f"{len(stray)} scan flops are on no chain, such as {', '.join(stray[:3])}")
     return chains, problems
