@@ -10,6 +10,8 @@ import sys
 
 import numpy
 
+import eco_spares
+
 WORDS = 512
 PATTERNS = WORDS * 64
 # A net that is almost constant over the patterns matches too many others, so
@@ -32,6 +34,7 @@ SCAN_TWINS = {
     "sg13g2_dfrbpq_1": "sg13g2_sdfrbpq_1", "sg13g2_dfrbpq_2": "sg13g2_sdfrbpq_2",
 }
 SCAN_ENABLE = "scan_en"
+SPARE = "spare_"
 
 
 # Liberty functions
@@ -253,6 +256,8 @@ def endpoints(netlist, values):
     found = {}
     clocks = {}
     for name, (master, pins) in netlist.cells.items():
+        if name.startswith(SPARE):
+            continue
         kind = netlist.kind(master)
         if kind == "flop":
             found[("D", name)] = pins.get("D")
@@ -295,7 +300,7 @@ class Comparison:
         new_flops = sorted(name for name, (master, _) in self.patched.cells.items()
                            if self.patched.kind(master) == "flop" and name not in self.reference.cells)
         lost = sorted(name for name, (master, _) in self.reference.cells.items()
-                      if self.reference.kind(master) == "flop" and name not in self.patched.cells)
+                      if self.reference.kind(master) == "flop" and name not in self.patched.cells and not name.startswith(SPARE))
         changed = []
         for key, net in sorted(self.patched_ends.items()):
             if key[0] in ("D", "RESET_B") and key[1] in new_flops:
@@ -500,6 +505,31 @@ class Rows:
         return start, row_y, self.rows[row_y][1]
 
 
+class Layout:
+    """Places of the reference's cells, ports and nets in its DEF."""
+
+    def __init__(self, reference, def_path, lef_path):
+        self.reference = reference
+        self.components, self.rows, self.port_places = read_def(def_path)
+        self.widths = read_widths(lef_path)
+
+    def place_of(self, cell):
+        if cell in self.components:
+            master, x, y, _ = self.components[cell]
+            return x + self.widths.get(master, 0) / 2, y + ROW_HEIGHT / 2
+        return self.port_places.get(cell)
+
+    def net_place(self, net):
+        driver = self.reference.driver.get(net)
+        if driver and driver[0] == "port":
+            return self.port_places.get(net)
+        if driver:
+            return self.place_of(driver[0])
+        places = [self.place_of(cell) for cell, _ in self.reference.loads.get(net, []) if cell != "port"]
+        places = [place for place in places if place]
+        return centroid(places) if places else None
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("reference", help="netlist that the layout holds")
@@ -513,16 +543,29 @@ def main():
     parser.add_argument("--summary", help="summary to write")
     parser.add_argument("--counts", nargs=2, metavar=("BEFORE", "AFTER"),
                         help="cell counts of the two synthesized netlists, for the net change")
+    parser.add_argument("--spares", action="store_true",
+                        help="take every new cell from the spare cells of the layout, so that only metal changes")
     arguments = parser.parse_args()
+    if arguments.spares and not arguments.patch:
+        parser.error("--spares maps a layout patch, so it needs --patch")
 
     library = read_liberty(arguments.liberty)
     reference = Netlist(arguments.reference, library)
     patched = Netlist(arguments.patched, library)
     comparison = Comparison(reference, patched, library)
     new_flops, lost, changed, enables = comparison.changed()
+    lines = comparison_lines(arguments.counts, new_flops, lost, changed, enables)
+    if not arguments.patch:
+        lines.append(estimate(comparison, new_flops, changed, enables))
+        write_lines(lines, arguments.summary)
+        return
+    build_patch(arguments, comparison, new_flops, changed, enables, lines)
+
+
+def comparison_lines(counts, new_flops, lost, changed, enables):
     lines = []
-    if arguments.counts:
-        before, after = (dict(line.split() for line in open(path) if len(line.split()) == 2) for path in arguments.counts)
+    if counts:
+        before, after = (dict(line.split() for line in open(path) if len(line.split()) == 2) for path in counts)
         lines.append("net change between the synthesized netlists")
         for key in ("cells", "flops", "clock_gates", "logic_cells", "repeaters", "ties"):
             change = int(float(after[key])) - int(float(before[key]))
@@ -535,27 +578,29 @@ def main():
         f"changed endpoints {len(changed)}: {' '.join(f'{kind}:{name}' for kind, name in changed)}",
         f"changed clock enables {len(enables)}: {' '.join(enables)}",
     ]
-    if not arguments.patch:
-        patch = Patch(comparison, set())
-        for name in new_flops:
-            patch.new_flop_nets[name] = f"new {name}"
-        for kind, name in changed:
-            patch.resolve(patched_endpoint_net(comparison, kind, name))
-        for name in new_flops:
-            master, pins = patched.cells[name]
-            for pin in ("D", "RESET_B"):
-                patch.resolve(pins[pin])
-        gates = new_gates(comparison, new_flops, enables)
-        for gate in gates:
-            patch.resolve(patched.cells[gate][1]["GATE"])
-        tally = collections.Counter(patched.kind(master) if patched.kind(master) != "logic" or not REPEATER.match(master)
-                                    else "repeater" for master, _ in patch.cells.values())
-        added = len(patch.cells) + len(new_flops) + len(gates)
-        lines.append(f"cells to add {added}: {len(new_flops)} registers, {len(gates)} clock gates, "
-                     f"{tally['logic']} logic, {tally['repeater']} repeaters")
-        write_lines(lines, arguments.summary)
-        return
-    build_patch(arguments, comparison, new_flops, changed, enables, lines)
+    return lines
+
+
+def estimate(comparison, new_flops, changed, enables):
+    """Cells that the patch must add, counted without a layout."""
+    patched = comparison.patched
+    patch = Patch(comparison, set())
+    for name in new_flops:
+        patch.new_flop_nets[name] = f"new {name}"
+    for kind, name in changed:
+        patch.resolve(patched_endpoint_net(comparison, kind, name))
+    for name in new_flops:
+        master, pins = patched.cells[name]
+        for pin in ("D", "RESET_B"):
+            patch.resolve(pins[pin])
+    gates = new_gates(comparison, new_flops, enables)
+    for gate in gates:
+        patch.resolve(patched.cells[gate][1]["GATE"])
+    tally = collections.Counter(patched.kind(master) if patched.kind(master) != "logic" or not REPEATER.match(master)
+                                else "repeater" for master, _ in patch.cells.values())
+    added = len(patch.cells) + len(new_flops) + len(gates)
+    return (f"cells to add {added}: {len(new_flops)} registers, {len(gates)} clock gates, "
+            f"{tally['logic']} logic, {tally['repeater']} repeaters")
 
 
 def patched_endpoint_net(comparison, kind, name):
@@ -599,53 +644,90 @@ def odb_name(name, ports):
 
 def build_patch(arguments, comparison, new_flops, changed, enables, lines):
     reference = comparison.reference
-    patched = comparison.patched
-    components, rows, port_places = read_def(arguments.def_file)
-    widths = read_widths(arguments.lef)
+    layout = Layout(reference, arguments.def_file, arguments.lef)
+    targets, excluded = moved_pins(comparison, changed, enables)
+    spares = None
+    if arguments.spares:
+        spares = eco_spares.Spares(reference, layout)
+        excluded |= spares.nets
+    patch, connections = copy_cones(comparison, targets, excluded, new_flops, enables)
+    leaves = ClockLeaves(comparison)
+    positions = settle_places(patch, connections, layout, leaves)
 
-    def place_of(cell):
-        if cell in components:
-            master, x, y, _ = components[cell]
-            return x + widths.get(master, 0) / 2, y + ROW_HEIGHT / 2
-        return port_places.get(cell)
+    # Spares are taken before the nets are chosen, so that each choice is made
+    # from where the spare stands. Buffers that split a full net come later.
+    if spares:
+        spares.take(patch, positions, connections)
+    choose_nets(patch, connections, positions, layout, leaves)
+    if spares:
+        spares.take(patch, positions, connections)
+    scan = stitch_scan(comparison, new_flops, patch, connections, positions, layout, arguments.scan)
+    ports = reference.ports
 
-    def net_place(net):
+    # Gates left without a load stay where they are, since taking them out
+    # would change the base layers.
+    if spares:
+        dead = sweep_dead(reference, patch, connections, spares.used.values())
+        check_patch(comparison, patch, connections, spares.used.values())
+        write_spare_patch(arguments.patch, reference, patch, connections, spares)
+        if arguments.scan_output:
+            write_scan(arguments.scan_output, scan, comparison, lambda name: odb_name(spares.used[name], ports))
+        lines += spare_summary(reference, patch, connections, spares, new_flops, dead, scan)
+        write_lines(lines, arguments.summary)
+        return
+
+    places, free = legal_places(patch, positions, layout)
+    removed = sweep_dead(reference, patch, connections)
+    check_patch(comparison, patch, connections, removed)
+    write_patch(arguments.patch, reference, patch, connections, places, free, removed)
+    if arguments.scan_output:
+        write_scan(arguments.scan_output, scan, comparison, lambda name: odb_name(name, ports))
+
+    tally = collections.Counter(master for master, _ in patch.cells.values())
+    lines.append(f"cells added {len(patch.cells)}: " + ", ".join(f"{count} {master}" for master, count in sorted(tally.items())))
+    lines.append(f"new registers: {' '.join(odb_name(name, ports) for name in new_flops)}")
+    lines.append(f"cells removed {len(removed)}: {' '.join(odb_name(name, ports) for name in removed)}")
+    lines.append(f"fill cells removed {len(free.removed)}: {' '.join(free.removed)}")
+    lines.append(f"pins moved {len(connections)}")
+    lines.append(scan_line(scan))
+    lines.append("check: every endpoint of the patched layout netlist matches the patched netlist")
+    write_lines(lines, arguments.summary)
+
+
+# Moved pins
+
+def chain_head(reference, cell, pin):
+    """Each moved pin is the head of the repeaters that serve its endpoint alone."""
+    net = pin if cell == "port" else reference.cells[cell][1][pin]
+    owned = []
+    while True:
         driver = reference.driver.get(net)
-        if driver and driver[0] == "port":
-            return port_places.get(net)
-        if driver:
-            return place_of(driver[0])
-        places = [place_of(cell) for cell, _ in reference.loads.get(net, []) if cell != "port"]
-        places = [place for place in places if place]
-        return centroid(places) if places else None
+        if driver is None or driver[0] == "port":
+            break
+        master, pins = reference.cells[driver[0]]
+        if not REPEATER.match(master) or len(reference.loads[net]) != 1:
+            break
+        owned.append(net)
+        cell, pin, net = driver[0], "A", pins["A"]
+    return cell, pin, net, owned
 
-    # Each moved pin is the head of the repeaters that serve its endpoint alone
-    def chain_head(cell, pin):
-        net = pin if cell == "port" else reference.cells[cell][1][pin]
-        owned = []
-        while True:
-            driver = reference.driver.get(net)
-            if driver is None or driver[0] == "port":
-                break
-            master, pins = reference.cells[driver[0]]
-            if not REPEATER.match(master) or len(reference.loads[net]) != 1:
-                break
-            owned.append(net)
-            cell, pin, net = driver[0], "A", pins["A"]
-        return cell, pin, net, owned
 
+def moved_pins(comparison, changed, enables):
+    """(cell, pin, old net, patched net) of every pin that moves, and the repeater nets that they own."""
+    reference = comparison.reference
+    patched = comparison.patched
     targets = []
     excluded = set()
     for kind, name in changed:
         if kind == "port":
-            head = chain_head("port", name)
+            head = chain_head(reference, "port", name)
             source = name
         elif kind == "macro":
             cell, pin = name.split("/", 1)
-            head = chain_head(cell, pin)
+            head = chain_head(reference, cell, pin)
             source = patched.cells[cell][1][pin]
         else:
-            head = chain_head(name, kind)
+            head = chain_head(reference, name, kind)
             source = patched.cells[name][1][kind]
         excluded.update(head[3])
         targets.append((head[0], head[1], head[2], source))
@@ -660,11 +742,19 @@ def build_patch(arguments, comparison, new_flops, changed, enables, lines):
         strays = [flop for flop in members if comparison.patched_clocks[flop][1][:1] != gates]
         if strays:
             sys.exit(f"gate {old_gates[0]} also clocks {strays[:3]}, which {gates[0]} does not")
-        cell, pin, old_net, owned = chain_head(old_gates[0], "GATE")
+        cell, pin, old_net, owned = chain_head(reference, old_gates[0], "GATE")
         if (cell, pin, old_net) not in [target[:3] for target in targets]:
             excluded.update(owned)
             targets.append((cell, pin, old_net, patched.cells[gates[0]][1]["GATE"]))
+    return targets, excluded
 
+
+# Cone copy
+
+def copy_cones(comparison, targets, excluded, new_flops, enables):
+    """The cells of the patch and its moved pins. Choices among equal nets stay open until the cells have places."""
+    reference = comparison.reference
+    patched = comparison.patched
     patch = Patch(comparison, excluded)
     for name in new_flops:
         net = patched.cells[name][1]["Q"]
@@ -697,30 +787,42 @@ def build_patch(arguments, comparison, new_flops, changed, enables, lines):
         patch.cells[name] = [SCAN_TWINS.get(master, master), {
             "D": patch.resolve(pins["D"]), "RESET_B": patch.resolve(pins["RESET_B"]), "CLK": clock,
             "SCE": ("scan_enable",), "Q": patch.new_flop_nets[name]}]
+    return patch, connections
 
-    # Clock leaves by clock and enable, and the scan enable's leaves
-    leaves = collections.defaultdict(set)
-    for flop, (root, flop_gates, enable) in comparison.reference_clocks.items():
-        leaves[(root, digest(enable))].add(reference.cells[flop][1]["CLK"])
-        if flop_gates:
-            leaves[flop_gates[0]].add(reference.cells[flop][1]["CLK"])
-    for gate, (master, pins) in reference.cells.items():
-        if reference.kind(master) == "gate":
-            root, upper, enable = clock_path(reference, comparison.reference_values, pins["CLK"])
-            leaves[(root, digest(enable))].add(pins["CLK"])
-    scan_leaves = sorted({pins["SCE"] for master, pins in reference.cells.values() if "SCE" in pins})
 
-    # A new flop takes a net that already clocks flops. The nets into the clock
-    # gates lie higher in the tree and would clock it about 0.4 ns early.
-    flop_clock_nets = {reference.cells[flop][1]["CLK"] for flop in comparison.reference_clocks}
+class ClockLeaves:
+    """Clock leaves by clock and enable or by gate, and the scan enable's leaves."""
 
-    def clock_leaves(name, key):
-        found = sorted(leaves[key])
-        if patch.cells[name][0] in SCAN_TWINS.values():
-            found = [net for net in found if net in flop_clock_nets] or found
+    def __init__(self, comparison):
+        reference = comparison.reference
+        self.nets = collections.defaultdict(set)
+        for flop, (root, flop_gates, enable) in comparison.reference_clocks.items():
+            self.nets[(root, digest(enable))].add(reference.cells[flop][1]["CLK"])
+            if flop_gates:
+                self.nets[flop_gates[0]].add(reference.cells[flop][1]["CLK"])
+        for gate, (master, pins) in reference.cells.items():
+            if reference.kind(master) == "gate":
+                root, upper, enable = clock_path(reference, comparison.reference_values, pins["CLK"])
+                self.nets[(root, digest(enable))].add(pins["CLK"])
+        self.scan_enable = sorted({pins["SCE"] for name, (master, pins) in reference.cells.items()
+                                   if "SCE" in pins and not name.startswith(SPARE)})
+
+        # A new flop takes a net that already clocks flops. The nets into the clock
+        # gates lie higher in the tree and would clock it about 0.4 ns early.
+        self.flop_nets = {reference.cells[flop][1]["CLK"] for flop in comparison.reference_clocks}
+
+    def of(self, master, key):
+        found = sorted(self.nets[key])
+        if master in SCAN_TWINS.values():
+            found = [net for net in found if net in self.flop_nets] or found
         return found
 
-    # Places: each new cell settles at the mean of what it connects to
+
+# Places and nets of the new cells
+
+def settle_places(patch, connections, layout, leaves):
+    """Each new cell settles at the mean of what it connects to."""
+    reference = layout.reference
     drivers = {}
     for name, (master, pins) in patch.cells.items():
         for pin, connection in pins.items():
@@ -733,7 +835,7 @@ def build_patch(arguments, comparison, new_flops, changed, enables, lines):
                 readers[connection].append(name)
     for cell, pin, old_net, new_net in connections:
         if isinstance(new_net, str):
-            readers[new_net].append(("fixed", place_of(cell) if cell != "port" else port_places.get(pin)))
+            readers[new_net].append(("fixed", layout.place_of(cell) if cell != "port" else layout.port_places.get(pin)))
     anchors = collections.defaultdict(list)
     neighbours = collections.defaultdict(list)
     # A choice among equal nets (a reset or scan-enable leaf) follows the cell,
@@ -745,7 +847,7 @@ def build_patch(arguments, comparison, new_flops, changed, enables, lines):
             if connection in drivers and drivers[connection] != name:
                 neighbours[name].append(drivers[connection])
             elif connection in reference.driver:
-                anchors[name].append(net_place(connection))
+                anchors[name].append(layout.net_place(connection))
             for reader in readers.get(connection, []):
                 if isinstance(reader, tuple):
                     if reader[1]:
@@ -767,18 +869,24 @@ def build_patch(arguments, comparison, new_flops, changed, enables, lines):
     for name, (master, pins) in sorted(patch.cells.items()):
         clock = pins.get("CLK")
         if isinstance(clock, tuple) and clock[0] == "clock" and positions[name]:
-            found = [net for net in clock_leaves(name, clock[1]) if net_place(net)]
+            found = [net for net in leaves.of(master, clock[1]) if layout.net_place(net)]
             if found:
-                leaf = min(found, key=lambda net: (distance(net_place(net), positions[name]), net))
-                anchors[name].extend([net_place(leaf)] * 2 * max(1, len(anchors[name]) + len(neighbours[name])))
+                leaf = min(found, key=lambda net: (distance(layout.net_place(net), positions[name]), net))
+                anchors[name].extend([layout.net_place(leaf)] * 2 * max(1, len(anchors[name]) + len(neighbours[name])))
     settle()
     for name, place in positions.items():
         if place is None:
             sys.exit(f"no place for {name}")
+    return positions
 
-    # Nearest candidate with room on its fanout
-    # Where every candidate is full, a new buffer on the nearest one takes over
-    # the old load nearest to the new reader, so that no net grows past the limit.
+
+def choose_nets(patch, connections, positions, layout, leaves):
+    """Nearest candidate with room on its fanout.
+
+    Where every candidate is full, a new buffer on the nearest one takes over
+    the old load nearest to the new reader, so that no net grows past the limit.
+    """
+    reference = layout.reference
     loads_now = {net: len(loads) for net, loads in reference.loads.items()}
     splits = collections.defaultdict(list)
     split_places = {}
@@ -786,7 +894,7 @@ def build_patch(arguments, comparison, new_flops, changed, enables, lines):
 
     def choose(nets, place):
         nets = list(nets) + [extra for net in nets for extra in splits[net]]
-        reach = {net: distance(split_places.get(net) or net_place(net), place) for net in nets}
+        reach = {net: distance(split_places.get(net) or layout.net_place(net), place) for net in nets}
         ranked = sorted(nets, key=lambda net: (reach[net], net))
         roomy = [net for net in ranked if loads_now.get(net, 0) < MAX_FANOUT and reach[net] <= reach[ranked[0]] + SPLIT_REACH]
         net = roomy[0] if roomy else split(ranked[0], place)
@@ -795,11 +903,11 @@ def build_patch(arguments, comparison, new_flops, changed, enables, lines):
 
     def split(net, place):
         loads = [load for load in reference.loads[net] if load[0] != "port" and load not in moved]
-        cell, pin = min(loads, key=lambda load: (distance(place_of(load[0]), place), load))
+        cell, pin = min(loads, key=lambda load: (distance(layout.place_of(load[0]), place), load))
         moved.add((cell, pin))
         buffer, output = patch.new_name("cell"), patch.new_name("net")
         patch.cells[buffer] = [SPLIT_BUFFER, {"A": net, "X": output}]
-        positions[buffer] = centroid([place, place_of(cell)])
+        positions[buffer] = centroid([place, layout.place_of(cell)])
         connections.append([cell, pin, net, output])
         loads_now[output] = 1
         splits[net].append(output)
@@ -814,35 +922,55 @@ def build_patch(arguments, comparison, new_flops, changed, enables, lines):
             if connection[0] == "choose":
                 pins[pin] = choose(connection[2], place)
             elif connection[0] == "clock":
-                found = clock_leaves(name, connection[1])
+                found = leaves.of(master, connection[1])
                 if not found:
                     sys.exit(f"no clock leaf for {name}")
-                pins[pin] = min(found, key=lambda net: (distance(net_place(net), place), net))
+                pins[pin] = min(found, key=lambda net: (distance(layout.net_place(net), place), net))
             elif connection[0] == "scan_enable":
-                pins[pin] = choose(scan_leaves, place)
+                pins[pin] = choose(leaves.scan_enable, place)
     for connection in connections:
         if isinstance(connection[3], tuple):
             cell, pin = connection[0], connection[1]
-            connection[3] = choose(connection[3][2], place_of(cell) if cell != "port" else port_places.get(pin))
+            connection[3] = choose(connection[3][2], layout.place_of(cell) if cell != "port" else layout.port_places.get(pin))
 
-    # Scan: each new register joins the tail of the nearest chain of its clock, ahead of scan_out
-    chains = collections.defaultdict(list)
-    scan_lines = [line.split() for line in open(arguments.scan) if len(line.split()) == 3]
-    for chain, domain, name in scan_lines:
-        chains[int(chain)].append((domain, name.replace("\\", "")))
+    # The parts of a cell rebuilt from spare gates share the choice made for the first part
+    for name, (master, pins) in sorted(patch.cells.items()):
+        for pin, connection in sorted(pins.items()):
+            if isinstance(connection, tuple) and connection[0] == "same":
+                pins[pin] = patch.cells[connection[1]][1][connection[2]]
+
+
+# Scan stitching
+
+class ScanChains:
+    def __init__(self, path):
+        self.chains = collections.defaultdict(list)
+        self.lines = [line.split() for line in open(path) if len(line.split()) == 3]
+        for chain, domain, name in self.lines:
+            self.chains[int(chain)].append((domain, name.replace("\\", "")))
+        self.appended = collections.defaultdict(list)
+        self.inserted = collections.defaultdict(list)
+
+
+def stitch_scan(comparison, new_flops, patch, connections, positions, layout, path):
+    """Each new register joins the tail of the nearest chain of its clock, ahead of scan_out."""
+    reference = comparison.reference
+    patched = comparison.patched
+    scan = ScanChains(path)
+    chains = scan.chains
     tails = {}
     for chain, elements in chains.items():
         buffer_cell = reference.driver[f"scan_out[{chain}]"][0]
         tails[chain] = {"domain": elements[-1][0], "net": reference.cells[buffer_cell][1]["A"],
-                        "buffer": buffer_cell, "place": place_of(elements[-1][1])}
+                        "buffer": buffer_cell, "place": layout.place_of(elements[-1][1])}
     # A flop without a reset would leave scan_out unknown after reset, so it goes
     # in ahead of the chain's last flop instead, whose scan input it takes over.
     def unreset(name):
         driver = patched.driver.get(patched.cells[name][1].get("RESET_B"))
         return driver is not None and driver[0] != "port" and patched.cells[driver[0]][0].startswith("sg13g2_tiehi")
 
-    appended = collections.defaultdict(list)
-    inserted = collections.defaultdict(list)
+    appended = scan.appended
+    inserted = scan.inserted
     last_links = {}
     for name in sorted(new_flops, key=lambda name: not unreset(name)):
         root = comparison.patched_clocks[name][0]
@@ -866,17 +994,43 @@ def build_patch(arguments, comparison, new_flops, changed, enables, lines):
     for chain in sorted(appended):
         buffer_cell = tails[chain]["buffer"]
         connections.append([buffer_cell, "A", reference.cells[buffer_cell][1]["A"], tails[chain]["net"]])
+    return scan
 
-    # Legal places in the free spans of fill cells
-    free = Rows(components, rows, widths, SITE_WIDTH)
+
+def write_scan(path, scan, comparison, instance):
+    with open(path, "w") as out:
+        for chain in sorted(scan.chains):
+            lines_of_chain = [words for words in scan.lines if int(words[0]) == chain]
+            for words in lines_of_chain[:-1]:
+                out.write(" ".join(words) + "\n")
+            for name in scan.inserted.get(chain, []):
+                out.write(f"{chain} {comparison.patched_clocks[name][0]} {instance(name)}\n")
+            out.write(" ".join(lines_of_chain[-1]) + "\n")
+            for name in scan.appended.get(chain, []):
+                out.write(f"{chain} {comparison.patched_clocks[name][0]} {instance(name)}\n")
+
+
+def scan_line(scan):
+    return "scan: " + ", ".join(f"chain {chain} + {len(scan.appended[chain]) + len(scan.inserted[chain])}"
+                                for chain in sorted(set(scan.appended) | set(scan.inserted)))
+
+
+# Legal places, dead cells and the check
+
+def legal_places(patch, positions, layout):
+    """Places in the free spans of fill cells, and the fill cells that give way."""
+    free = Rows(layout.components, layout.rows, layout.widths, SITE_WIDTH)
     places = {}
     for name in sorted(patch.cells, key=lambda cell: (positions[cell][1], positions[cell][0], cell)):
         master = patch.cells[name][0]
         x, y = positions[name]
-        places[name] = free.take(widths[master], round(x - widths[master] / 2), round(y - ROW_HEIGHT / 2))
+        places[name] = free.take(layout.widths[master], round(x - layout.widths[master] / 2), round(y - ROW_HEIGHT / 2))
+    return places, free
 
-    # Dead cells: drivers left without a load by the moved pins, swept back through their inputs
-    model = apply_patch(reference, patch.cells, connections, [])
+
+def sweep_dead(reference, patch, connections, replaced=()):
+    """Drivers left without a load by the moved pins, swept back through their inputs."""
+    model = apply_patch(reference, patch.cells, connections, set(replaced))
     removed = []
     pending = sorted({old_net for _, _, old_net, _ in connections}, reverse=True)
     while pending:
@@ -897,9 +1051,12 @@ def build_patch(arguments, comparison, new_flops, changed, enables, lines):
             if not model.is_output(master, pin):
                 model.loads[input_net] = [load for load in model.loads.get(input_net, []) if load[0] != cell]
                 pending.append(input_net)
+    return removed
 
-    # Check: the layout netlist with the patch must match the patched netlist at every endpoint
-    check = apply_patch(reference, patch.cells, connections, removed)
+
+def check_patch(comparison, patch, connections, removed):
+    """The layout netlist with the patch must match the patched netlist at every endpoint."""
+    check = apply_patch(comparison.reference, patch.cells, connections, set(removed))
     check_values = simulate(check)
     check_ends, check_clocks = endpoints(check, check_values)
     mismatches = []
@@ -913,17 +1070,25 @@ def build_patch(arguments, comparison, new_flops, changed, enables, lines):
     if mismatches:
         sys.exit(f"the patched layout netlist differs from the patched netlist at {len(mismatches)} endpoints: {mismatches[:5]}")
 
-    # Tcl patch
+
+# Tcl patch
+
+def new_nets(reference, patch):
+    made = []
+    for name, (master, pins) in sorted(patch.cells.items()):
+        for pin, net in sorted(pins.items()):
+            if net not in reference.driver and net not in reference.loads and net not in made:
+                made.append(net)
+    return made
+
+
+def write_patch(path, reference, patch, connections, places, free, removed):
     ports = reference.ports
-    with open(arguments.patch, "w") as tcl:
+    with open(path, "w") as tcl:
         tcl.write("# Generated by scripts/eco_cones.py from the routed netlist and the patched synthesis\n")
         tcl.write("\n# New nets\n")
-        made = set()
-        for name, (master, pins) in sorted(patch.cells.items()):
-            for pin, net in sorted(pins.items()):
-                if net not in reference.driver and net not in reference.loads and net not in made:
-                    made.add(net)
-                    tcl.write(f"eco_add_net {{{odb_name(net, ports)}}}\n")
+        for net in new_nets(reference, patch):
+            tcl.write(f"eco_add_net {{{odb_name(net, ports)}}}\n")
         tcl.write("\n# Fill cells that give way\n")
         for name in free.removed:
             tcl.write(f"eco_remove_cell {{{odb_name(name, ports)}}}\n")
@@ -933,37 +1098,77 @@ def build_patch(arguments, comparison, new_flops, changed, enables, lines):
             tcl.write(f"eco_add_cell {{{odb_name(name, ports)}}} {master} {x} {y} {orient}\n")
             for pin, net in sorted(pins.items()):
                 tcl.write(f"eco_connect {{{odb_name(name, ports)}}} {pin} {{{odb_name(net, ports)}}}\n")
-        tcl.write("\n# Moved pins\n")
-        for cell, pin, old_net, new_net in connections:
-            if cell == "port":
-                sys.exit(f"output port {pin} has no buffer whose input can move")
-            tcl.write(f"eco_connect {{{odb_name(cell, ports)}}} {pin} {{{odb_name(new_net, ports)}}}\n")
+        write_moved_pins(tcl, connections, ports)
         tcl.write("\n# Gates left without a load\n")
         for cell in removed:
             tcl.write(f"eco_remove_cell {{{odb_name(cell, ports)}}}\n")
 
-    if arguments.scan_output:
-        with open(arguments.scan_output, "w") as out:
-            for chain in sorted(chains):
-                lines_of_chain = [words for words in scan_lines if int(words[0]) == chain]
-                for words in lines_of_chain[:-1]:
-                    out.write(" ".join(words) + "\n")
-                for name in inserted.get(chain, []):
-                    out.write(f"{chain} {comparison.patched_clocks[name][0]} {odb_name(name, ports)}\n")
-                out.write(" ".join(lines_of_chain[-1]) + "\n")
-                for name in appended.get(chain, []):
-                    out.write(f"{chain} {comparison.patched_clocks[name][0]} {odb_name(name, ports)}\n")
 
-    tally = collections.Counter(master for master, _ in patch.cells.values())
-    lines.append(f"cells added {len(patch.cells)}: " + ", ".join(f"{count} {master}" for master, count in sorted(tally.items())))
-    lines.append(f"new registers: {' '.join(odb_name(name, ports) for name in new_flops)}")
-    lines.append(f"cells removed {len(removed)}: {' '.join(odb_name(name, ports) for name in removed)}")
-    lines.append(f"fill cells removed {len(free.removed)}: {' '.join(free.removed)}")
+def write_moved_pins(tcl, connections, ports):
+    tcl.write("\n# Moved pins\n")
+    for cell, pin, old_net, new_net in connections:
+        if cell == "port":
+            sys.exit(f"output port {pin} has no buffer whose input can move")
+        tcl.write(f"eco_connect {{{odb_name(cell, ports)}}} {pin} {{{odb_name(new_net, ports)}}}\n")
+
+
+# The stage that sources this patch must define eco_use_spare NAME MASTER
+# besides eco_add_net and eco_connect. It must fail unless NAME is placed with
+# MASTER, every input is on a spare tie net and every output is open, and it
+# must lift the spare's dont_touch, because the database refuses to move a pin
+# of a dont_touch instance. eco_connect then moves each input off its tie net.
+# Placement and fill are left as they are.
+def write_spare_patch(path, reference, patch, connections, spares):
+    ports = reference.ports
+    with open(path, "w") as tcl:
+        tcl.write("# Generated by scripts/eco_cones.py from the routed netlist and the patched synthesis, on spare cells\n")
+        tcl.write("\n# New nets\n")
+        for net in new_nets(reference, patch):
+            tcl.write(f"eco_add_net {{{odb_name(net, ports)}}}\n")
+        tcl.write("\n# Spare cells taken\n")
+        for name, spare in sorted(spares.used.items(), key=lambda item: item[1]):
+            master, pins = patch.cells[name]
+            tcl.write(f"eco_use_spare {{{odb_name(spare, ports)}}} {master}\n")
+            for pin, net in sorted(pins.items()):
+                tcl.write(f"eco_connect {{{odb_name(spare, ports)}}} {pin} {{{odb_name(net, ports)}}}\n")
+        write_moved_pins(tcl, connections, ports)
+
+
+def spare_summary(reference, patch, connections, spares, new_flops, dead, scan):
+    ports = reference.ports
+    tally = collections.Counter(patch.cells[name][0] for name in spares.used)
+    lines = [f"spares taken {len(spares.used)}: " + ", ".join(f"{count} {master}" for master, count in sorted(tally.items()))]
+    parts = {part for _, members in spares.rebuilt.values() for part in members}
+    for name in sorted(spares.used):
+        if name not in parts:
+            lines.append(f"  {odb_name(name, ports)} {spares.original[name]} on {spares.used[name]}")
+    for name, (master, members) in sorted(spares.rebuilt.items()):
+        lines.append(f"  {odb_name(name, ports)} {master} rebuilt on "
+                     + ", ".join(f"{spares.used[part]} ({patch.cells[part][0]})" for part in members))
+    for net, tie in sorted(spares.tied.items()):
+        lines.append(f"  tie-low {net} on {tie}")
+    left = collections.Counter({master: len(free) for master, free in spares.free.items()})
+    lines.append("spares left: " + ", ".join(f"{count} {master}" for master, count in sorted(left.items())))
+    lines.append(f"new registers: {' '.join(f'{odb_name(name, ports)} on {spares.used[name]}' for name in new_flops)}")
+
+    # A net is rerouted when it gains or loses a pin
+    touched = set()
+    made = 0
+    for name, spare in spares.used.items():
+        for pin, net in patch.cells[name][1].items():
+            touched.update(net for net in (reference.cells[spare][1].get(pin), net) if net)
+            made += 1
+    for cell, pin, old_net, new_net in connections:
+        touched.update((old_net, new_net))
+        made += 1
+    lines.append(f"new nets {len(new_nets(reference, patch))}")
+    lines.append(f"new connections {made}")
+    lines.append(f"nets rerouted {len(touched)}")
     lines.append(f"pins moved {len(connections)}")
-    lines.append("scan: " + ", ".join(f"chain {chain} + {len(appended[chain]) + len(inserted[chain])}"
-                                      for chain in sorted(set(appended) | set(inserted))))
+    lines.append(f"gates left without a load, kept in place {len(dead)}: {' '.join(odb_name(name, ports) for name in dead)}")
+    lines.append(scan_line(scan))
     lines.append("check: every endpoint of the patched layout netlist matches the patched netlist")
-    write_lines(lines, arguments.summary)
+    return lines
 
 
 def patched_output(master, pin, netlist):
