@@ -124,6 +124,9 @@ check-floorplan-bad:
 -include tests/clocks/clocks.mk
 -include tests/power/power.mk
 -include tests/paths/paths.mk
+-include tests/shift/shift.mk
+-include tests/fill/fill.mk
+-include tests/current/current.mk
 
 # Release 1.1 as an ECO on release 1.0, and release 1.2's spare cells
 -include eco/eco.mk

@@ -113,7 +113,9 @@ spare-views-commit: spare-views
 # Sign-off of release 1.2 and the project's own checks on its layout
 SPARE_SIGNOFF_CONFIG := signoff/seaboard_gmp_spare.toml
 SPARE_SIGNOFF_STEPS := spare-fill spare-views signoff-run-spare spare-check spare-check-bad spare-equivalence \
-	spare-fourstate-netlist spare-scan-sim spare-check-floorplan spare-check-clocks spare-power-loads
+	spare-fourstate-netlist spare-scan-sim spare-check-floorplan spare-check-clocks spare-power-loads \
+	spare-shift-power spare-shift-power-bad spare-fill-coupling spare-fill-coupling-bad \
+	spare-current-ir spare-current-density spare-current-wires spare-current-density-bad
 
 .PHONY: signoff-run-spare spare-fourstate-netlist spare-scan-sim spare-check-floorplan spare-check-clocks spare-power-loads
 signoff-run-spare: $(SPARE_DIR)/6_final_filled.gds $(ECO_DIR)/design.json
@@ -135,5 +137,30 @@ spare-check-clocks: $(SPARE_DIR)/6_final.def $(SPARE_DIR)/6_final.spef
 spare-power-loads: $(SPARE_DIR)/6_final.v $(SPARE_DIR)/6_final.def
 	@$(MAKE) --no-print-directory power-loads POWER_NETLIST=$(SPARE_DIR)/6_final.v POWER_DEF=$(SPARE_DIR)/6_final.def \
 		POWER_DIR=$(SPARE_DIR)/power
+
+# Hand-off analyses on release 1.2's layout
+.PHONY: spare-shift-power spare-shift-power-bad spare-fill-coupling spare-fill-coupling-bad
+spare-shift-power: $(SPARE_DIR)/6_final.v $(SPARE_DIR)/6_final.def $(SPARE_DIR)/6_final.spef $(SPARE_DIR)/6_final.scan
+	@$(MAKE) --no-print-directory shift-power SHIFT_FLOW_DIR=$(SPARE_DIR) SHIFT_DIR=$(SPARE_DIR)/shift
+
+spare-shift-power-bad:
+	@$(MAKE) --no-print-directory shift-power-bad SHIFT_FLOW_DIR=$(SPARE_DIR) SHIFT_DIR=$(SPARE_DIR)/shift
+
+spare-fill-coupling: $(SPARE_DIR)/6_final.odb $(SPARE_DIR)/6_final.spef $(SPARE_DIR)/6_final_filled.gds
+	@$(MAKE) --no-print-directory fill-coupling FILL_LAYOUT=$(SPARE_DIR)
+
+spare-fill-coupling-bad:
+	@$(MAKE) --no-print-directory fill-coupling-bad FILL_LAYOUT=$(SPARE_DIR)
+
+# Current density at full load and the fast corner, where the block draws the most
+SPARE_CURRENT = CURRENT_LAYOUT=$(SPARE_DIR) CURRENT_SIGNOFF_CONFIG=$(SPARE_SIGNOFF_CONFIG) \
+	CURRENT_SIGNOFF_OUT=$(SIGNOFF_OUT)/spare_current_fast CURRENT_CORNER=fast_1p32V_m40C
+
+.PHONY: spare-current-ir spare-current-density spare-current-wires spare-current-density-bad
+spare-current-ir: $(SPARE_DIR)/6_final_filled.gds $(ECO_DIR)/design.json
+	@$(MAKE) --no-print-directory current-ir $(SPARE_CURRENT)
+
+spare-current-density spare-current-wires spare-current-density-bad: spare-%:
+	@$(MAKE) --no-print-directory $* $(SPARE_CURRENT)
 
 endif

@@ -382,9 +382,15 @@ figure ungated {
     foreach clock $clocks {
         dict set ungated $clock 0
     }
+    set spares 0
     foreach pin [all_registers -edge_triggered -clock_pins] {
         set cell [get_cells -of_objects $pin]
         if {[get_property $cell ref_name] in $macro_masters} continue
+        # An unused spare flop's clock is tied off until a fix wires it to a leaf
+        if {[string match spare_* [get_full_name $cell]]} {
+            incr spares
+            continue
+        }
         set iterm [sta::sta_to_db_pin $pin]
         if {[$iterm getNet] eq "NULL"} {
             error "[get_full_name $pin] has no clock net"
@@ -401,8 +407,9 @@ figure ungated {
     set count [tcl::mathop::+ {*}[dict values $ungated]]
     set share [expr {100.0 * $count / $total}]
     verdict [expr {$share <= $ungated_percent}] ungated \
-        [format "%d of %d flops on ungated clocks, %.1f%% (%s; limit %.0f%%)" $count $total $share \
-            [join [lmap {clock number} $ungated { format "%s %d" $clock $number }] ", "] $ungated_percent]
+        [format "%d of %d flops on ungated clocks, %.1f%% (%s; limit %.0f%%)%s" $count $total $share \
+            [join [lmap {clock number} $ungated { format "%s %d" $clock $number }] ", "] $ungated_percent \
+            [expr {$spares ? ", $spares spare flops left out" : ""}]]
 }
 
 finish

@@ -103,9 +103,13 @@ top = "seaboard_gmp_tb"
 files = ["build/eco/src/tb/seaboard_gmp_tb.sv"]
 plusargs = ["+test=unsaturated", "+test=saturation_edges", "+test=saturation_resets"]
 
-# Power from the full-load run
+# Power from the full-load run, at the typical corner unless -D power_corner names another
+[vars]
+power_corner = "typ_1p20V_25C"
+
 [power]
 workload = "test=workload"
+corner = "$power_corner"
 
 # The kit's density deck is left out: its rules are global over a filled chip, and TopMetal2 is the chip's
 
