@@ -63,7 +63,7 @@ eco-views-commit: eco-views
 
 # Sign-off of release 1.1 and the project's own checks on its layout
 ECO_SIGNOFF_CONFIG := signoff/seaboard_gmp_eco.toml
-ECO_SIGNOFF_STEPS := eco-fill eco-views signoff-run-eco eco-bench-extra eco-equivalence eco-fourstate \
+ECO_SIGNOFF_STEPS := eco-fill eco-views signoff-run-eco eco-bench-extra eco-checks eco-checks-bad eco-equivalence eco-fourstate \
 	eco-fourstate-netlist eco-scan-sim eco-check-floorplan eco-check-clocks eco-power-loads
 
 # A release run leaves the extra bench entry out. The coverage check runs it
@@ -71,6 +71,50 @@ ECO_SIGNOFF_STEPS := eco-fill eco-views signoff-run-eco eco-bench-extra eco-equi
 .PHONY: eco-bench-extra
 eco-bench-extra: $(ECO_DIR)/design.json
 	signoff run $(ECO_SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --only design,bench,coverage --out $(SIGNOFF_OUT)/eco_bench
+
+# Internal checks of the patched bench
+# The sign-off bench may not reach inside the design, so the checker modules
+# that the bench patch binds into gmp_regs and gmp_tile_drain are built beside
+# it here, and every run of the design file and of the extra entry runs with them.
+ECO_CHECKS_DIR := $(ECO_DIR)/checks
+ECO_CHECKS_RUNS = $(shell python3 -c 'import json; print(" ".join(a.split("=", 1)[1] for a in json.load(open("$(ECO_SRC)/design.json"))["bench"]["plusargs"]))') \
+	unsaturated saturation_edges saturation_resets
+ECO_CHECKS_PERIOD := 8.695
+
+# $(call eco_checks_build,SOURCE,FOLDER) builds the bench with the checks from a copy of the sources
+define eco_checks_build
+	@rm -rf $(2) && mkdir -p $(2)
+	cd $(1) && $(SIMULATE_MODEL) --top-module seaboard_gmp_tb -Mdir $(abspath $(2))/obj -o sim \
+		-f tb/files.f tb/seaboard_gmp_checks.sv > $(abspath $(2))/build.log 2>&1 \
+		|| { tail -n 20 $(abspath $(2))/build.log; exit 1; }
+endef
+
+.PHONY: eco-checks eco-checks-bad
+eco-checks: $(ECO_SRC)/patched
+	$(call eco_checks_build,$(ECO_SRC),$(ECO_CHECKS_DIR))
+	@failed=0; for run in $(ECO_CHECKS_RUNS); do \
+		(cd $(ECO_SRC) && $(abspath $(ECO_CHECKS_DIR))/obj/sim +test=$$run +period_ns=$(ECO_CHECKS_PERIOD)) \
+			> $(ECO_CHECKS_DIR)/$$run.log 2>&1; status=$$?; \
+		if [ $$status -eq 0 ] && grep -q "^BENCH PASS" $(ECO_CHECKS_DIR)/$$run.log \
+			&& ! grep -q "Assertion failed\|%Error" $(ECO_CHECKS_DIR)/$$run.log; then echo "pass $$run"; \
+		else echo "FAIL $$run"; tail -n 5 $(ECO_CHECKS_DIR)/$$run.log; failed=$$((failed + 1)); fi; \
+	done; echo "internal checks: $$failed runs failed"; [ $$failed -eq 0 ]
+
+# A copy whose processing-reset flag is held one hclk cycle too long must fire
+# the first assertion in the resets run.
+eco-checks-bad: $(ECO_SRC)/patched
+	@rm -rf $(ECO_CHECKS_DIR)_bad/src && mkdir -p $(ECO_CHECKS_DIR)_bad && cp -r $(ECO_SRC) $(ECO_CHECKS_DIR)_bad/src
+	sed -i 's/assign proc_in_reset = proc_down;/assign proc_in_reset = proc_down || proc_down_seen;/' \
+		$(ECO_CHECKS_DIR)_bad/src/rtl/gmp_cdc.v
+	@grep -q "proc_down || proc_down_seen" $(ECO_CHECKS_DIR)_bad/src/rtl/gmp_cdc.v || { echo "the fault was not planted"; exit 1; }
+	$(call eco_checks_build,$(ECO_CHECKS_DIR)_bad/src,$(ECO_CHECKS_DIR)_bad/sim)
+	@if (cd $(ECO_CHECKS_DIR)_bad/src && $(abspath $(ECO_CHECKS_DIR))_bad/sim/obj/sim +test=resets +period_ns=$(ECO_CHECKS_PERIOD)) \
+		> $(ECO_CHECKS_DIR)_bad/resets.log 2>&1 && ! grep -q "Assertion failed" $(ECO_CHECKS_DIR)_bad/resets.log; then \
+		echo "the resets run passed with the fault"; exit 1; fi
+	@grep -q "Assertion failed.*u_regs.u_checks" $(ECO_CHECKS_DIR)_bad/resets.log \
+		|| { tail -n 5 $(ECO_CHECKS_DIR)_bad/resets.log; echo "the run failed, but not on the assertion"; exit 1; }
+	@echo "the check fired as expected:"
+	@grep -A1 "Assertion failed" $(ECO_CHECKS_DIR)_bad/resets.log | head -n 2
 
 .PHONY: signoff-run-eco eco-fourstate eco-fourstate-netlist eco-scan-sim eco-check-floorplan eco-check-clocks eco-power-loads
 signoff-run-eco: $(ECO_DIR)/6_final_filled.gds $(ECO_DIR)/design.json

@@ -190,7 +190,105 @@ land in the patch. ``signoff/seaboard_gmp_eco_changed.toml`` includes the config
 falls on ``gmp_map_bank``, ``gmp_tile_drain``, ``gmp_cdc``, ``gmp_regs`` and the top. Run
 ``eco_changed`` (``--only coverage,mutants`` on commit a4b2789) caught 26 of 30 and 17 of 20, with
 99.8% of lines and 98.5% of branches covered, and every mutant in the lines that the patch adds was
-caught. The seven survivors are all in logic of release 1.0:
+caught. Its seven survivors are all in logic of release 1.0.
+
+Two of their reasons were claims about internal signals that no run checked, and a third was
+wrong. The inverted ``data_index == REG_COMMAND`` in ``command_phase`` does more than move the
+automatic copy after a processing reset. It lets that copy start in the data phase of a COMMIT
+that waited out the reset, one hclk cycle before the COMMIT writes the committed set. The two
+requests merge into one copy, and when the processing side takes the set within that cycle the
+COMMIT's set is lost. The interface leaves the cycle of the copy free (Requests that meet,
+``proc_rst_n`` alone), but not this outcome. A COMMIT written during the reset waits for it to
+end, and its set arrives with the copy that follows the reset (Requests that meet, COMMIT or FLUSH
+while the processing side is in reset, and COMMAND write in the first two hclk cycles after
+``proc_rst_n`` falls). The one such COMMIT in ``resets`` happened to miss the window, so
+``saturation_resets`` now ends with ten of them, each under a reset one ``proc_clk`` cycle longer
+than the one before. Each moves the spot, and the dwell after the reset must land where the new
+set puts it. With ``+report_all``, the mutant loses the COMMIT at three of the ten releases:
+
+.. code-block:: text
+
+   COMMIT during proc_rst_n of 151 cycles, released 8.4 ns after hclk rose
+   tile 31: 1 beats differ from the model
+   COMMIT during proc_rst_n of 157 cycles, released 18.6 ns after hclk rose
+   tile 37: 1 beats differ from the model
+   COMMIT during proc_rst_n of 158 cycles, released 8.1 ns after hclk rose
+   tile 38: 2 beats differ from the model
+   BENCH FAIL test=saturation_resets at 2692137.3 ns: 3 tiles differ from the model
+
+The other two claims are now assertions in ``tb/seaboard_gmp_checks.sv``, which the bench patch
+adds. Its checker modules are bound into ``gmp_regs`` and ``gmp_tile_drain``. One asserts that
+``set_wanted`` and ``proc_in_reset`` are never high together at an hclk edge, which is all that
+the automatic copy's ``!proc_in_reset`` term guards against. The other asserts that no dwell is
+live before the first ``dwell_begin`` after a reset, so that ``newest_tag`` is never compared while
+it holds its reset value. Sign-off's design check refuses them, in the bench file and in a bench
+file of their own alike:
+
+.. code-block:: text
+
+   FAIL  design       13 of 14 items passed, 2 s
+           fail bench/inside: 2 places where the bench reaches inside the design:
+           tb/seaboard_gmp_tb.sv:1859 bind gmp_regs, tb/seaboard_gmp_tb.sv:1893 bind gmp_tile_drain
+
+The design check does accept the file among the design's own files, but it would then be part
+of the RTL that the ECO synthesizes, which this change leaves alone. So the checks stay out of
+sign-off. ``make eco-checks`` builds them beside the bench in the patched copy and runs every run
+of the design file and of the extra entry with them, and ``make signoff`` runs it for release 1.1,
+whose bench release 1.2 shares. All fifteen runs pass. ``make eco-checks-bad`` plants the first
+fault below in a copy of the patched RTL and passes only if the first assertion fires in
+``resets``:
+
+.. code-block:: text
+
+   the check fired as expected:
+   [148973300] %Error: seaboard_gmp_checks.sv:16: Assertion failed in seaboard_gmp_tb.dut.u_regs.u_checks:
+   set_wanted and proc_in_reset high together
+
+The second assertion was seen to fire by hand, on a fresh copy with the reset of ``live``
+removed from ``rtl/gmp_tile_drain.v``:
+
+.. code-block:: text
+
+   [148906000] %Error: seaboard_gmp_checks.sv:50: Assertion failed in seaboard_gmp_tb.dut.u_tile_drain.u_checks:
+   a dwell is live before the first dwell_begin after reset, so newest_tag is compared
+
+The first keeps ``proc_in_reset`` one hclk cycle longer than the synchronizer of ``set_wanted``
+allows, and the second leaves a dwell of the previous stream live after the reset.
+
+Run ``mut_a`` is ``signoff run signoff/seaboard_gmp_eco_changed.toml --only
+design,bench,coverage,mutants -j 4`` on commit da02b0a with the bench patch and cases of this
+change, on a copy patched as ``make eco-src`` patches ``build/eco/src`` and with the
+configuration's paths moved to that copy. It passed the design, bench and coverage checks with the
+same coverage, drew the same 50 mutants and caught 26 of 30 and 18 of 20. Three mutants were
+proved equivalent and replaced, one each in ``gmp_cdc``, ``gmp_map_bank`` and ``gmp_tile_drain``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Module
+     - ``eco_changed``, caught
+     - ``mut_a``, caught
+   * - ``gmp_regs``
+     - 14 of 16
+     - 15 of 16
+   * - ``gmp_tile_drain``
+     - 16 of 17
+     - 16 of 17
+   * - ``gmp_map_bank``
+     - 8 of 11
+     - 8 of 11
+   * - ``gmp_cdc``
+     - 4 of 5
+     - 4 of 5
+   * - ``seaboard_gmp``
+     - 1 of 1
+     - 1 of 1
+   * - Draw over all modules, control logic
+     - 26 of 30, 17 of 20
+     - 26 of 30, 18 of 20
+
+The COMMIT sweep is in an extra bench run, which a release run leaves out. By the design's own
+bench alone the control draw is still 17 of 20 (85.0%). The six survivors:
 
 .. list-table::
    :header-rows: 1
@@ -204,13 +302,14 @@ caught. The seven survivors are all in logic of release 1.0:
    * - ``gmp_map_bank.v``: bank 2's ``p1_drain`` stuck at 1 in the unit clock's enable
      - a clock gate's enable, which changes only power
    * - ``gmp_tile_drain.v``: ``newest_tag`` never reset
-     - a tile pushed while no dwell is live is ready at once, so its tag is never compared
-   * - ``gmp_regs.v``: ``data_index == REG_COMMAND`` inverted in the command phase
-     - it moves only the cycle of the copy after a processing reset, and the set received is the
-       same
+     - no dwell is live before the first ``dwell_begin`` after a reset, so the live check reads 0
+       whatever the tag and a flushed tile is pushed ready, and the reset value is never compared
+       (asserted by ``gmp_tile_drain_checks``)
    * - ``gmp_regs.v``: ``!proc_in_reset`` stuck at 1 in the automatic copy
-     - both terms come from the same reset through matched synchronizers and are never high
-       together
+     - ``set_wanted`` and ``proc_in_reset`` follow the hclk reset synchronizer of ``proc_rst_n``
+       through two-flop synchronizers, and the synchronizer of ``set_wanted`` is held in reset
+       while that output is low, so the two are never high together at an hclk edge (asserted by
+       ``gmp_regs_checks``)
    * - ``gmp_cdc.v``: ``drain_busy_hclk`` stuck at 0 in the TILE_LOST logic
      - the reset clears the drain's busy flag as it enters hclk, so in simulation that
        synchronizer reads 0 whenever TILE_LOST is decided and only the history term counts
@@ -218,3 +317,9 @@ caught. The seven survivors are all in logic of release 1.0:
 Commit 6025ff1 added four drains cut 20 to 40 ns after their first beat to ``saturation_resets``
 for the last survivor. The run passes and the survivor stands, for the reason above: only a
 synchronizer that resolves differently from its neighbour in silicon would show the difference.
+
+The internal checks run in no sign-off check and no make target, so only the commands above run
+them. The gate-level runs were not repeated with the changed bench, whose runs of the design file
+differ only in larger case memories and one more printed line in ``resets``. The releases of the
+COMMIT sweep fall where the timing of the run before them puts them, so a change earlier in
+``saturation_resets`` can move them.
