@@ -23,6 +23,12 @@ and some hold buffers. The port budgets of release 1.1 count from other referenc
 clock arrivals lie within 4 ps of release 1.0's, so a chip must take the SDC and the models of the
 release whose layout it places.
 
+Release 1.2 adds spare cells to release 1.1's routed block and changes nothing else: its function,
+netlist apart from the spares, placement, pins and outline are those of release 1.1. ``make
+spare-views`` writes its views under ``build/spare/views/`` and its text views are kept under
+``views_1v2/``. The chip takes release 1.2's base layers, so that a later fix to the block can be
+made in metal.
+
 .. list-table::
    :header-rows: 1
 
@@ -123,9 +129,14 @@ pins there. The kit's density rules are global rules over a filled die, so they 
 chip's sign-off, not to the block's. The chip's check counts on the block's fill for Activ,
 Metal1 to Metal5 and TopMetal1, since the abstract closes those layers to the chip's own fill. The
 last run of the kit's density deck on the block alone, ``closure2`` on this layout, passed every
-rule but TM2.c, which found 0% TopMetal2 against its global 25%. The block's timing was extracted
-without the fill, so the fill's coupling to the signal wires, which it keeps 0.5 um away, is not
-in the timing views.
+rule but TM2.c, which found 0% TopMetal2 against its global 25%.
+
+The block's timing, and so its timing views, was extracted without the fill. An extraction of
+release 1.2 with its fill in, the tiles held at ground, takes the worst setup slack at the slow
+corner from +0.815 to +0.730 ns and the worst hold slack at the fast corner from +0.072 to +0.070
+ns, timed with the sign-off constraints and corner factors (run ``fill-1v2``, in the run record
+*Metal fill coupling*). Holding the tiles at ground makes these losses an upper limit of their load.
+The chip needs no margin for the block's own fill beyond these figures.
 
 Pins
 ----
@@ -195,6 +206,22 @@ reset synchronizers, so the reset pins control every flop's reset during test. F
 where chains pass between hclk and proc_clk flops. In functional operation ``scan_out`` carries the last
 flop of each chain, which is reset.
 
+From release 1.2 on, 150 spare flops sit on no chain, with their clock, reset and scan pins tied
+low. Shifting at 25 MHz through all eight chains with random data draws 26.3 mW at the slow corner
+and 39.5 mW at the fast one (1.32 V, -40 C), and drops at most 0.52 mV (0.048%) and 0.64 mV (0.049%)
+on VSS, within the block's 1% share (run ``shift-1v2``, in the run record *Power and static drop in
+scan shift*).
+
+Spare cells
+-----------
+
+Release 1.2 holds 75 clusters of spare cells, ``spare_c00`` to ``spare_c74``, so that a fix can be
+made in metal alone. The specification's section on spare cells gives what a cluster holds, how far
+every logic cell is from one, and how a fix joins a spare flop to the clock tree and a scan chain.
+Every spare input is tied low and every output is open, so the spares draw only leakage. Their
+names start with ``spare_``, and a chip-level check that lists unconnected outputs or constant nets
+can waive them by that prefix.
+
 Power
 -----
 
@@ -211,3 +238,32 @@ to the cells, and leaves 2% to the chip's grid from the bumps to those pins. Sig
 0.095% (1.14 mV) in the block, at the typical corner with the full-load run's power and each rail
 fed as ideal sources at the assumed TopMetal2 crossings. The block's sign-off limit stays at 3%, and
 the 1% share is the figure that the chip's analysis should add to its own.
+
+At the fast corner (1.32 V, -40 C), where the block draws the most current, the full-load run takes
+90.2 mW and drops 0.098% (1.29 mV) on release 1.2. We held every segment and via of that analysis
+against the kit's DC current-density limits (DCCURRENTDENSITY AVERAGE of the technology LEF, per cut
+on via layers), with the same feed points (run ``current-1v2``, in the run record *Current density
+of the supply grid*):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Worst use of the DC limit
+   * - Metal1
+     - 15.4% in cell supply pins, 11.8% on the rails
+   * - Metal4 (SRAM supply pins)
+     - 2.1%
+   * - Metal5
+     - 2.0%
+   * - TopMetal1
+     - 1.3%
+   * - Via1 to Via4
+     - 3.0%
+   * - TopVia1
+     - 3.6%
+
+A chip that feeds the block at fewer points must run the check again with its own feed points. The
+kit gives no AC limit for signal and clock wires. As an estimate, the average current in one
+direction (C V f for clocks, C V f/2 for signals) of the heaviest clock net is 12.4% of the DC limit
+of its narrowest wire, and of the heaviest signal net 5.1%.

@@ -1,11 +1,13 @@
-Current density of release 1.1
-==============================
+Current density of the supply grid
+==================================
 
 The block's supply grid carries the current of the full-load workload from the TopMetal1 pins down
 through TopVia1 and the via stacks to the Metal5 stripes over the SRAMs and the Metal1 rails. We
 hold every segment and via of that grid against the kit's DC limit for its layer, at the corner
 where the block draws the most current, and estimate the same for the heaviest signal and clock
-nets. Release 1.1's layout (``build/eco/6_final.def``) was checked.
+nets. The figures are from run ``current-1v2`` on release 1.2's layout (``build/spare/6_final.def``),
+which is release 1.1 with the spare-cell clusters added. Release 1.1's figures from the same
+analysis are given beside them.
 
 Method
 ------
@@ -18,25 +20,26 @@ hold both its nodes, and its width is the width of those shapes across the segme
 two when the segment passes from one shape into another. Each via edge is given to the nearest via
 of its layer pair whose metal holds or touches the metal under both nodes. The analysis sometimes
 ends a via edge on a node up to 2.5 um from the via itself, so the search reaches 10 um. A via is
-judged on the summed current of its edges, shared equally among its cuts. The check fails on any
+judged on the summed current of its edges, split equally among its cuts. The check fails on any
 element over its limit, on any line it cannot read, on any segment or via edge that it cannot match
 to a shape, and when the sign-off run did not read the DEF as it is now.
 
-The current of the whole grid is highest at the fast corner (90.2 mW at 1.32 V, 68.3 mA per rail)
-rather than at the typical one (72.4 mW at 1.20 V, 60.4 mA). The slow corner was not run. The sign-off
-configuration takes the power corner from its ``[vars]`` entry ``power_corner``, whose default is
-the typical corner, so one configuration serves both runs:
+The grid carries the most current at the fast corner. On release 1.2 the block draws 90.17 mW at
+1.32 V there, 68.3 mA per rail. Release 1.1's typical-corner run drew 72.4 mW at 1.20 V (60.4 mA).
+The slow corner was not run. The sign-off configuration takes the power corner from its ``[vars]``
+entry ``power_corner``, whose default is the typical corner, so one configuration serves both:
 
 .. code-block:: text
 
-   make current-ir                      # power and drop at fast_1p32V_m40C into build/signoff/current_fast
-   make current-density                 # the grid check on that output
-   make current-wires                   # the estimate for signal and clock nets
-   make current-density-bad             # the check on two planted faults
+   make spare-current-ir              # power and drop at fast_1p32V_m40C into build/signoff/spare_current_fast
+   make spare-current-density         # the grid check on that output
+   make spare-current-wires           # the estimate for signal and clock nets
+   make spare-current-density-bad     # the check on two planted faults
 
-``CURRENT_LAYOUT`` (or ``CURRENT_DEF``), ``CURRENT_SIGNOFF_CONFIG``, ``CURRENT_CORNER`` and
-``CURRENT_SIGNOFF_OUT`` (or ``CURRENT_IR_DIR``) select another layout, configuration, corner or
-output folder. The reports go to ``build/current/<output folder>/``.
+The same targets without the ``spare-`` prefix analyse release 1.1 (``build/eco``) into
+``build/signoff/current_fast``. ``CURRENT_LAYOUT`` (or ``CURRENT_DEF``), ``CURRENT_SIGNOFF_CONFIG``,
+``CURRENT_CORNER`` and ``CURRENT_SIGNOFF_OUT`` (or ``CURRENT_IR_DIR``) select another layout,
+configuration, corner or output folder. The reports go to ``build/current/<output folder>/``.
 
 Limits
 ------
@@ -64,69 +67,76 @@ the 0.4 mA of a minimum Metal2 wire, which is not plausible.
 Supply grid
 -----------
 
-Both runs are ``signoff run --only power,ir`` on the full-load workload, with the feed points of
-``signoff/seaboard_gmp.feeds.toml`` (TopMetal2 straps every 100 um, alternating VDD and VSS, so each
-net is fed every 200 um up each of its TopMetal1 pins). The fast run is in
-``build/signoff/current_fast``, made on commit a55a989, and the typical run in
-``build/signoff/current_typ``, made on commit 2c714e4, which changes nothing that either run reads.
-The typical run's current files are identical to those of the release run ``eco_full``.
-All 670,980 segments and vias were matched, and none is over its limit.
+Run ``current-1v2`` is ``signoff run --only power,ir`` on the full-load workload at
+fast_1p32V_m40C (``-D power_corner``), made on commit 4ab45f2's layout into
+``build/signoff/spare_current_fast``. The feed points are those of ``signoff/seaboard_gmp.feeds.toml``
+(TopMetal2 straps every 100 um, alternating VDD and VSS, so each net is fed every 200 um up each of
+its TopMetal1 pins). Both checks of the run passed. Its ``report.json`` lists
+``build/spare/6_final.def`` among its inputs with the hash of the DEF that the grid check read.
 
-.. list-table:: Worst use of the DC limit
+All 683,328 segments and vias were matched, and none is over its limit. That is 12,348 more than
+on release 1.1, all of them on Metal1. The spare cells change no worst figure by more than 0.02
+points.
+
+.. list-table:: Worst use of the DC limit at the fast corner
    :header-rows: 1
 
    * - Layer
-     - Typical
-     - Fast
-     - Worst element at the fast corner
+     - Release 1.2
+     - Release 1.1
+     - Worst element on release 1.2
    * - Metal1, cell pins
-     - 14.53%
+     - 15.38%
      - 15.39%
      - 0.040 mA in a 0.26 um supply finger of ``sg13g2_nand2b_1``
    * - Metal1, rails
-     - 11.08%
+     - 11.78%
      - 11.78%
      - 0.052 mA in a 0.44 um rail
    * - Metal4, SRAM pins
-     - 1.75%
+     - 2.05%
      - 2.05%
      - 0.115 mA in a 2.81 um VDD pin of a map bank
    * - Metal5
-     - 1.72%
+     - 2.01%
      - 2.01%
      - 0.081 mA in a 2 um stripe
    * - TopMetal1
-     - 1.12%
+     - 1.30%
      - 1.30%
      - 0.431 mA in a 2.2 um strap
    * - Via1 to Via4
-     - 2.63%
+     - 2.95%
      - 2.95%
      - 0.059 mA over a stack of five-cut vias
    * - TopVia1
-     - 3.09%
+     - 3.61%
      - 3.61%
      - 0.101 mA over two cuts
 
+Release 1.1's typical-corner run stayed below these on every layer, at most 14.53% in a cell pin.
+The same run of release 1.2 gives the static drop at the fast corner as 1.14 mV on VDD and 1.29 mV
+on VSS (0.098% of 1.32 V), against 1.05 and 1.29 mV on release 1.1.
+
 The worst Metal1 figure is rail current that the analysis routes through a node inside a cell's
 supply finger. It is judged at the finger's 0.26 um rather than the rail's 0.44 um, so it overstates
-the real density. From ``build/current/current_fast/grid.txt``:
+the real density. From ``build/current/spare_current_fast/grid.txt``:
 
 .. code-block:: text
 
-   Metal1     cell pin      15.39 %  0.0400 mA  VDD Metal1 (1886.7850 261.1500) Metal1 (1886.9350 260.4900) in sg13g2_nand2b_1 VDD
+   Metal1     cell pin      15.38 %  0.0400 mA  VDD Metal1 (1886.7850 261.1500) Metal1 (1886.9350 260.4900) in sg13g2_nand2b_1 VDD
    Metal1     grid wire     11.78 %  0.0518 mA  VSS Metal1 (1772.8350 287.2800) Metal1 (1773.3800 287.2800) in followpin Metal1
    TopVia1    via            3.61 %  0.1011 mA  VDD via5_6_2200_2000_1_2_840_840 at (1281.660 1049.760)
-   670980 segments and vias checked, 0 over the limit, 0 unmatched, 0 other failures; 0 grid vias carry no current in the analysis
+   683328 segments and vias checked, 0 over the limit, 0 unmatched, 0 other failures; 0 grid vias carry no current in the analysis
    PASS current density
 
-``make current-density-bad`` copies the fast run's output twice. In one copy the strongest VDD wire
+``make spare-current-density-bad`` copies the run's output twice. In one copy the strongest VDD wire
 current is raised a thousandfold, and in the other a VSS Metal5 segment is moved off the die. The
 check failed on each fault and on nothing else:
 
 .. code-block:: text
 
-   FAIL over VDD TopMetal1 (1659.6600 49.1400) TopMetal1 (1659.6600 56.7000) in stripe TopMetal1: 1229.1 % of the TopMetal1 limit
+   FAIL over VDD TopMetal1 (1659.6600 49.1400) TopMetal1 (1659.6600 56.7000) in stripe TopMetal1: 1221.8 % of the TopMetal1 limit
    FAIL unmatched VSS Metal5 (26.6450 2000.0000) Metal5 (34.2600 2000.0000): no Metal5 shape of the net holds this segment
 
 Signal and clock wires
@@ -138,12 +148,13 @@ once a cycle, so I = C V f. A signal net is taken to change at most once a cycle
 most every second cycle and I = C V f/2 with f = 115 MHz. The full-load workload's busiest signal
 net changes 0.674 times per proc_clk cycle, within that bound, and glitches are not counted. C is
 the net's total from the extraction, plus the Liberty capacitance of its load pins and 20 fF at each
-output port. The clock of each clock net is traced from its port: 2,898 nets run at 115 MHz and 161
-at 50 MHz. The net's whole current is put through its narrowest wire, although only the wire next
-to the driver carries all of it. Every routed net uses 0.2 um wires on Metal2 to Metal5 and single
+output port. The clock of each clock net is traced from its port. On release 1.2, 2,898 nets run at
+115 MHz, 161 at 50 MHz, and 44,927 are signal nets (375 more than release 1.1, the spare cells' tie
+nets). The net's whole current is put through its narrowest wire, although only the wire next to
+the driver carries all of it. Every routed net uses 0.2 um wires on Metal2 to Metal5 and single
 cuts, so its limit is 0.4 mA.
 
-.. list-table:: Estimate at the fast corner (1.32 V), from ``build/current/current_fast/wires.txt``
+.. list-table:: Estimate at the fast corner (1.32 V), from ``build/current/spare_current_fast/wires.txt``
    :header-rows: 1
 
    * - Net
@@ -151,7 +162,7 @@ cuts, so its limit is 0.4 mA.
      - C (pF)
      - I (mA)
      - Use of limit
-     - With max-RC capacitance
+     - Release 1.1, max-RC capacitance
    * - ``clknet_1_0__f_proc_clk``
      - proc_clk tree
      - 0.327
@@ -177,13 +188,15 @@ cuts, so its limit is 0.4 mA.
      - 5.0%
      - 6.2%
 
-The fast extraction has the smallest wire capacitance. The last column takes the slow, max-RC
-extraction of ``eco_full`` with the same 1.32 V, as a bound. At the typical corner the worst clock
-net is at 12.2%.
+The fast extraction has the smallest wire capacitance. The last column was made on release 1.1 with
+the slow, max-RC extraction of ``eco_full`` and the same 1.32 V, as a bound. These nets differ by
+at most 0.1 fF between the two releases. At the typical corner release 1.1's worst clock net was
+at 12.2%.
 
 Not checked
 -----------
 
-The SRAMs' grids inside the macros are not in the analysis, only their pin metal. The kit's LEF gives
-one limit per layer with no temperature, so the figures were not derated for temperature, and no RMS
-or peak limit was checked. TopMetal2 and TopVia2 over the block belong to the chip's analysis.
+The slow and typical corners and the max-RC bound were not run on release 1.2. The SRAMs' grids
+inside the macros are not in the analysis, only their pin metal. The kit's LEF gives one limit per
+layer with no temperature, so the figures were not derated for temperature, and no RMS or peak
+limit was checked. TopMetal2 and TopVia2 over the block belong to the chip's analysis.

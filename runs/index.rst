@@ -163,3 +163,30 @@ folder.
      - 0
      - 0
      - 55 minutes, 25 of 25 steps pass, SIGNOFF PASS for both (``release.rst``)
+   * - ``current-1v2``
+     - 4ab45f2
+     - release 1.2 layout, power and drop at the fast corner, supply current density
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 683,328 grid segments and vias, 0 over the DC limit, worst 15.38% (Metal1 cell pin), wires at most 12.4% (``current_density.rst``)
+   * - ``shift-1v2``
+     - 4ab45f2
+     - release 1.2 layout, scan shift power and static drop
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 26.25 mW slow and 39.47 mW fast, worst drop VSS 0.516 mV (0.048%) slow and 0.644 mV (0.049%) fast (``shift_power.rst``)
+   * - ``fill-1v2``
+     - after 37b2222
+     - release 1.2 layout, extraction with fill, functional mode only
+     - +0.815 before fill, +0.730 with it (own extraction)
+     - n/a
+     - +0.072 before fill, +0.070 with it (own extraction)
+     - n/a
+     - n/a
+     - 48.4 pF of fill coupling on 395.4 pF of signal nets, 12.2% (``fill_coupling.rst``)
