@@ -182,7 +182,7 @@ folder.
      - n/a
      - 26.25 mW slow and 39.47 mW fast, worst drop VSS 0.516 mV (0.048%) slow and 0.644 mV (0.049%) fast (``shift_power.rst``)
    * - ``fill-1v2``
-     - after 37b2222
+     - 7c14090
      - release 1.2 layout, extraction with fill, functional mode only
      - +0.815 before fill, +0.730 with it (own extraction)
      - n/a
