@@ -190,3 +190,21 @@ folder.
      - n/a
      - n/a
      - 48.4 pF of fill coupling on 395.4 pF of signal nets, 12.2% (``fill_coupling.rst``)
+   * - ``spare_full``
+     - 4ab45f2
+     - release 1.2 signed off as a whole, with the kit's extra DRC rules
+     - +0.868
+     - 0
+     - +0.072
+     - 0
+     - 0
+     - 31 checks pass, ``record`` had no row yet; 1,650 cells added, 636 nets rerouted (``spare_cells.rst``)
+   * - ``spare_record``
+     - 4ab45f2
+     - release 1.2, the figures of ``spare_full`` written to the run table
+     - +0.868
+     - 0
+     - +0.072
+     - 0
+     - n/a
+     - the figure checks again with ``--record`` (``spare_cells.rst``)

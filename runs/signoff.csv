@@ -31,3 +31,19 @@ seaboard_gmp_eco,setup_slack_ns,0.868082
 seaboard_gmp_eco,synth_cells,37174
 seaboard_gmp_eco,timed_endpoints,37505
 seaboard_gmp_eco,wire_length_um,2.69736e+06
+seaboard_gmp_spare,bench_drain_cycles,2102
+seaboard_gmp_spare,bench_dwell_cycles,2048
+seaboard_gmp_spare,cell_area_um2,953122
+seaboard_gmp_spare,core_area_um2,3.85728e+06
+seaboard_gmp_spare,die_area_um2,3.9966e+06
+seaboard_gmp_spare,die_aspect,3.00682
+seaboard_gmp_spare,excepted_endpoints,454
+seaboard_gmp_spare,exceptions,10
+seaboard_gmp_spare,hold_slack_ns,0.071655
+seaboard_gmp_spare,max_delays_ns,27.39
+seaboard_gmp_spare,period_ns,8.695
+seaboard_gmp_spare,power_mw,72.4515
+seaboard_gmp_spare,setup_slack_ns,0.868078
+seaboard_gmp_spare,synth_cells,37174
+seaboard_gmp_spare,timed_endpoints,37505
+seaboard_gmp_spare,wire_length_um,2.71406e+06

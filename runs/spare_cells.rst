@@ -44,3 +44,99 @@ release 1.1 disturbed for each of its touched nets. The sign-off goals of releas
    * - ``nets_rerouted``
      - 1,125
      - 375 tie nets, and at most two of the release's nets for each
+
+Layout
+------
+
+``make spare-layout`` runs flow/seaboard_gmp/spare_cells.tcl on release 1.1's routed database in
+about ten seconds. The first layout left a cluster's flop 60 um from its site, because its free
+gaps were narrower than a flop, and one logic cell 200.3 um from its nearest complete cluster. The
+plan then put each flop in a free gap of its width next to the site, which took the widest cluster
+from 244 um (width plus height of its cells' centres) to 80 um. A database read back from the DEF
+alone, which an earlier run had left in ``build/eco``, lacked the grid's supply rules, so the stage
+now sets them itself. The stage's own report:
+
+::
+
+   spares: cells added 1800 (150 sg13g2_inv_2, 150 sg13g2_nand2_1, 150 sg13g2_nor2_1, 75 sg13g2_a21oi_1,
+     75 sg13g2_o21ai_1, 150 sg13g2_mux2_1, 75 sg13g2_xor2_1, 75 sg13g2_xnor2_1, 75 sg13g2_buf_4, 75 sg13g2_buf_2,
+     75 sg13g2_dlygate4sd3_1, 150 sg13g2_sdfrbpq_1, 75 sg13g2_antennanp, 75 sg13g2_tiehi, 375 sg13g2_tielo)
+   spares: cells removed 0
+   spares: cells moved or resized 0 ()
+   spares: fill cells removed or changed 2559
+   spares: nets rerouted 623 of 47986, 248 of them the release's
+   route: 0 router violations, 0 antenna violations
+
+``make spare-check`` on the layout:
+
+::
+
+   spares: clusters 75, complete 75
+   spares: spare area 25719.1 um2, 2.77% of 927403 um2 of logic cells
+   spares: logic cells 47175, worst reach 194.6 um
+   spares: widest cluster 80.0 um (width plus height of its cells' centres)
+   PASS spare clusters
+
+``make spare-check-bad`` takes cluster c00 out of the DEF, and the check fails on it:
+
+::
+
+   FAIL cluster c00 of the plan is missing
+   FAIL 8 logic cells lie farther than 200 um from a complete cluster (worst u_intake.capture[31]$_DFFE_PP_ at 215.6 um)
+
+Sign-off
+--------
+
+Run ``spare_full`` is the whole sign-off run of release 1.2 with the kit's extra DRC rules
+(``signoff/seaboard_gmp_spare.toml``, layout of commit 4ab45f2). All 31 checks passed but
+``record``, which found no row for the configuration in ``runs/signoff.csv`` yet. Run
+``spare_record`` then wrote that row, with ``--record`` on the checks that give figures, in two
+parts (the second for ``die_aspect``, which the goals check gives). The lines of the ECO's own checks:
+
+::
+
+   PASS  frozen       8 of 8 items passed
+           note: clock_tree: frozen.except allows 150 changes
+           note: netlist: frozen.except allows 1650 changes
+   PASS  goals        8 of 8 items passed
+   PASS  equiv        6 of 6 items passed
+   PASS  structure    7 of 7 items passed
+
+Sign-off counts 1,650 cells added and 636 nets rerouted, against the bounds of 1,800 and 1,125, and
+the stage's own report counts 1,800 and 623. The structure check passed with no ``[[allow]]``
+entry for the spares.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.1 (``eco_full``)
+     - Release 1.2 (``spare_full``)
+   * - Worst setup, slow corner
+     - +0.868082 ns
+     - +0.868078 ns
+   * - Worst hold, fast corner
+     - +0.071651 ns
+     - +0.071655 ns
+   * - Static drop
+     - 0.0952% (1.142 mV)
+     - 0.0952% (1.142 mV)
+   * - Idle cells against full load, slow corner
+     - 6.21%
+     - 6.21%
+   * - Partial load against full load, slow corner
+     - 38.46%
+     - 38.44%
+   * - Leakage, typical corner
+     - 14.93 uW
+     - 15.24 uW
+
+The power ratios come from ``make eco-power-loads`` and ``make spare-power-loads``. The worst paths
+are the same SRAM read and scan input paths in both releases. Below them, the router's rework
+moved single endpoints by up to 47 ps of setup (clock-gate enables with 5 ns of slack) and 5 ps of
+hold. Map bank 3's read-modify-write path lost 19 ps of setup (+0.943 to +0.925 ns) through one
+rerouted net.
+
+The spares add 0.313 uW of leakage at the typical corner, from sign-off's power of each instance,
+2.1% of the block's leakage. From the Liberty leakage of their cells, they add 1.39 uW at the slow
+corner and 0.77 uW at the fast one.
