@@ -127,10 +127,13 @@ check-floorplan-bad:
 -include tests/shift/shift.mk
 -include tests/fill/fill.mk
 -include tests/current/current.mk
+-include tests/masks/masks.mk
 
 # Release 1.1 as an ECO on release 1.0, and release 1.2's spare cells
 -include eco/eco.mk
 -include eco/spares.mk
+-include eco/drain_busy.mk
+-include eco/drain_busy_layout.mk
 
 .PHONY: model-test
 model-test:

@@ -349,9 +349,14 @@ class Patch:
         self.counter = 0
         self.new_flop_nets = {}
 
+    # An earlier ECO's cells and nets keep their names, so new names skip them
     def new_name(self, kind):
-        self.counter += 1
-        return f"eco_{kind}_{self.counter}"
+        reference = self.comparison.reference
+        while True:
+            self.counter += 1
+            name = f"eco_{kind}_{self.counter}"
+            if name not in reference.cells and name not in reference.driver and name not in reference.loads:
+                return name
 
     def candidates(self, words):
         nets = [net for net in self.comparison.by_digest.get(digest(words), []) if net not in self.excluded]

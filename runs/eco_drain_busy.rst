@@ -1,0 +1,58 @@
+Release 1.3 DRAIN_BUSY, a metal-only ECO
+========================================
+
+Release 1.3 adds STATUS[3] DRAIN_BUSY (interface, STATUS). Its RTL, model and testbench changes are
+patches in ``eco/drain_busy/``, applied by ``make eco13-src`` on top of release 1.1's patches to a
+copy in ``build/eco13/src``. The layout change is made on release 1.2's routed database by rewiring
+its spare cells, so that only metal and via masks change.
+
+Plan
+----
+
+``make eco13-estimate`` compares release 1.2's routed netlist with the synthesis of the patched
+copy (scripts/eco_cones.py, 32,768 random patterns), copies the changed cone onto existing nets,
+and maps each new cell onto an unused spare of the same function, or rebuilds it from the spare
+gates (scripts/eco_spares.py). It was run before the first layout:
+
+::
+
+   new registers 4: u_cdc.drain_idle_seen$_DFF_PN0_ u_cdc.u_sync_drain_idle.stage1$_DFF_PN0_
+     u_cdc.u_sync_drain_idle.stage2$_DFF_PN0_ u_tile_drain.drain_idle$_DFF_P_
+   changed endpoints 1: D:u_regs.ahb_hrdata[3]$_DFFE_PN0P_
+   spares taken 53: 7 sg13g2_a21oi_1, 5 sg13g2_buf_2, 2 sg13g2_buf_4, 15 sg13g2_inv_2, 13 sg13g2_nand2_1,
+     6 sg13g2_nor2_1, 4 sg13g2_sdfrbpq_1, 1 sg13g2_tiehi
+   new nets 53
+   new connections 171
+   nets rerouted 129
+   gates left without a load, kept in place 8: _34415_ _34414_ _34412_ _34411_ _34406_ _34405_ _34413_ _34333_
+   check: every endpoint of the patched layout netlist matches the patched netlist
+
+The four flops go on ``spare_c37_flop_0``, ``spare_c37_flop_1``, ``spare_c25_flop_0`` and
+``spare_c42_flop_0``, which join clock leaves of hclk and proc_clk. The synthesized cone of the
+new read bit uses AOI22, NAND3, NAND4, NOR2B, NOR3, AND2 and A21O gates, which the clusters do not
+hold, so each is rebuilt from two to four spare NAND2, NOR2, AOI21 and inverters. Seven spare
+buffers take loads off full nets, five of them scan-enable leaves for the new flops. The eight gates
+of the old read cone of ``ahb_hrdata[3]`` lose their load and stay in place, since taking them out
+would change the base layers.
+
+The first run of the mapping failed its own end-to-end check at the saturation flag's flops:
+release 1.1's ECO had named its cells and nets ``eco_cell_N`` and ``eco_net_N``, and the new patch
+reused those names and replaced release 1.1's cells in the check's netlist. New names now skip every
+name that the layout already has. Release 1.1's patch, which started from a layout without such
+names, comes out byte for byte as before.
+
+Each of the 129 nets that gains or loses a pin is routed again. As in release 1.2, we bound the
+release's nets that the router also takes up at two for each, so the sign-off goals are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Goal
+     - Bound
+     - From
+   * - ``cells_added``, ``cells_removed``, ``cells_moved``
+     - 0
+     - a metal-only change
+   * - ``nets_rerouted``
+     - 387
+     - 129 nets that gain or lose a pin, and at most two of the release's nets for each
