@@ -131,13 +131,13 @@ foreach name [dict keys $touched] {
     if {$net eq "NULL" || ![string match spare_c*_lo_* $name]} continue
     set loads [llength [lmap iterm [$net getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }]]
     if {$loads == 0} {
+        $net setDoNotTouch 0
         foreach iterm [$net getITerms] {
             set tie [$iterm getInst]
             $tie setDoNotTouch 0
             $iterm disconnect
             $tie setDoNotTouch 1
         }
-        $net setDoNotTouch 0
         odb::dbNet_destroy $net
         dict unset touched $name
         lappend emptied $name
