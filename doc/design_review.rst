@@ -202,3 +202,100 @@ runs of the patched testbench.
      - The testbench checks MAP_SATURATED against the model at every TILE_DONE, and one case
        clips only through the forwarded sum.
      - ``saturation_edges`` (one word updated 1, 2 and 3 cycles apart).
+
+Release 1.3 change
+------------------
+
+STATUS.DRAIN_BUSY of release 1.3 was read the same way, from the change and the specification
+alone, before its patch was written. Rows D1 to D11 are the result. Where a fix would have changed
+another register, a port or a figure, the fix was kept inside bit 3's own logic or the limit is
+stated in the interface instead. Runs named here are runs of the patched testbench.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - D1
+     - "A closed tile waits to drain" had no defined start. A level taken from the drain alone,
+       or from the last map write, rose less than one crossing lag before the first beat, so a 0
+       read promised nothing.
+     - Serious
+     - The level counts a tile from the edge that takes the first sample of its closing dwell,
+       through the queue and the drain, to its last beat. A tile closed by count offers its first
+       beat at least 4,148 cycles after its close.
+     - Every STATUS read of the four ``drain_busy`` runs against the model, and the bound at
+       every tile closed by count in them.
+   * - D2
+     - The end of busy was not defined, so a bit that fell with the drain sequencer read 0 while
+       beats waited in the skid buffer behind a stalled map controller.
+     - Serious
+     - Busy ends only after the beat with ``md_last`` is taken. The bit has no time-out.
+     - ``drain_busy_stall`` (``md_ready`` low from beat 505, and at beat 511 alone, each for
+       10,000 cycles, with a reset in the first stall).
+   * - D3
+     - A FLUSH still crossing to ``proc_clk``, the empty tile included, read as 0.
+     - Serious
+     - Bit 3 is ORed with FLUSH_BUSY as STATUS shows it, which holds until the flushed tile's level
+       has crossed. FLUSH_BUSY itself is unchanged.
+     - ``drain_busy_flush`` (STATUS in the FLUSH write's data phase, an empty tile, a dwell's
+       tail, no effect, three tiles waiting, the map clear after a reset).
+   * - D4
+     - An OR of the queue and the drain flag, sampled by hclk, could show a 0 glitch at the
+       handover between two tiles.
+     - Serious
+     - One flop drives the first synchronizer stage, and the draining tile counts until its last
+       beat. The short real 0 between tiles is stated in the interface.
+     - ``drain_busy`` (back-to-back tiles of one, two and three dwells, read in every cycle).
+   * - D5
+     - A 0 read carried no time limit, so a tile that closed just after it could drain before a
+       late reset.
+     - Serious
+     - The interface gives the lag (up to 130 ns) and the 35 us within which a reset after a 0
+       read cuts no drain.
+     - ``drain_busy_resets`` (a tile closing right after a 0 read, resets 35.0 and 36.6 us after
+       it).
+   * - D6
+     - The level and the tile-done toggle crossed side by side, so a 0 could come one hclk cycle
+       before TILE_DONE, and a reset at once lost the event.
+     - Minor
+     - The level falls one ``proc_clk`` cycle after the toggle flips and crosses one stage more.
+     - ``drain_busy_resets`` (``proc_rst_n`` right after the first 0 read, at four phases).
+   * - D7
+     - Clearing the hclk side with ``proc_rst_n`` gave a 0 before PROC_IN_RESET and TILE_LOST.
+     - Minor
+     - ``proc_rst_n`` clears only the source, and the crossing has one stage more than the reset
+       synchronizer.
+     - ``drain_busy_resets`` (resets swept from the held last beat to ten cycles after it), and a
+       check in every drain-busy run.
+   * - D8
+     - The interface did not say what a reset discards without an event.
+     - Minor
+     - The interface says that a 0 read means no TILE_LOST, not no loss.
+     - ``drain_busy_stall`` (a reset with a tile held at its last beat and one waiting).
+   * - D9
+     - ``hresetn`` could clear the level, and a read right after it returned 0 during a drain.
+     - Serious
+     - The crossing stages are reset to busy by ``hresetn``, and the source sees no ``hresetn``.
+       The interface says which FLUSH writes ``hresetn`` drops.
+     - ``drain_busy_resets`` (``hresetn`` in mid-drain, with a last beat held, and 13 ns, three
+       and ten hclk cycles after a FLUSH).
+   * - D10
+     - A driver could not tell release 1.3, and one that waits for STATUS to read 0 hangs behind
+       a stalled drain.
+     - Minor
+     - No STATUS[4], which would change bits that read 0 in every release. DRAIN_BUSY reads 1
+       with FLUSH_BUSY from release 1.3 on, and the interface tells drivers to test COMMIT_BUSY
+       and FLUSH_BUSY alone.
+     - Every run (bits 31 to 4 read 0, and DRAIN_BUSY with FLUSH_BUSY in every STATUS read).
+   * - D11
+     - The bit in test mode and scan was not defined.
+     - Minor
+     - The interface says when the bit has no meaning. The first stage is a ``gmp_sync`` first
+       stage, which the scan rule keeps off a chain's end.
+     - ``drain_busy_resets`` (reads after test mode and both resets). The flow's scan checks run
+       with the release's layout.

@@ -227,7 +227,7 @@ Read-write registers reset to 0 on ``hresetn``, and unused bits read 0.
    * - 0x028
      - STATUS
      - RO
-     - [0] COMMIT_BUSY, [1] PROC_IN_RESET, [2] FLUSH_BUSY.
+     - [0] COMMIT_BUSY, [1] PROC_IN_RESET, [2] FLUSH_BUSY, [3] DRAIN_BUSY (release 1.3 on).
    * - 0x02C
      - EVENTS
      - RW1C
@@ -268,6 +268,52 @@ drained holds a clipped word. Release 1.0 reads 0 in bit 8 of EVENTS and IRQ_ENA
 writes to it, so software can tell release 1.1 by writing 1 to IRQ_ENABLE[8] and reading it back.
 A driver that writes 1 to unused bits of IRQ_ENABLE must clear EVENTS[8] too, or ``dwell_irq``
 stays high after the first clipped tile.
+
+Drain busy
+----------
+
+DRAIN_BUSY (release 1.3 on) reads 1 while a closed tile waits for its drain or drains, and while a
+FLUSH is on its way to the processing side. A tile closes at the ``proc_clk`` edge that takes the
+first sample of its ``DWELLS_PER_TILE``-th dwell, or when the processing side takes the FLUSH that
+ends it, an empty tile included. It stops counting at the edge that takes its beat with
+``md_last``. The bit is a level with no time-out, so it stays 1 for as long as ``md_ready`` holds a
+drain. Reading STATUS has no side effect, and bits 3 to 0 of one read come from one hclk edge.
+
+The bit lags the ports. A close or a taken last beat reaches the processing side's level two
+``proc_clk`` cycles after its port edge, and the level reaches STATUS through three hclk flops. A
+read shows the level as the third hclk edge before the end of its address phase sampled it, so a
+change shows from 77 to 97 ns after the port edge that causes it, and up to 130 ns when the level
+changes within a setup time of an hclk edge. A FLUSH counts from the edge that completes its write.
+A STATUS read in the data phase of that write already returns 1, and the bit then stays 1 until
+the flushed tile has taken its last beat.
+
+A read that returns DRAIN_BUSY 0 means:
+
+- Every tile that closed at least 130 ns before the end of the read's address phase has taken its
+  last beat, and its TILE_DONE, with MAP_SATURATED where due, is already set in EVENTS. A reset
+  right after the read loses neither.
+- No FLUSH written before the read is outstanding.
+- A tile that closes by count after that point offers its first beat no earlier than 4,148
+  ``proc_clk`` cycles after its close (36.07 us), and its drain starts inside the block four cycles
+  before the first beat.
+
+So a ``proc_rst_n`` that falls within 35 us of the read, with no FLUSH written in between, cuts no
+drain and sets no TILE_LOST. The 35 us are the drain's 36.03 us less the read's largest lag,
+rounded down. They hold as built (115 MHz, 8 bins) and grow at 16 and 32 bins. A 0 read says
+nothing about a reset more than 35 us later, which needs a new read. DRAIN_BUSY at 0 means that
+no TILE_LOST will come, not that nothing is lost: the reset still discards the open tile and every
+dwell in flight without an event.
+
+DRAIN_BUSY can read 0 for a moment between two tiles. With ``DWELLS_PER_TILE`` at 2 and dwells back
+to back, for example, the next tile closes about eight ``proc_clk`` cycles after the previous tile's
+last beat, and a read may or may not fall in that gap.
+
+Releases before 1.3 read 0 in bit 3. From release 1.3 on DRAIN_BUSY reads 1 in every read that
+shows FLUSH_BUSY, so a driver can tell release 1.3 by reading STATUS after a FLUSH it writes
+anyway. A driver that waits for COMMIT_BUSY or FLUSH_BUSY must test those bits alone, since
+DRAIN_BUSY stays 1 while ``md_ready`` holds a drain. DRAIN_BUSY has no meaning while ``test_mode``
+or ``scan_en`` is 1, nor after test mode until ``hresetn`` has been applied and ``proc_clk`` has run
+with ``proc_rst_n`` low.
 
 Transfers
 ---------
@@ -363,3 +409,24 @@ Requests that meet
        taken from three hclk cycles before ``hresetn`` falls to three ``proc_clk`` cycles after it
        rises may set both TILE_DONE and MAP_SATURATED, or neither. MAP_SATURATED is never set
        without TILE_DONE.
+   * - STATUS read in the data phase of a FLUSH write (release 1.3 on)
+     - DRAIN_BUSY and FLUSH_BUSY both read 1 in that read.
+   * - ``proc_rst_n`` while a tile is closed or drains (release 1.3 on)
+     - DRAIN_BUSY does not read 0 before PROC_IN_RESET has read 1, and reads 0 from at most two
+       hclk cycles after the first read that shows PROC_IN_RESET. TILE_LOST, if the reset cut a
+       drain, is set in the cycle in which PROC_IN_RESET first reads 1. DRAIN_BUSY then reads 0
+       until PROC_IN_RESET has read 0 again. Closed tiles that had not started their drain are
+       discarded without an event.
+   * - ``proc_rst_n`` while a FLUSH crosses (release 1.3 on)
+     - A FLUSH that the processing side has not yet taken is lost with the reset, and DRAIN_BUSY
+       stops counting it at once.
+   * - ``hresetn`` while a tile is closed or drains (release 1.3 on)
+     - ``hresetn`` does not change the state that DRAIN_BUSY reports. DRAIN_BUSY reads 1 in the
+       first three transfers after the release, and from then on the processing side's level.
+       A ``proc_rst_n`` within two hclk cycles after the release may cut a drain without
+       TILE_LOST, as in release 1.0, because ``hresetn`` also clears the hclk copy of the drain's
+       busy flag.
+   * - ``hresetn`` after a FLUSH write (release 1.3 on)
+     - A FLUSH completed at least 40 ns before ``hresetn`` falls has been taken, and its tile
+       drains and shows in DRAIN_BUSY after the release. One completed later may be taken or
+       dropped.

@@ -198,6 +198,42 @@ toggle arrives, and no toggle arrives without a pulse that wrote it first. A pro
 the record and the drain's flag with the map, so a drain that it cuts short raises TILE_LOST and no
 flag, and no clip from before the reset reaches a later tile.
 
+Drain busy level
+~~~~~~~~~~~~~~~~
+
+Release 1.3 lets the host see whether a closed tile still waits for its drain or drains, so that
+it can pick a moment for ``proc_rst_n`` that cuts no drain. The tile control already holds that
+state: the queue of closed tiles, which fills from slot 0, and the drain's busy flag, which runs
+from the drain start to the edge that takes the beat with ``md_last``. One more ``proc_clk`` flop,
+``drain_idle``, is low while slot 0 holds a tile, while the drain is busy, or while ``tile_done`` is
+high. The draining tile counts until its last beat is taken, and by then the next closed tile is
+already in the queue, so the flop never rises between two closed tiles. The ``tile_done`` term
+keeps it low for one more edge, so that it rises one ``proc_clk`` cycle after the tile-done toggle
+flips.
+
+The level crosses to hclk as idle, through the two stages of a ``gmp_sync`` and one more flop. The
+three flops are reset by ``hresetn`` alone, to 0, which reads as busy until the processing side's
+value has passed them three edges after the release. No reset of ``proc_clk`` reaches them, so a
+processing reset shows here one or two edges after PROC_IN_RESET, whose synchronizer has two
+stages, and so after TILE_LOST. ``drain_idle`` has no reset of its own: ``rst_n`` clears every input, so the first
+``proc_clk`` edge of a processing reset sets it. Release 1.3 is to be made as a metal-only ECO from
+the spare cells of release 1.2, whose flops have a reset and no set, which is why the level crosses
+inverted and its source has no reset. The extra stage also puts the fall of DRAIN_BUSY at least one
+hclk cycle behind the arrival of TILE_DONE.
+
+STATUS bit 3 is the inverted third flop ORed with FLUSH_BUSY as STATUS shows it. A FLUSH joins the
+queue only after its request has crossed to ``proc_clk`` and been taken, so without the OR a read
+right behind a FLUSH write would return 0 while the empty tile's drain starts a few cycles later.
+FLUSH_BUSY stays 1 until the acknowledge has come back, and by then the flushed tile's level has
+crossed. The change adds four flops and a few gates to the synthesized netlist (runs record of
+release 1.3).
+
+A tile closed by count cannot drain soon after its close. Its closing dwell takes 2,048 cycles to
+enter and 2,048 more to read, and the back end adds the rest of the 54-cycle budget, so its first
+beat comes at least 4,148 cycles after the edge that takes its first sample, as the workload run's
+2,102 cycles from last sample to first beat show. The interface turns this into the time for which
+a 0 read of DRAIN_BUSY keeps a processing reset from cutting a drain.
+
 Clutter lock
 ~~~~~~~~~~~~
 
@@ -485,8 +521,9 @@ failing on a layout that lacks cluster c00.
 Verification
 ------------
 
-The reference model is bit-exact per map word, drain beat and status register. The top-level
-testbench drives the ports only and checks every drain beat and the event counts against the model, and MAP_SATURATED at every TILE_DONE from release 1.1 on.
+The reference model is bit-exact per map word, drain beat and status register. The top-level testbench drives the ports only and checks every drain beat and the event counts
+against the model, MAP_SATURATED at every TILE_DONE from release 1.1 on, and DRAIN_BUSY at every
+STATUS read of its drain-busy runs from release 1.3 on.
 Its runs are listed in the testbench's own notes. The full-load run ``workload`` prints two figures:
 ``dwell_cycles``, the largest interval between the first samples of consecutive dwells of one tile
 (goal 2,048), and ``drain_cycles``, the largest time from the last sample of a tile's last dwell to

@@ -56,3 +56,49 @@ release's nets that the router also takes up at two for each, so the sign-off go
    * - ``nets_rerouted``
      - 387
      - 129 nets that gain or lose a pin, and at most two of the release's nets for each
+
+Layout
+------
+
+``make eco13-layout`` runs the mapping again and flow/seaboard_gmp/eco_drain_busy.tcl on release
+1.2's routed database. It takes each spare off its tie nets, wires it into the patch's nets, frees
+a tie net left without loads, takes up the wires of every touched net, and routes them again with
+every cell where it was. Fill cells stay as they are.
+
+The first layout stopped on a tie net that was still dont_touch when its tie cell was taken off it,
+and the stage now frees the net first. The second routed clean, but sign-off's crossings check
+failed it: the mapping had appended the new synchronizer's first stage (``spare_c37_flop_1``) at the
+tail of chain 1, where it drove ``scan_out[1]`` besides its second stage. The project's own chain-end
+check knows a first stage by its name, and the spare keeps its own, so it passed. New first stages
+now go in ahead of a chain's last flop, as flops without a reset already did, which left release
+1.1's patch unchanged. The mapping then touched 130 nets instead of 129, and the third layout routed
+clean in five seconds:
+
+::
+
+   eco: patch uses 53 spare cells, touches 127 nets and empties 3 tie nets
+   route: 0 router violations, 0 antenna violations
+   eco: cells added 0
+   eco: cells moved, resized or removed 0
+   eco: nets rerouted 131 of 48035, and 4 wires removed
+   eco: setup worst slow before 0.913 ns, after 0.913 ns
+   eco: hold worst fast before 0.098 ns, after 0.098 ns
+
+These slacks are the router's own estimate. No timing or antenna repair was needed, so no wire
+changed its layers beyond what the router chose, and no spare diode was used.
+
+Masks
+-----
+
+``make eco13-masks`` XORs the filled GDS of releases 1.2 and 1.3 layer by layer
+(scripts/mask_diff.py), compares the cell placements of the two top cells, and fails if any layer
+below Metal1 or any placement differs. ``make mask-diff-bad`` shows it failing on a planted Activ
+square and on a moved cell, and passing a planted Metal3 square alone.
+
+::
+
+   masks that change: Via1 Metal2 Via2 Metal3 Via3 Metal4 Via4 Metal5
+   mask diff: PASS, no base layer differs
+
+Activ, GatPoly, NWell, pSD, Cont, Metal1, TopVia1, TopMetal1 and the fill on Activ are the same as
+release 1.2's. The metal fill on Metal2 to Metal5 changes with the wires around it.

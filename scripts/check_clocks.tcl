@@ -386,14 +386,14 @@ figure ungated {
     foreach pin [all_registers -edge_triggered -clock_pins] {
         set cell [get_cells -of_objects $pin]
         if {[get_property $cell ref_name] in $macro_masters} continue
-        # An unused spare flop's clock is tied off until a fix wires it to a leaf
-        if {[string match spare_* [get_full_name $cell]]} {
-            incr spares
-            continue
-        }
         set iterm [sta::sta_to_db_pin $pin]
         if {[$iterm getNet] eq "NULL"} {
             error "[get_full_name $pin] has no clock net"
+        }
+        # An unused spare flop's clock is tied off until a fix wires it to a leaf
+        if {[string match spare_* [get_full_name $cell]] && [string match spare_c*_lo_* [[$iterm getNet] getName]]} {
+            incr spares
+            continue
         }
         lassign [clock_source [$iterm getNet]] port gated
         if {![dict exists $ungated $port]} {

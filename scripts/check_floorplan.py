@@ -491,11 +491,13 @@ def check_chains(report, design, masters, settings):
 
     flops = [[c for c in cells if components[c]["master"] in scan_masters] for cells in chains]
     stitched = [c for cells in flops for c in cells]
-    # A spare flop joins a chain only when a fix uses it, so unused spares stay off the chains
-    every = [name for name, c in components.items() if c["master"] in scan_masters and not name.startswith("spare_")]
-    spares = [name for name, c in components.items() if c["master"] in scan_masters and name.startswith("spare_")]
-    faults += [f"spare flop {name} is on chain {chain}" for chain, cells in enumerate(flops)
-               for name in cells if name.startswith("spare_")]
+    # A spare flop joins a chain only when a fix uses it, and an unused one keeps its clock on a tie net
+    def unused_spare(name):
+        return name.startswith("spare_") and (pin_net.get((name, "CLK")) or "").startswith("spare_")
+    every = [name for name, c in components.items() if c["master"] in scan_masters and not unused_spare(name)]
+    spares = [name for name, c in components.items() if c["master"] in scan_masters and unused_spare(name)]
+    faults += [f"unused spare flop {name} is on chain {chain}" for chain, cells in enumerate(flops)
+               for name in cells if unused_spare(name)]
     report.check("chains", not faults and len(stitched) == len(set(stitched)) == len(every),
                  f"{len(stitched)} of {len(every)} scan flops on {SCAN_CHAINS} chains"
                  + (f", {len(spares)} spare flops off them" if spares else "")

@@ -974,15 +974,22 @@ def stitch_scan(comparison, new_flops, patch, connections, positions, layout, pa
         driver = patched.driver.get(patched.cells[name][1].get("RESET_B"))
         return driver is not None and driver[0] != "port" and patched.cells[driver[0]][0].startswith("sg13g2_tiehi")
 
+    # Nor may a chain end on a synchronizer's first stage, so those go in ahead too
+    def first_stage(name):
+        return re.search(r"(^|[./])stage1([^A-Za-z0-9_]|_reg|$)", name) is not None
+
+    def ahead(name):
+        return unreset(name) or first_stage(name)
+
     appended = scan.appended
     inserted = scan.inserted
     last_links = {}
-    for name in sorted(new_flops, key=lambda name: not unreset(name)):
+    for name in sorted(new_flops, key=lambda name: not ahead(name)):
         root = comparison.patched_clocks[name][0]
         fitting = [chain for chain in sorted(tails) if tails[chain]["domain"] == root]
         chain = min(fitting, key=lambda chain: (len(appended[chain]) + len(inserted[chain]),
                                                 distance(tails[chain]["place"], positions[name]), chain))
-        if unreset(name):
+        if ahead(name):
             last = chains[chain][-1][1]
             last_scan_in = reference.cells[last][1]["SCD"]
             patch.cells[name][1]["SCD"] = patch.cells[inserted[chain][-1]][1]["Q"] if inserted[chain] else last_scan_in
