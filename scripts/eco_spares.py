@@ -9,6 +9,8 @@ import sys
 SPARE_CELL = re.compile(r"spare_c(\d+)_([a-z0-9]+)_(\d+)$")
 TIE_NET = re.compile(r"spare_c(\d+)_lo_(\d+)$")
 TIE_LOW = "sg13g2_tielo"
+TIE_HIGH = "sg13g2_tiehi"
+INVERTER = "sg13g2_inv_2"
 TIE_FANOUT = 8
 # A delay cell takes a nanosecond or more, so it only stands in for another delay cell
 DELAY = re.compile(r"sg13g2_dlygate")
@@ -372,6 +374,9 @@ class Spares:
             if master == TIE_LOW:
                 ties.append(name)
                 continue
+            if master == TIE_HIGH:
+                self.constant_one(patch, positions, name)
+                continue
             if kind == "flop":
                 options = [(other, {}) for other in sorted(self.masters, key=lambda other: (other != master, other))
                            if netlist.kind(other) == "flop"
@@ -388,6 +393,21 @@ class Spares:
                 self.rebuild(patch, positions, name)
         for name in ties:
             self.tie_low(patch, positions, connections, name)
+
+    # A spare tie-high has no load, so a netlist leaves it out until it drives
+    # one, and counts it as a cell added. A spare inverter that keeps its input
+    # on its tie-low net is in the netlist already and gives the same 1.
+    def constant_one(self, patch, positions, name):
+        master, pins = patch.cells[name]
+        free = self.free.get(INVERTER, [])
+        if not free:
+            sys.exit(f"no spare {INVERTER} is left to give the constant 1 of {name}")
+        cluster, spare, place = min(free, key=lambda entry: (distance(self.centres[entry[0]], positions[name]), entry[1]))
+        self.free[INVERTER] = [entry for entry in free if entry[1] != spare]
+        self.used[name] = spare
+        self.original[name] = master
+        patch.cells[name] = [INVERTER, {"A": self.reference.cells[spare][1]["A"], "Y": pins["L_HI"]}]
+        positions[name] = place
 
     def assign(self, patch, positions, name, options, parent=None):
         master, pins = patch.cells[name]

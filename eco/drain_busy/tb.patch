@@ -22,7 +22,7 @@ diff -ru a/tb/README.rst b/tb/README.rst
  At the end of each run the bench waits for the last tile, checks DWELL_COUNT, TILE_COUNT and the
  EVENTS bits (bit 8 must be clear by then), and checks that ``dwell_irq`` follows all nine bits of
  EVENTS and IRQ_ENABLE. The last line is ``BENCH PASS``, or ``BENCH FAIL`` with the test, the time
-@@ -172,6 +186,32 @@
+@@ -172,6 +186,33 @@
         one before, so that the releases fall at different points of the hclk period. Each COMMIT
         moves the spot, and the dwell after the reset must land where its set puts it
         (``COMMIT during proc_rst_n`` lines).
@@ -45,8 +45,9 @@ diff -ru a/tb/README.rst b/tb/README.rst
 +   * - ``drain_busy_resets``
 +     - Reads right after test mode and both resets. ``proc_rst_n`` as soon as DRAIN_BUSY reads 0
 +       after an empty tile's last beat, taken at four points of the hclk period, then 0 to 10
-+       ``proc_clk`` edges after the last beat, and with the beat still held (``SWEEP`` lines). A
-+       0 read before the reset must keep TILE_DONE and TILE_COUNT and set no TILE_LOST. A tile
++       ``proc_clk`` edges after the last beat, in the cycle of the last beat at five points of
++       the hclk period, and with the beat still held (``SWEEP`` lines). A 0 read before the reset
++       must keep TILE_DONE and TILE_COUNT and set no TILE_LOST. A tile
 +       closing just after DRAIN_BUSY reads 0, with ``proc_rst_n`` 35 us after the read (no drain,
 +       no TILE_LOST) and 36.6 us after it (TILE_LOST), printed as ``SAFE`` lines. ``hresetn`` in
 +       mid-drain and with a last beat held, 1.5 ``proc_clk`` periods after a FLUSH, which is
@@ -55,7 +56,7 @@ diff -ru a/tb/README.rst b/tb/README.rst
  
  Sign-off takes at most twelve runs of a bench from the design file, and release 1.0 has eleven.
  The design file of release 1.1 therefore lists those eleven and ``saturation``, which covers the
-@@ -180,12 +220,14 @@
+@@ -180,12 +221,14 @@
  with the same top and bench file. The bench check runs the twelve runs of the design file. The
  coverage and mutants checks run the second entry as well, and the mutants check fails if any
  run fails with no mutant in. A release run leaves the entry out, so its three runs count only
@@ -72,7 +73,7 @@ diff -ru a/tb/README.rst b/tb/README.rst
  counterexamples of the Murphi models of the map bank and the dwell buffer, each run on a model
  variant that breaks one rule of the plan.
  
-@@ -225,6 +267,28 @@
+@@ -225,6 +268,28 @@
       - ``saturation``
     * - One word updated 1, 2 and 3 cycles apart, clipping only through the forwarded sum (C7)
       - ``saturation_edges``
@@ -128,7 +129,7 @@ diff -ru a/tb/seaboard_gmp_tb.sv b/tb/seaboard_gmp_tb.sv
  
      // md_ready patterns
      localparam int READY_HIGH     = 0;
-@@ -205,6 +222,42 @@
+@@ -205,6 +222,43 @@
      bit          race_writes = 1'b0;
      int          race_slot = -1;
  
@@ -167,11 +168,12 @@ diff -ru a/tb/seaboard_gmp_tb.sv b/tb/seaboard_gmp_tb.sv
 +    bit          sweep_active = 1'b0;
 +    bit          zero_before_reset = 1'b0;
 +    realtime     zero_read_time = 0.0;
++    realtime     sweep_start_time = 0.0;
 +
      // AHB transfer lists
      logic        xfer_write [0:MAX_XFERS-1];
      logic [11:0] xfer_addr  [0:MAX_XFERS-1];
-@@ -215,6 +268,7 @@
+@@ -215,6 +269,7 @@
      logic [31:0] xfer_rdata [0:MAX_XFERS-1];
      logic        xfer_error [0:MAX_XFERS-1];
      int          xfer_waits [0:MAX_XFERS-1];
@@ -179,7 +181,7 @@ diff -ru a/tb/seaboard_gmp_tb.sv b/tb/seaboard_gmp_tb.sv
      bit          other_data_phase;
      bit          other_ready;
  
-@@ -288,6 +342,7 @@
+@@ -288,6 +343,7 @@
              @(posedge hclk);
              hclk_cycle = hclk_cycle + 1;
              hclk_rise_time = $realtime;
@@ -187,7 +189,7 @@ diff -ru a/tb/seaboard_gmp_tb.sv b/tb/seaboard_gmp_tb.sv
          end
      end
  
-@@ -350,6 +405,18 @@
+@@ -350,6 +406,18 @@
          if (saturated[0] != n_tiles)
              fail($sformatf("%s_saturated.hex lists %0d tiles, the case has %0d", test_name, saturated[0], n_tiles));
  
@@ -206,7 +208,7 @@ diff -ru a/tb/seaboard_gmp_tb.sv b/tb/seaboard_gmp_tb.sv
          // Earliest pending deadline from each action on
          action_done_min[n_actions] = 32'h7FFF_FFFF;
          for (int i = n_actions - 1; i >= 0; i--) begin
-@@ -386,6 +453,151 @@
+@@ -386,6 +454,151 @@
          end
      end
  
@@ -315,7 +317,7 @@ diff -ru a/tb/seaboard_gmp_tb.sv b/tb/seaboard_gmp_tb.sv
 +                               data, edge_time - reset_fall_time));
 +        end
 +        if (sweep_active && data[3] === 1'b0 && data[1] === 1'b0
-+            && (proc_rst_n === 1'b1 || edge_time < reset_fall_time)) begin
++            && (reset_fall_time < sweep_start_time || edge_time < reset_fall_time)) begin
 +            if (!zero_before_reset)
 +                zero_read_time = edge_time;
 +            zero_before_reset = 1'b1;
@@ -358,7 +360,7 @@ diff -ru a/tb/seaboard_gmp_tb.sv b/tb/seaboard_gmp_tb.sv
      // South port driver
  
      // The first dwell of a tile is read only once the previous tile has drained, and the second
-@@ -471,6 +683,8 @@
+@@ -471,6 +684,8 @@
  
                  if (dwell_pointer < n_dwells && dwells[dwell_pointer][127:96] == virtual_index) begin
                      dwell_first_cycle[dwell_pointer] = cycle;
@@ -367,7 +369,7 @@ diff -ru a/tb/seaboard_gmp_tb.sv b/tb/seaboard_gmp_tb.sv
                      if (dwells[dwell_pointer][2])
                          check_read_order(dwell_pointer);
                  end
-@@ -578,6 +792,10 @@
+@@ -578,6 +793,10 @@
                      fail($sformatf("tile %0d beat %0d changed or was withdrawn while md_ready was low",
                                     tile_index, beat_index));
  
@@ -378,7 +380,7 @@ diff -ru a/tb/seaboard_gmp_tb.sv b/tb/seaboard_gmp_tb.sv
                  if (md_valid === 1'b1 && md_ready) begin
                      logic [127:0] expected;
                      if (tile_index >= n_tiles || (segment_index + 1 < n_segments
-@@ -613,6 +831,8 @@
+@@ -613,6 +832,8 @@
  
                          // the beat is taken at the coming edge
                          last_beat_time[tile_index] = $realtime + period_ns * 0.2;
@@ -387,7 +389,7 @@ diff -ru a/tb/seaboard_gmp_tb.sv b/tb/seaboard_gmp_tb.sv
                          done_tiles[done_taken] = tile_index;
                          done_taken++;
                          if (hold_tile == tile_index)
-@@ -724,6 +944,8 @@
+@@ -724,6 +945,8 @@
  
              hclk_drive_point();
              if (completed) begin
@@ -396,7 +398,7 @@ diff -ru a/tb/seaboard_gmp_tb.sv b/tb/seaboard_gmp_tb.sv
                  data_slot = -1;
                  other_data_phase = 1'b0;
              end else if (data_slot >= 0 && xfer_other[data_slot] && other_left <= 0) begin
-@@ -733,6 +955,7 @@
+@@ -733,6 +956,7 @@
              // the address phase moves on at an edge with HREADY high
              if (moved) begin
                  data_slot = address_slot;
@@ -404,7 +406,7 @@ diff -ru a/tb/seaboard_gmp_tb.sv b/tb/seaboard_gmp_tb.sv
                  address_slot = -1;
                  error_first = 1'b0;
                  bus_lfsr = lfsr_next(bus_lfsr);
-@@ -1269,6 +1492,274 @@
+@@ -1269,6 +1493,277 @@
          saturation_judged(tile, 16'(seen_after));
      endtask
  
@@ -466,6 +468,7 @@ diff -ru a/tb/seaboard_gmp_tb.sv b/tb/seaboard_gmp_tb.sv
 +        int polls;
 +        polls = 0;
 +        zero_before_reset = 1'b0;
++        sweep_start_time = $realtime;
 +        sweep_active = 1'b1;
 +        while (!zero_before_reset) begin
 +            polls++;
@@ -577,6 +580,7 @@ diff -ru a/tb/seaboard_gmp_tb.sv b/tb/seaboard_gmp_tb.sv
 +        hold_last_beat(tile);
 +        reset_events_clear(count);
 +        zero_before_reset = 1'b0;
++        sweep_start_time = $realtime;
 +        sweep_active = 1'b1;
 +        sequence_done = 1'b0;
 +        fork
@@ -615,8 +619,9 @@ diff -ru a/tb/seaboard_gmp_tb.sv b/tb/seaboard_gmp_tb.sv
 +                sequence_done = 1'b1;
 +            end
 +            begin
++                // short batches only where the reset must follow the first 0 read at once
 +                while (!sequence_done)
-+                    poll_status(2);
++                    poll_status(after == 127 ? 2 : 16);
 +            end
 +        join
 +        sweep_active = 1'b0;
@@ -679,7 +684,7 @@ diff -ru a/tb/seaboard_gmp_tb.sv b/tb/seaboard_gmp_tb.sv
      task automatic run_action(input int index);
          int op;
          logic [31:0] arg;
-@@ -1281,6 +1772,8 @@
+@@ -1281,6 +1776,8 @@
              end
  
              ACT_FLUSH: begin
@@ -688,7 +693,7 @@ diff -ru a/tb/seaboard_gmp_tb.sv b/tb/seaboard_gmp_tb.sv
                  ahb_write(REG_COMMAND, 32'h2);
                  poll_status_clear(32'h4, "FLUSH");
              end
-@@ -1428,6 +1921,8 @@
+@@ -1428,6 +1925,8 @@
                  ahb_read(REG_STATUS, data);
                  if (data[1] !== 1'b1)
                      fail($sformatf("STATUS %08h during proc_rst_n", data));
@@ -697,7 +702,7 @@ diff -ru a/tb/seaboard_gmp_tb.sv b/tb/seaboard_gmp_tb.sv
                  xfer_set(0, 1'b1, REG_COMMAND, 32'h2);
                  ahb_run(1);
                  if (xfer_error[0])
-@@ -1445,6 +1940,10 @@
+@@ -1445,6 +1944,10 @@
  
              ACT_FLUSH_PAIR: begin
                  // the second FLUSH waits while the first is still pending
@@ -708,7 +713,7 @@ diff -ru a/tb/seaboard_gmp_tb.sv b/tb/seaboard_gmp_tb.sv
                  xfer_set(0, 1'b1, REG_COMMAND, 32'h2);
                  xfer_set(1, 1'b1, REG_COMMAND, 32'h2);
                  ahb_run(2);
-@@ -1534,6 +2033,51 @@
+@@ -1534,6 +2037,51 @@
                  poll_status_clear(32'h3, "after proc_rst_n");
              end
  
@@ -833,7 +838,7 @@ diff -ru a/tests/gen_cases.py b/tests/gen_cases.py
          self._emit("meta", [f"{word & 0xFFFFFFFF:08x}" for word in meta])
          self._emit("stim", [f"{word:013x}" for word in self.words])
          self._emit("play", [f"{start:08x}{count:08x}" for start, count in self.play])
-@@ -1401,6 +1422,213 @@
+@@ -1401,6 +1422,215 @@
      return case
  
  
@@ -998,9 +1003,11 @@ diff -ru a/tests/gen_cases.py b/tests/gen_cases.py
 +
 +    # proc_rst_n around the last beat of an empty tile: as soon as DRAIN_BUSY has read 0, with the
 +    # beat taken at four points of the hclk period, then at 0 to 10 proc_clk edges after it, and
-+    # with the beat still held
++    # with the beat still held. A reset in the cycle of tile_done, which holds the level one more
++    # edge, is repeated at five points of the hclk period.
 +    sweep = [(127, phase) for phase in (0, 6, 12, 18)]
 +    sweep += [(after, 8) for after in (0, 1, 2, 3, 4, 5, 6, 8, 10)]
++    sweep += [(0, phase) for phase in (0, 4, 12, 16)]
 +    sweep += [(-1, 8), (-4, 14)]
 +    for after, phase in sweep:
 +        case.flush(op=FLUSH_NOWAIT)
@@ -1047,7 +1054,7 @@ diff -ru a/tests/gen_cases.py b/tests/gen_cases.py
  def trim(case, lost):
      """Cut the newest samples, so that the segment ends in the middle of its newest dwell."""
      case.length -= lost
-@@ -1416,7 +1644,8 @@
+@@ -1416,7 +1646,8 @@
  
  
  SCENARIOS = [workload, partial, idle, resets, markers, hazards, fullscale, commit, drain, ahb, lock,

@@ -124,22 +124,14 @@ proc eco_connect {cell pin net_name} {
 
 source $patch_file
 
-# A tie net left with no load is taken off its tie cell, whose output is then open like any spare's
+# A tie net left with no load keeps its tie cell, so that the cell stays in
+# the netlist as it is in the base layers, and it loses its wire below
 set emptied {}
 foreach name [dict keys $touched] {
     set net [$block findNet $name]
     if {$net eq "NULL" || ![string match spare_c*_lo_* $name]} continue
     set loads [llength [lmap iterm [$net getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }]]
     if {$loads == 0} {
-        $net setDoNotTouch 0
-        foreach iterm [$net getITerms] {
-            set tie [$iterm getInst]
-            $tie setDoNotTouch 0
-            $iterm disconnect
-            $tie setDoNotTouch 1
-        }
-        odb::dbNet_destroy $net
-        dict unset touched $name
         lappend emptied $name
     }
 }
