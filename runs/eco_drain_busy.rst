@@ -71,16 +71,23 @@ failed it: the mapping had appended the new synchronizer's first stage (``spare_
 tail of chain 1, where it drove ``scan_out[1]`` besides its second stage. The project's own chain-end
 check knows a first stage by its name, and the spare keeps its own, so it passed. New first stages
 now go in ahead of a chain's last flop, as flops without a reset already did, which left release
-1.1's patch unchanged. The mapping then touched 130 nets instead of 129, and the third layout routed
-clean in five seconds:
+1.1's patch unchanged. The mapping then touched 130 nets instead of 129.
+
+The third layout passed crossings, frozen and the mask check, but sign-off's goals counted one cell
+added and three removed. A netlist leaves out a cell that drives nothing, so the spare tie-high
+that gave the unreset flop's RESET_B its 1 counted as added, and the three tie-low cells that the
+stage had taken off their emptied nets counted as removed, though the base layers were the same.
+The constant 1 now comes from a spare inverter (``spare_c57_inv_1``) whose input stays on its
+tie-low net, and an emptied tie net keeps its tie cell. The fourth layout routed clean in five
+seconds:
 
 ::
 
-   eco: patch uses 53 spare cells, touches 127 nets and empties 3 tie nets
+   eco: patch uses 53 spare cells, touches 130 nets and empties 3 tie nets
    route: 0 router violations, 0 antenna violations
    eco: cells added 0
    eco: cells moved, resized or removed 0
-   eco: nets rerouted 131 of 48035, and 4 wires removed
+   eco: nets rerouted 130 of 48035, and 4 wires removed
    eco: setup worst slow before 0.913 ns, after 0.913 ns
    eco: hold worst fast before 0.098 ns, after 0.098 ns
 

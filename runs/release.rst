@@ -4,7 +4,7 @@ Releases
 Release 1.0
 -----------
 
-Release 1.0 is commit 10b8c17, tagged ``v1.0``. ``make signoff`` ran in a clean clone of that
+Release 1.0 is commit 10b8c17. ``make signoff`` ran in a clean clone of that
 commit, with an empty build folder and an empty ``HOME``. It rebuilt the layout from the RTL through
 the filled GDS, wrote and checked the views, ran ``signoff run signoff/seaboard_gmp.toml --release
 -j 8`` and the project's own checks. The whole run took 28 minutes, 18 of them in the sign-off
@@ -90,7 +90,7 @@ only, under ``build/flow/views/``:
 Release 1.1
 -----------
 
-Release 1.1 is commit 7162dcb, tagged ``v1.1``. ``make signoff`` ran in a clean clone of that
+Release 1.1 is commit 7162dcb. ``make signoff`` ran in a clean clone of that
 commit, with an empty build folder and an empty ``HOME``. It rebuilt release 1.0 and signed it off
 as above, then applied the patches to a copy of the sources, synthesized it, patched the change
 into release 1.0's routed database, streamed and filled the GDS, wrote and checked the views of
