@@ -29,6 +29,14 @@ spare-views`` writes its views under ``build/spare/views/`` and its text views a
 ``views_1v2/``. The chip takes release 1.2's base layers, so that a later fix to the block can be
 made in metal.
 
+Release 1.3 adds STATUS[3] DRAIN_BUSY as such a fix. It rewires 53 of release 1.2's spare cells and
+changes only the masks Via1, Metal2, Via2, Metal3, Via3, Metal4, Via4 and Metal5, so a chip built on
+release 1.2's base layers takes release 1.3 with new metal masks alone. ``make eco13-views`` writes
+its views under ``build/eco13/views/``, and its text views are kept under ``views_1v3/``. The
+abstract is the same as release 1.2's. The timing models and the registers that the delivered
+SDC counts its port budgets from differ slightly, since four spare flops join clock leaves and 130
+nets are routed again, so a chip takes the SDC and models of the release whose metal it builds.
+
 .. list-table::
    :header-rows: 1
 

@@ -396,7 +396,10 @@ Requests that meet
        TILE_DONE, and MAP_SATURATED with it if it clipped. Within those four cycles the tile-done
        event may be lost, as in release 1.0, and MAP_SATURATED is then lost with it. The event
        takes one proc_clk cycle to its toggle and up to three hclk cycles through the synchronizer
-       to EVENTS, about 69 ns at the latest.
+       to EVENTS, about 69 ns at the latest. A reset up to three proc_clk cycles after the last
+       beat was taken may set TILE_LOST in its place, although every beat was taken, and one four
+       or five cycles after it may set neither (seen in ``drain_busy_resets``, release 1.0
+       behaviour).
    * - ``hresetn`` alone
      - The registers, the committed set and the counters return to reset. The processing side
        keeps its configuration, its NCO word, the map and the stream. A copy in progress is
