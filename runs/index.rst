@@ -208,3 +208,21 @@ folder.
      - 0
      - n/a
      - the figure checks again with ``--record`` (``spare_cells.rst``)
+   * - ``release-1.2``
+     - c0f4f4c
+     - sign-off ``--release`` of releases 1.0, 1.1 and 1.2, clean checkout
+     - +0.868
+     - 0
+     - +0.072
+     - 0
+     - 0
+     - 87 minutes, 46 of 46 steps pass, SIGNOFF PASS for all three (``release.rst``)
+   * - ``eco13_record``
+     - fa44959
+     - release 1.3, the figure checks with ``--record``
+     - +0.868
+     - 0
+     - +0.071
+     - 0
+     - n/a
+     - goals pass: 0 cells added, removed or moved, 135 nets rerouted (``eco_drain_busy.rst``)

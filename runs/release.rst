@@ -171,3 +171,104 @@ only, under ``build/eco/views/``:
      - ``a907771141820dda4263b05df95000a3bcde8d4249e38748bca587429328075d``
    * - ``seaboard_gmp.spef``
      - ``1e4f5fa108232e04b8ecd30d4608e79f2965a58d6726173312856d21bed08d22``
+
+Release 1.2
+-----------
+
+Release 1.2 is commit c0f4f4c. ``make signoff`` ran in a clean clone of that commit, with an empty
+build folder and an empty ``HOME``. It rebuilt releases 1.0 and 1.1 and signed them off as above,
+then added the spare clusters to release 1.1's routed database, streamed and filled the GDS, wrote
+and checked the views of release 1.2, and ran the sign-off command with ``--release`` on its
+configuration, the project's own checks and the hand-off analyses on its layout. The whole run took
+87 minutes, and all 46 steps passed.
+
+.. code-block:: text
+
+   == fill passed, 203 s
+   == views passed, 25 s
+   == signoff-run passed, 893 s
+   == worst-paths passed, 99 s
+   == equivalence-final passed, 18 s
+   == signoff-fourstate-netlist passed, 2 s
+   == signoff-scan-sim passed, 3 s
+   == signoff-check-floorplan passed, 9 s
+   == check-clocks passed, 28 s
+   == power-loads passed, 63 s
+   == feed-points-bad passed, 0 s
+   == worst-paths-bad passed, 16 s
+   == fill-bad passed, 37 s
+   == fourstate passed, 0 s
+   == eco-fill passed, 145 s
+   == eco-views passed, 21 s
+   == signoff-run-eco passed, 1127 s
+   == eco-bench-extra passed, 78 s
+   == eco-checks passed, 20 s
+   == eco-checks-bad passed, 2 s
+   == eco-equivalence passed, 90 s
+   == eco-fourstate passed, 1 s
+   == eco-fourstate-netlist passed, 2 s
+   == eco-scan-sim passed, 4 s
+   == eco-check-floorplan passed, 10 s
+   == eco-check-clocks passed, 36 s
+   == eco-power-loads passed, 75 s
+   == spare-fill passed, 194 s
+   == spare-views passed, 31 s
+   == signoff-run-spare passed, 1192 s
+   == spare-check passed, 6 s
+   == spare-check-bad passed, 7 s
+   == spare-equivalence passed, 82 s
+   == spare-fourstate-netlist passed, 2 s
+   == spare-scan-sim passed, 3 s
+   == spare-check-floorplan passed, 9 s
+   == spare-check-clocks passed, 33 s
+   == spare-power-loads passed, 85 s
+   == spare-shift-power passed, 30 s
+   == spare-shift-power-bad passed, 8 s
+   == spare-fill-coupling passed, 21 s
+   == spare-fill-coupling-bad passed, 11 s
+   == spare-current-ir passed, 447 s
+   == spare-current-density passed, 20 s
+   == spare-current-wires passed, 9 s
+   == spare-current-density-bad passed, 42 s
+   46 passed, 0 failed
+
+The sign-off command's report for release 1.2, in part:
+
+.. code-block:: text
+
+   PASS  equiv        6 of 6 items passed, 173 s
+   PASS  slack        36 of 36 items passed, 196 s
+   PASS  frozen       8 of 8 items passed, 276 s
+           note: clock_tree: frozen.except allows 150 changes
+           note: netlist: frozen.except allows 1650 changes
+   PASS  lvs          11 of 11 items passed, 934 s
+   PASS  ir           2 of 2 items passed, 1098 s
+   PASS  drc          3 of 3 items passed, 1115 s
+           note: the kit's extra rules were not run: this is a release of over 10,000 cells
+   PASS  mutants      2 of 2 items passed, 1182 s
+   PASS  goals        8 of 8 items passed, 0 s
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS seaboard_gmp_spare: 31 passed; not applicable: lock, levels, faults
+
+Run ``spare_full`` judged the same layout with the kit's extra DRC rules: every check passed but
+``record``, which then had no row for release 1.2 (``spare_cells.rst``). The clone built release
+1.2's DEF, netlist, SPEF and filled GDS byte for byte as the working build that ``spare_full``
+judged.
+
+Built views of release 1.2
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The text views are kept in ``views_1v2/``, and ``rebuilt`` passed on them. The other views are built
+only, under ``build/spare/views/``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - SHA-256
+   * - ``seaboard_gmp.gds`` (filled)
+     - ``5d3a2ba04c14c9e685f7f40eb58df0846666305af74db4e9a346e58fabb71a9b``
+   * - ``seaboard_gmp.v``
+     - ``e61dac0e010e737571aa70cf00b9ca2a097fb70d670a69bf6b57f1b87d29bf02``
+   * - ``seaboard_gmp.spef``
+     - ``d894aba0d8e4e4c6cfa82e3b31ca50d8de673802822d7bb8df41ab09e2e2dfd0``
