@@ -196,7 +196,8 @@ endef
 # sign-off command and the project's own checks then judge the final views.
 # The sign-off configuration reads its views from build/flow.
 .PHONY: signoff signoff-run signoff-fourstate-netlist signoff-scan-sim signoff-check-floorplan
-SIGNOFF_CHECKS := views signoff-run worst-paths equivalence-final signoff-fourstate-netlist signoff-scan-sim \
+SIGNOFF_CHECKS := views $(ECO_LAYOUT_STEPS) $(SPARE_LAYOUT_STEPS) $(ECO13_LAYOUT_STEPS) signoff-runs \
+	worst-paths equivalence-final signoff-fourstate-netlist signoff-scan-sim \
 	signoff-check-floorplan check-clocks power-loads feed-points-bad worst-paths-bad fill-bad
 # A release run holds every bar; set SIGNOFF_FLAGS=--record to renew runs/signoff.csv instead.
 SIGNOFF_FLAGS ?= --release
@@ -208,6 +209,25 @@ signoff:
 
 signoff-run: $(FLOW_DIR)/6_final_filled.gds
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/full
+
+# The sign-off runs of every release go side by side once every layout is
+# built. They call the sign-off command directly, so that no two of them
+# remake the same build stamp at once.
+SIGNOFF_RUNS := full:$(SIGNOFF_CONFIG) eco:$(ECO_SIGNOFF_CONFIG) spare:$(SPARE_SIGNOFF_CONFIG) eco13:$(ECO13_SIGNOFF_CONFIG)
+SIGNOFF_SIDE_CORES ?= 4
+
+.PHONY: signoff-runs
+signoff-runs:
+	@mkdir -p $(SIGNOFF_OUT)
+	@for run in $(SIGNOFF_RUNS); do \
+		name=$${run%%:*}; config=$${run#*:}; rm -f $(SIGNOFF_OUT)/$$name.status; \
+		( signoff run $$config $(SIGNOFF_FLAGS) -j $(SIGNOFF_SIDE_CORES) --out $(SIGNOFF_OUT)/$$name \
+			> $(SIGNOFF_OUT)/$$name.log 2>&1; echo $$? > $(SIGNOFF_OUT)/$$name.status ) & \
+	done; wait; \
+	failed=0; for run in $(SIGNOFF_RUNS); do \
+		name=$${run%%:*}; echo "$$name: $$(tail -n 1 $(SIGNOFF_OUT)/$$name.log)"; \
+		[ "$$(cat $(SIGNOFF_OUT)/$$name.status 2>/dev/null)" = 0 ] || failed=1; \
+	done; [ $$failed -eq 0 ]
 
 signoff-fourstate-netlist: $(FLOW_DIR)/6_final.v
 	@$(MAKE) --no-print-directory fourstate-netlist FOURSTATE_NETLIST=$<

@@ -99,7 +99,8 @@ eco13-views-commit: eco13-views
 
 # Sign-off of release 1.3 and the project's own checks on its layout
 ECO13_SIGNOFF_CONFIG := signoff/seaboard_gmp_eco13.toml
-ECO13_SIGNOFF_STEPS := eco13-fill eco13-masks mask-diff-bad eco13-views signoff-run-eco13 eco13-bench \
+ECO13_LAYOUT_STEPS := eco13-fill eco13-src eco13-views
+ECO13_SIGNOFF_STEPS := eco13-masks mask-diff-bad eco13-bench \
 	eco13-equivalence eco13-fourstate eco13-fourstate-netlist eco13-scan-sim eco13-check-floorplan eco13-check-clocks \
 	eco13-power-loads
 

@@ -63,7 +63,8 @@ eco-views-commit: eco-views
 
 # Sign-off of release 1.1 and the project's own checks on its layout
 ECO_SIGNOFF_CONFIG := signoff/seaboard_gmp_eco.toml
-ECO_SIGNOFF_STEPS := eco-fill eco-views signoff-run-eco eco-bench-extra eco-checks eco-checks-bad eco-equivalence eco-fourstate \
+ECO_LAYOUT_STEPS := eco-fill eco-src eco-views
+ECO_SIGNOFF_STEPS := eco-bench-extra eco-checks eco-checks-bad eco-equivalence eco-fourstate \
 	eco-fourstate-netlist eco-scan-sim eco-check-floorplan eco-check-clocks eco-power-loads
 
 # A release run leaves the extra bench entry out. The coverage check runs it

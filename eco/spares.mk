@@ -112,7 +112,8 @@ spare-views-commit: spare-views
 
 # Sign-off of release 1.2 and the project's own checks on its layout
 SPARE_SIGNOFF_CONFIG := signoff/seaboard_gmp_spare.toml
-SPARE_SIGNOFF_STEPS := spare-fill spare-views signoff-run-spare spare-check spare-check-bad spare-equivalence \
+SPARE_LAYOUT_STEPS := spare-fill spare-views
+SPARE_SIGNOFF_STEPS := spare-check spare-check-bad spare-equivalence \
 	spare-fourstate-netlist spare-scan-sim spare-check-floorplan spare-check-clocks spare-power-loads \
 	spare-shift-power spare-shift-power-bad spare-fill-coupling spare-fill-coupling-bad \
 	spare-current-ir spare-current-density spare-current-wires spare-current-density-bad

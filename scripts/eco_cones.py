@@ -658,12 +658,24 @@ def build_patch(arguments, comparison, new_flops, changed, enables, lines):
     patch, connections = copy_cones(comparison, targets, excluded, new_flops, enables)
     leaves = ClockLeaves(comparison)
     positions = settle_places(patch, connections, layout, leaves)
+    # A spare flop is chosen together with the clock leaf with room nearest to
+    # it, and that leaf is kept for it, so that later flops see its load
+    reserved, taken = {}, collections.Counter()
+    if spares:
+        spares.flop_cost = lambda name, place: leaf_reach(patch, layout, leaves, name, place, taken)[0]
+
+        def reserve(name, place):
+            net = leaf_reach(patch, layout, leaves, name, place, taken)[1]
+            if net:
+                reserved[name] = net
+                taken[net] += 1
+        spares.flop_taken = reserve
 
     # Spares are taken before the nets are chosen, so that each choice is made
     # from where the spare stands. Buffers that split a full net come later.
     if spares:
         spares.take(patch, positions, connections)
-    choose_nets(patch, connections, positions, layout, leaves)
+    choose_nets(patch, connections, positions, layout, leaves, by_sink=bool(spares), reserved=reserved)
     if spares:
         spares.take(patch, positions, connections)
     scan = stitch_scan(comparison, new_flops, patch, connections, positions, layout, arguments.scan)
@@ -885,7 +897,20 @@ def settle_places(patch, connections, layout, leaves):
     return positions
 
 
-def choose_nets(patch, connections, positions, layout, leaves):
+def leaf_reach(patch, layout, leaves, name, place, taken):
+    """(distance, net) from a place to the nearest sink of a clock leaf with room, for a new flop."""
+    master, pins = patch.cells[name]
+    clock = pins.get("CLK")
+    if not isinstance(clock, tuple) or clock[0] != "clock":
+        return 0.0, None
+    reference = layout.reference
+    reach = [(distance(layout.place_of(cell), place), net) for net in leaves.of(master, clock[1])
+             if len(reference.loads.get(net, [])) + taken[net] < MAX_FANOUT
+             for cell, _ in reference.loads.get(net, []) if cell != "port" and layout.place_of(cell)]
+    return min(reach) if reach else (float("inf"), None)
+
+
+def choose_nets(patch, connections, positions, layout, leaves, by_sink=False, reserved=None):
     """Nearest candidate with room on its fanout.
 
     Where every candidate is full, a new buffer on the nearest one takes over
@@ -926,11 +951,24 @@ def choose_nets(patch, connections, positions, layout, leaves):
                 continue
             if connection[0] == "choose":
                 pins[pin] = choose(connection[2], place)
+            elif connection[0] == "clock" and reserved and name in reserved:
+                pins[pin] = reserved[name]
+                loads_now[pins[pin]] = loads_now.get(pins[pin], 0) + 1
             elif connection[0] == "clock":
                 found = leaves.of(master, connection[1])
                 if not found:
                     sys.exit(f"no clock leaf for {name}")
-                pins[pin] = min(found, key=lambda net: (distance(layout.net_place(net), place), net))
+                # A leaf at the fanout limit is passed over for the nearest one with room.
+                # A spare stands where it stands, so its wire runs to the leaf's nearest sink.
+                roomy = [net for net in found if loads_now.get(net, 0) < MAX_FANOUT]
+
+                def reach(net):
+                    if not by_sink:
+                        return distance(layout.net_place(net), place)
+                    sinks = [layout.place_of(cell) for cell, _ in reference.loads.get(net, []) if cell != "port"]
+                    return min((distance(sink, place) for sink in sinks if sink), default=float("inf"))
+                pins[pin] = min(roomy or found, key=lambda net: (reach(net), net))
+                loads_now[pins[pin]] = loads_now.get(pins[pin], 0) + 1
             elif connection[0] == "scan_enable":
                 pins[pin] = choose(leaves.scan_enable, place)
     for connection in connections:

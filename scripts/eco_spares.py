@@ -322,6 +322,8 @@ class Spares:
 
     def __init__(self, reference, layout):
         self.reference = reference
+        self.flop_cost = None
+        self.flop_taken = None
         self.free = collections.defaultdict(list)
         self.masters = set()
         members = collections.defaultdict(list)
@@ -414,7 +416,11 @@ class Spares:
         best = None
         for preference, (other, pin_map) in enumerate(options):
             for cluster, spare, place in self.free[other]:
-                key = (distance(self.centres[cluster], positions[name]), preference, spare)
+                # A flop also needs a clock leaf with room near it
+                reach = distance(self.centres[cluster], positions[name])
+                if self.flop_cost and self.reference.kind(other) == "flop":
+                    reach += self.flop_cost(name, place)
+                key = (reach, preference, spare)
                 if best is None or key < best[0]:
                     best = (key, other, pin_map, spare, place)
         if best is None:
@@ -429,6 +435,8 @@ class Spares:
         self.original[name] = master
         patch.cells[name] = [other, {pin_map.get(pin, pin): net for pin, net in pins.items()}]
         positions[name] = place
+        if self.flop_taken and self.reference.kind(other) == "flop":
+            self.flop_taken(name, place)
 
     def rebuild(self, patch, positions, name):
         """Rebuilds a cell from role gates. The gate that drives the output keeps the cell's name."""

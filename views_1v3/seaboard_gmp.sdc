@@ -30,7 +30,7 @@ set_timing_derate -late 1.05 -net_delay
 
 # Port budgets count from the mean clock arrival at the port registers
 # proc_clk budgets count from the clock at u_scatter.s7_far_x[24]$_DFFE_PP_/CLK, 1.637 to 1.809 ns at slow and 0.724 to 0.801 ns at fast
-# hclk budgets count from the clock at u_regs.boresight[0]$_DFFE_PN0P_/CLK, 1.685 to 1.862 ns at slow and 0.720 to 0.795 ns at fast
+# hclk budgets count from the clock at u_regs.boresight[3]$_DFFE_PN0P_/CLK, 1.686 to 1.863 ns at slow and 0.720 to 0.796 ns at fast
 
 # South edge: samples from the pulse compressor
 set_input_delay -clock proc_clk -reference_pin [get_pins {u_scatter.s7_far_x[24]$_DFFE_PP_/CLK}] -max 3.1 [get_ports {pc_valid pc_data[*] pc_pulse_start pc_dwell_start}]
@@ -45,10 +45,10 @@ set_output_delay -clock proc_clk -reference_pin [get_pins {u_scatter.s7_far_x[24
 set_output_delay -clock proc_clk -reference_pin [get_pins {u_scatter.s7_far_x[24]$_DFFE_PP_/CLK}] -min 0.0 [get_ports {md_valid md_data[*] md_last}]
 
 # West edge: AHB-Lite slave and interrupt on hclk
-set_input_delay -clock hclk -reference_pin [get_pins {u_regs.boresight[0]$_DFFE_PN0P_/CLK}] -max 10.0 [get_ports {hresetn ahb_hsel ahb_haddr[*] ahb_htrans[*] ahb_hwrite ahb_hsize[*] ahb_hwdata[*] ahb_hready}]
-set_input_delay -clock hclk -reference_pin [get_pins {u_regs.boresight[0]$_DFFE_PN0P_/CLK}] -min 0.0 [get_ports {hresetn ahb_hsel ahb_haddr[*] ahb_htrans[*] ahb_hwrite ahb_hsize[*] ahb_hwdata[*] ahb_hready}]
-set_output_delay -clock hclk -reference_pin [get_pins {u_regs.boresight[0]$_DFFE_PN0P_/CLK}] -max 10.0 [get_ports {ahb_hreadyout ahb_hresp ahb_hrdata[*] dwell_irq}]
-set_output_delay -clock hclk -reference_pin [get_pins {u_regs.boresight[0]$_DFFE_PN0P_/CLK}] -min 0.0 [get_ports {ahb_hreadyout ahb_hresp ahb_hrdata[*] dwell_irq}]
+set_input_delay -clock hclk -reference_pin [get_pins {u_regs.boresight[3]$_DFFE_PN0P_/CLK}] -max 10.0 [get_ports {hresetn ahb_hsel ahb_haddr[*] ahb_htrans[*] ahb_hwrite ahb_hsize[*] ahb_hwdata[*] ahb_hready}]
+set_input_delay -clock hclk -reference_pin [get_pins {u_regs.boresight[3]$_DFFE_PN0P_/CLK}] -min 0.0 [get_ports {hresetn ahb_hsel ahb_haddr[*] ahb_htrans[*] ahb_hwrite ahb_hsize[*] ahb_hwdata[*] ahb_hready}]
+set_output_delay -clock hclk -reference_pin [get_pins {u_regs.boresight[3]$_DFFE_PN0P_/CLK}] -max 10.0 [get_ports {ahb_hreadyout ahb_hresp ahb_hrdata[*] dwell_irq}]
+set_output_delay -clock hclk -reference_pin [get_pins {u_regs.boresight[3]$_DFFE_PN0P_/CLK}] -min 0.0 [get_ports {ahb_hreadyout ahb_hresp ahb_hrdata[*] dwell_irq}]
 
 # West edge: scan pins, which carry nothing in this mode
 set_input_delay -clock proc_clk -reference_pin [get_pins {u_scatter.s7_far_x[24]$_DFFE_PP_/CLK}] -max 3.1 [get_ports {scan_en test_mode scan_in[*]}]
@@ -56,8 +56,8 @@ set_input_delay -clock proc_clk -reference_pin [get_pins {u_scatter.s7_far_x[24]
 # A chain may end on a flop of either clock, so scan_out is timed against both
 set_output_delay -clock proc_clk -reference_pin [get_pins {u_scatter.s7_far_x[24]$_DFFE_PP_/CLK}] -max 3.1 [get_ports scan_out[*]]
 set_output_delay -clock proc_clk -reference_pin [get_pins {u_scatter.s7_far_x[24]$_DFFE_PP_/CLK}] -min 0.0 [get_ports scan_out[*]]
-set_output_delay -clock hclk -reference_pin [get_pins {u_regs.boresight[0]$_DFFE_PN0P_/CLK}] -max 3.1 -add_delay [get_ports scan_out[*]]
-set_output_delay -clock hclk -reference_pin [get_pins {u_regs.boresight[0]$_DFFE_PN0P_/CLK}] -min 0.0 -add_delay [get_ports scan_out[*]]
+set_output_delay -clock hclk -reference_pin [get_pins {u_regs.boresight[3]$_DFFE_PN0P_/CLK}] -max 3.1 -add_delay [get_ports scan_out[*]]
+set_output_delay -clock hclk -reference_pin [get_pins {u_regs.boresight[3]$_DFFE_PN0P_/CLK}] -min 0.0 -add_delay [get_ports scan_out[*]]
 
 # Crossings between hclk and proc_clk
 # The clocks are asynchronous. Each crossing goes through a two-flop synchronizer

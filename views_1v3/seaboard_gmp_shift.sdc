@@ -34,7 +34,7 @@ set_timing_derate -late 1.05 -net_delay
 
 # Port budgets count from the mean clock arrival at the port registers
 # proc_clk budgets count from the clock at u_scatter.s7_far_x[24]$_DFFE_PP_/CLK, 1.637 to 1.809 ns at slow and 0.724 to 0.801 ns at fast
-# hclk budgets count from the clock at u_regs.boresight[0]$_DFFE_PN0P_/CLK, 1.685 to 1.862 ns at slow and 0.720 to 0.795 ns at fast
+# hclk budgets count from the clock at u_regs.boresight[3]$_DFFE_PN0P_/CLK, 1.686 to 1.863 ns at slow and 0.720 to 0.796 ns at fast
 
 # Scan chains
 set_input_delay -clock proc_clk -reference_pin [get_pins {u_scatter.s7_far_x[24]$_DFFE_PP_/CLK}] -max 10.0 [get_ports scan_in[*]]
@@ -49,7 +49,7 @@ set_output_delay -clock proc_clk -reference_pin [get_pins {u_scatter.s7_far_x[24
 set_output_delay -clock proc_clk -reference_pin [get_pins {u_scatter.s7_far_x[24]$_DFFE_PP_/CLK}] -min 0.0 [get_ports {pc_ready md_valid md_data[*] md_last}]
 
 # West edge
-set_input_delay -clock hclk -reference_pin [get_pins {u_regs.boresight[0]$_DFFE_PN0P_/CLK}] -max 10.0 [get_ports {ahb_hsel ahb_haddr[*] ahb_htrans[*] ahb_hwrite ahb_hsize[*] ahb_hwdata[*] ahb_hready}]
-set_input_delay -clock hclk -reference_pin [get_pins {u_regs.boresight[0]$_DFFE_PN0P_/CLK}] -min 0.0 [get_ports {ahb_hsel ahb_haddr[*] ahb_htrans[*] ahb_hwrite ahb_hsize[*] ahb_hwdata[*] ahb_hready}]
-set_output_delay -clock hclk -reference_pin [get_pins {u_regs.boresight[0]$_DFFE_PN0P_/CLK}] -max 10.0 [get_ports {ahb_hreadyout ahb_hresp ahb_hrdata[*] dwell_irq}]
-set_output_delay -clock hclk -reference_pin [get_pins {u_regs.boresight[0]$_DFFE_PN0P_/CLK}] -min 0.0 [get_ports {ahb_hreadyout ahb_hresp ahb_hrdata[*] dwell_irq}]
+set_input_delay -clock hclk -reference_pin [get_pins {u_regs.boresight[3]$_DFFE_PN0P_/CLK}] -max 10.0 [get_ports {ahb_hsel ahb_haddr[*] ahb_htrans[*] ahb_hwrite ahb_hsize[*] ahb_hwdata[*] ahb_hready}]
+set_input_delay -clock hclk -reference_pin [get_pins {u_regs.boresight[3]$_DFFE_PN0P_/CLK}] -min 0.0 [get_ports {ahb_hsel ahb_haddr[*] ahb_htrans[*] ahb_hwrite ahb_hsize[*] ahb_hwdata[*] ahb_hready}]
+set_output_delay -clock hclk -reference_pin [get_pins {u_regs.boresight[3]$_DFFE_PN0P_/CLK}] -max 10.0 [get_ports {ahb_hreadyout ahb_hresp ahb_hrdata[*] dwell_irq}]
+set_output_delay -clock hclk -reference_pin [get_pins {u_regs.boresight[3]$_DFFE_PN0P_/CLK}] -min 0.0 [get_ports {ahb_hreadyout ahb_hresp ahb_hrdata[*] dwell_irq}]
