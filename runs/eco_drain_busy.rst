@@ -6,6 +6,50 @@ patches in ``eco/drain_busy/``, applied by ``make eco13-src`` on top of release 
 copy in ``build/eco13/src``. The layout change is made on release 1.2's routed database by rewiring
 its spare cells, so that only metal and via masks change.
 
+Testbench, coverage and mutants
+-------------------------------
+
+The design file keeps release 1.1's twelve runs, and the four new runs (``drain_busy``,
+``drain_busy_stall``, ``drain_busy_flush``, ``drain_busy_resets``) join release 1.1's three in the
+extra bench entry. Each checks DRAIN_BUSY in every STATUS read against the model's rule, with the
+lag of the crossing, and the runs cover the stalled drain, a FLUSH of an empty tile, back-to-back
+tiles and a reset of each domain in mid-drain (testbench notes). Run ``eco13_bench``
+(``make eco13-bench``, ``--only design,bench,coverage``) passed all 19 runs, with 99.8% of lines and
+98.6% of branches of the patched RTL covered.
+
+``make eco13-mutants`` draws mutants from the modules that the change touches
+(``signoff/seaboard_gmp_eco13_changed.toml``). Four draws passed the bars:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - All mutants
+     - Control mutants
+   * - ``eco13_mutants``
+     - 27 of 30
+     - 20 of 20
+   * - ``eco13_mutants_s1``
+     - 28 of 30
+     - 19 of 20
+   * - ``eco13_mutants_s2``
+     - 29 of 30
+     - 18 of 20
+   * - ``eco13_mutants_s3``
+     - 28 of 30
+     - 17 of 20
+
+The runs with seeds 1 and 2 used a bench from before the last reset points were added. Every
+mutant drawn in the lines that release 1.3 adds was caught, four of them. The survivors lie in
+release 1.0 and 1.1 logic: ``drain_busy_hclk`` stuck at 0 and ``!proc_in_reset`` in the automatic
+copy (already in release 1.1's list), ``flush_ack`` never reset (the flop is cleared at the first
+``proc_clk`` edge of a reset while the hclk half is still held), and others in ``proc_down_seen``,
+the NCO toggle, the drain's successor and clock enable, and the AHB response, which were not
+analysed. The last beat's cycle hid ``tile_done`` never reset until the reset sweep took five points
+of the hclk period there. The same sweep showed that a ``proc_rst_n`` up to three ``proc_clk``
+cycles after a tile's last beat may set TILE_LOST although every beat was taken, release 1.0
+behaviour that the interface now states.
+
 Plan
 ----
 
@@ -27,8 +71,9 @@ gates (scripts/eco_spares.py). It was run before the first layout:
    gates left without a load, kept in place 8: _34415_ _34414_ _34412_ _34411_ _34406_ _34405_ _34413_ _34333_
    check: every endpoint of the patched layout netlist matches the patched netlist
 
-The four flops go on ``spare_c37_flop_0``, ``spare_c37_flop_1``, ``spare_c25_flop_0`` and
-``spare_c42_flop_0``, which join clock leaves of hclk and proc_clk. The synthesized cone of the
+The plan put the four flops on ``spare_c37_flop_0``, ``spare_c37_flop_1``, ``spare_c25_flop_0`` and
+``spare_c42_flop_0``, which join clock leaves of hclk and proc_clk (the layout below moved two of
+them). The synthesized cone of the
 new read bit uses AOI22, NAND3, NAND4, NOR2B, NOR3, AND2 and A21O gates, which the clusters do not
 hold, so each is rebuilt from two to four spare NAND2, NOR2, AOI21 and inverters. Seven spare
 buffers take loads off full nets, five of them scan-enable leaves for the new flops. The eight gates
@@ -78,8 +123,18 @@ added and three removed. A netlist leaves out a cell that drives nothing, so the
 that gave the unreset flop's RESET_B its 1 counted as added, and the three tie-low cells that the
 stage had taken off their emptied nets counted as removed, though the base layers were the same.
 The constant 1 now comes from a spare inverter (``spare_c57_inv_1``) whose input stays on its
-tie-low net, and an emptied tie net keeps its tie cell. The fourth layout routed clean in five
-seconds:
+tie-low net, and an emptied tie net keeps its tie cell. The fourth layout passed those checks, but
+the whole run ``eco13_full`` failed ``electrical``: two of the hclk leaves that the new flops joined
+now drove nine and ten sinks, against the kit's fanout limit of eight. The mapping took the nearest
+leaf of the right clock, whatever its load. It then took the nearest leaf with room, but
+the nearest such hclk leaf lay 460 um from ``spare_c25_flop_0``, and the clock slew there reached
+168 ps at the typical corner against 150 ps. The mapping now chooses each spare flop together with
+the nearest clock leaf that has room, counting the leaves that earlier flops of the patch took, and
+measures a leaf from its nearest sink; release 1.1's patch is unchanged. The flops went on
+``spare_c37_flop_0`` and ``spare_c37_flop_1`` (``clknet_leaf_13_hclk``, 52 um to its nearest sink),
+``spare_c27_flop_1`` (``clknet_leaf_20_hclk``, 50 um) and ``spare_c47_flop_1``
+(``clknet_leaf_35_proc_clk``, 118 um), and the ``[frozen]`` table names these four. The sixth layout
+routed clean in five seconds:
 
 ::
 

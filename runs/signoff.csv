@@ -39,14 +39,14 @@ seaboard_gmp_eco13,die_area_um2,3.9966e+06
 seaboard_gmp_eco13,die_aspect,3.00682
 seaboard_gmp_eco13,excepted_endpoints,456
 seaboard_gmp_eco13,exceptions,10
-seaboard_gmp_eco13,hold_slack_ns,0.071066
+seaboard_gmp_eco13,hold_slack_ns,0.071439
 seaboard_gmp_eco13,max_delays_ns,27.39
 seaboard_gmp_eco13,period_ns,8.695
-seaboard_gmp_eco13,power_mw,72.4682
+seaboard_gmp_eco13,power_mw,72.4665
 seaboard_gmp_eco13,setup_slack_ns,0.867924
 seaboard_gmp_eco13,synth_cells,37050
 seaboard_gmp_eco13,timed_endpoints,37524
-seaboard_gmp_eco13,wire_length_um,2.73522e+06
+seaboard_gmp_eco13,wire_length_um,2.73486e+06
 seaboard_gmp_spare,bench_drain_cycles,2102
 seaboard_gmp_spare,bench_dwell_cycles,2048
 seaboard_gmp_spare,cell_area_um2,953122

@@ -11,7 +11,7 @@ gds = "build/eco13/6_final_filled.gds"
 [frozen]
 start = "build/spare/6_final.def"
 keep = ["base_layers", "ports", "pins", "pin_order", "outline", "clock_tree"]
-except = ["spare_c37_flop_0", "spare_c37_flop_1", "spare_c25_flop_0", "spare_c42_flop_0"]   # clock_tree: the spare flops that the change uses, on clock leaves
+except = ["spare_c37_flop_0", "spare_c37_flop_1", "spare_c27_flop_1", "spare_c47_flop_1"]   # clock_tree: the spare flops that the change uses, on clock leaves
 reason = "release 1.3 rewires spare cells of release 1.2 in metal alone, and its new flops are spares that join the clock tree"
 
 # The ECO's own targets, from the mapping written before its layout (runs/eco_drain_busy.rst)
