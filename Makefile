@@ -205,7 +205,7 @@ SIGNOFF_FLAGS ?= --release
 # Releases 1.1, 1.2 and 1.3 are then made from that layout and judged the same way.
 signoff:
 	@test "$(FLOW_DIR)" = build/flow || { echo "the sign-off configuration reads build/flow, not $(FLOW_DIR)"; exit 1; }
-	$(call run_steps,fill,$(SIGNOFF_CHECKS),fourstate $(ECO_SIGNOFF_STEPS) $(SPARE_SIGNOFF_STEPS) $(ECO13_SIGNOFF_STEPS))
+	$(call run_steps,fill,$(SIGNOFF_CHECKS),fourstate $(ECO_SIGNOFF_STEPS) $(ECO13_SIGNOFF_STEPS) $(SPARE_SIGNOFF_STEPS))
 
 signoff-run: $(FLOW_DIR)/6_final_filled.gds
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/full

@@ -74,7 +74,7 @@ $(SPARE_DIR)/6_final_filled.gds: $(SPARE_DIR)/stamps/fill.sha
 spare-plan: $(SPARE_DIR)/spare_plan.tcl
 spare-layout: $(SPARE_DIR)/6_final.odb
 spare-gds: $(SPARE_DIR)/6_final.gds
-spare-fill: $(SPARE_DIR)/6_final_filled.gds
+spare-fill: $(SPARE_DIR)/6_final_filled.gds $(SPARE_DIR)/6_final.scan
 
 # Mix and reach of the clusters
 # The second run takes cluster c00 out of the DEF and passes only if the
