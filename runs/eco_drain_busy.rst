@@ -164,3 +164,57 @@ square and on a moved cell, and passing a planted Metal3 square alone.
 
 Activ, GatPoly, NWell, pSD, Cont, Metal1, TopVia1, TopMetal1 and the fill on Activ are the same as
 release 1.2's. The metal fill on Metal2 to Metal5 changes with the wires around it.
+
+Sign-off
+--------
+
+Run ``eco13_record`` ran the figure checks of the sixth layout with ``--record``, and
+``eco13_record2`` the ``frozen`` table once it named the four flops. The lines of the ECO's own
+checks:
+
+::
+
+   PASS  frozen       7 of 7 items passed, 86 s
+           note: clock_tree: frozen.except allows 4 changes
+   PASS  goals        9 of 9 items passed, 0 s
+   goals cells_added pass 0 (at most 0)
+   goals cells_removed pass 0 (at most 0)
+   goals cells_moved pass 0 (at most 0)
+   goals nets_rerouted pass 134 (at most 387)
+   PASS  equiv        6 of 6 items passed, 86 s
+   PASS  crossings    8 of 8 items passed, 68 s
+   PASS  electrical   19 of 19 items passed, 110 s
+   PASS  clocks       16 of 16 items passed, 216 s
+
+``frozen`` holds base layers (the same cells in the same places, fill included), ports, pins, pin
+order, outline and clock tree, and the only change to the tree is the four spare flops on their
+leaves. ``make eco13-equivalence`` proved the routed netlist equal to the patched RTL.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.2 (``spare_full``)
+     - Release 1.3 (``eco13_record``)
+   * - Worst setup, slow corner
+     - +0.868078 ns
+     - +0.867924 ns
+   * - Worst hold, fast corner
+     - +0.071655 ns
+     - +0.071439 ns
+   * - Power, full load, typical corner
+     - 72.452 mW
+     - 72.466 mW
+   * - Signal wire
+     - 2,714,060 um
+     - 2,734,856 um
+
+The whole run ``eco13_full`` (``--record``, the kit's extra DRC rules) on the fourth layout passed
+every check but ``electrical``, DRC with the extra rules included (3,748 s), and failed on the two
+hclk leaves over their fanout. The same run on the sixth layout passed its first ten checks
+(lock, rebuilt, design, size, structure, placement, crossings, frozen, equiv, grid) and was then
+stopped, so that the release runs had the cores before the end of the session. A whole run of the
+final layout with the extra DRC rules is therefore still to be made.
+
+The hand-off analyses of release 1.2 were not run again on release 1.3, whose change is 130 nets
+of metal.

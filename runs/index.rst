@@ -226,3 +226,21 @@ folder.
      - 0
      - n/a
      - goals pass: 0 cells added, removed or moved, 135 nets rerouted (``eco_drain_busy.rst``)
+   * - ``eco13_full``
+     - a85fd9f
+     - release 1.3 as a whole with the kit's extra DRC rules, sixth layout
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - stopped after 10 checks had passed; on the fourth layout every check but electrical passed (``eco_drain_busy.rst``)
+   * - ``release-1.3``
+     - 8c26dd1
+     - every layout built, byte-identical, and the four releases' sign-off runs side by side
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - the session ended during the four sign-off runs, with no check failed (``release.rst``)

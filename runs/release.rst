@@ -272,3 +272,60 @@ only, under ``build/spare/views/``:
      - ``e61dac0e010e737571aa70cf00b9ca2a097fb70d670a69bf6b57f1b87d29bf02``
    * - ``seaboard_gmp.spef``
      - ``d894aba0d8e4e4c6cfa82e3b31ca50d8de673802822d7bb8df41ab09e2e2dfd0``
+
+Release 1.3
+-----------
+
+Release 1.3 is commit 8c26dd1. ``make signoff SIGNOFF_SIDE_CORES=3`` ran in a clean clone of that
+commit, with an empty build folder and an empty ``HOME``. It built the layouts of the four releases
+one after the other, wrote and checked their views, and then ran the four sign-off runs side by
+side with ``--release``, three cores each:
+
+.. code-block:: text
+
+   == fill passed, 252 s
+   == views passed, 23 s
+   == eco-fill passed, 200 s
+   == eco-src passed, 1 s
+   == eco-views passed, 22 s
+   == spare-fill passed, 175 s
+   == spare-views passed, 31 s
+   == eco13-fill passed, 212 s
+   == eco13-src passed, 1 s
+   == eco13-views passed, 24 s
+   == signoff-runs
+
+The session ended while the four runs were still going. Their state at that point, from each
+run's log:
+
+.. code-block:: text
+
+   release 1.0: 26 checks passed, 0 failed, still running
+   release 1.1: 27 checks passed, 0 failed, still running
+   release 1.2: 27 checks passed, 0 failed, still running
+   release 1.3: 27 checks passed, 0 failed, still running
+
+None of the four had failed a check. The project's own checks that follow in ``make signoff`` did not
+start in this clone; on the same files in the working build, release 1.3's passed (its run record).
+
+The clone built release 1.3's DEF, netlist, SPEF and filled GDS byte for byte as the working build
+that runs ``eco13_record`` and ``eco13_record2`` judged, and releases 1.0 to 1.2 as in their own
+release runs.
+
+Built views of release 1.3
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The text views are kept in ``views_1v3/``. The other views are built only, under
+``build/eco13/views/``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - SHA-256
+   * - ``seaboard_gmp.gds`` (filled)
+     - ``23574207a39a466b1b3c00402798615131b29ebf307f49f15276abf01b2bc7b6``
+   * - ``seaboard_gmp.v``
+     - ``b06a29b34f871892043f8959abe359a158401959d2d5c86b5cbd574f2df680d2``
+   * - ``seaboard_gmp.spef``
+     - ``63cd6d355b1b01a7bde4c1de773ae4d6a66ca680fa42570897a0b3b97038e1e2``

@@ -9,11 +9,13 @@ drain to the map memory controller over a 128-bit stream. A host programs it ove
 design is built with `DOPPLER_BINS` = 8 (8 pulses of 256 gates a dwell), has 47,127 placed cells
 and eight SRAMs, fine-grained clock gating, operand isolation and eight scan chains. Release 1.1
 adds a map saturation event, EVENTS[8] MAP_SATURATED, as a functional ECO on the routed database of
-release 1.0.
+release 1.0. Release 1.2 adds 75 clusters of spare cells to release 1.1's base layers, and release
+1.3 adds STATUS[3] DRAIN_BUSY by rewiring some of them, a change of metal and via masks alone.
 
 ![Routed layout](doc/layout.png)
 
-The picture shows release 1.0. Release 1.1 places 52 more cells in the same outline.
+The picture shows release 1.0. Release 1.1 places 52 more cells in the same outline, and release
+1.2 another 1,800 spare and tie cells.
 
 The layout is 3,466.56 x 1,152.90 um: dwell banks along the south edge, map banks along the north
 edge, and the logic in the band between them, placed along the data flow. Each bank's logic sits in
@@ -24,74 +26,130 @@ a strip beside its macro, and the east end of the band holds only bank 3's strip
 
 | Release | Commit | Content | Sign-off |
 |---|---|---|---|
-| 1.0 | 10b8c17, tag `v1.0` | the block as built from its RTL | SIGNOFF PASS in the release run and in run `closure3` |
-| 1.1 | 7162dcb, tag `v1.1` | EVENTS[8] MAP_SATURATED, as an ECO on the database of release 1.0 | SIGNOFF PASS in the release run and in run `eco_full` |
+| 1.0 | 10b8c17 | the block as built from its RTL | SIGNOFF PASS in the release run and in run `closure3` |
+| 1.1 | 7162dcb | EVENTS[8] MAP_SATURATED, as an ECO on the database of release 1.0 | SIGNOFF PASS in the release run and in run `eco_full` |
+| 1.2 | c0f4f4c | 75 clusters of spare cells in the database of release 1.1, and the hand-off analyses | SIGNOFF PASS in the release run; run `spare_full` passed every check but `record` |
+| 1.3 (not yet signed off) | 8c26dd1 | STATUS[3] DRAIN_BUSY, as a metal-only ECO on the spare cells of release 1.2 | every check run so far passed; the release run and the whole run were cut short (below) |
 
 Release 1.0 is signed off. `make signoff` in a clean clone of 10b8c17, with an empty build folder,
 rebuilt the layout to the filled GDS, wrote and checked the views, and ran the sign-off command with
 `--release` and the project's own checks in 28 minutes. All 14 steps passed, and the sign-off
 command gave SIGNOFF PASS (`runs/release.rst`). The whole run `closure3` judged the same layout,
 byte for byte, with the kit's extra DRC rules, which a release run leaves out at this size, and gave
-SIGNOFF PASS too (`runs/signoff.rst`). The layout is the one of commit 1709f6a. Commit 10b8c17 only
-takes the kit's density deck out of the block's sign-off, as explained below.
+SIGNOFF PASS too (`runs/signoff.rst`). Commit 10b8c17 takes the kit's density deck out of the
+block's sign-off, as explained below.
 
 Release 1.1 is commit 7162dcb and is signed off. Its RTL, model and testbench changes are patches in
 `eco/map_saturation/`, which `make` applies to a copy, so the committed RTL still rebuilds release
 1.0 byte for byte. A script patches the change into the routed database of release 1.0: 52 cells
 added, 4 removed, none moved and 148 nets rerouted, against bounds of 78 added and 234 rerouted that
-follow from the estimate of 39 cells, written before the first layout (`runs/eco_saturation.rst`). `make signoff` in a clean clone of
-7162dcb rebuilt release 1.0, patched release 1.1 into it, and gave SIGNOFF PASS with `--release` for
-both, with every project check passing on both (`runs/release.rst`). The whole run `eco_full`, with
-the kit's extra DRC rules, gave SIGNOFF PASS for release 1.1 too. The interface gives the new bit
-with the release that has it. Commits after 7162dcb change only the documents, the run records and this README.
+follow from the estimate of 39 cells, written before the first layout (`runs/eco_saturation.rst`).
+`make signoff` in a clean clone of 7162dcb rebuilt release 1.0, patched release 1.1 into it, and
+gave SIGNOFF PASS with `--release` for both, with every project check passing on both
+(`runs/release.rst`). The whole run `eco_full`, with the kit's extra DRC rules, gave SIGNOFF PASS
+for release 1.1 too.
+
+Release 1.2 adds spare cells to the routed database of release 1.1 and changes nothing else: 75
+clusters of 24 cells (inverters, NAND2, NOR2, AOI21, OAI21, MUX2, XOR2, XNOR2, buffers, a delay
+cell, two reset scan flops, an antenna diode and their tie cells), 2.77% of the placed cell area,
+with every logic cell within 200 um of a complete cluster (specification, Spare cells). The plan
+was written before the first layout (`runs/spare_cells.rst`). The stage places the clusters with
+every other cell locked, ties their inputs, routes the tie nets and puts the fill back. Its
+sign-off configuration keeps release 1.1's ports, pins, outline, placement, clock tree and netlist
+apart from the spares, and the worst setup and hold slack moved by less than 0.01 ps. Release 1.2
+also carries the hand-off analyses that the chip team takes with its base: current density of the
+supply grid, power and drop in scan shift, and the fill's coupling into timing. `make signoff` in a
+clean clone of c0f4f4c rebuilt releases 1.0 to 1.2 and gave SIGNOFF PASS with `--release` for all
+three, with all 46 steps passing in 87 minutes (`runs/release.rst`). The whole run `spare_full`,
+with the kit's extra DRC rules, passed every check but `record`, which then had no row for release
+1.2; run `spare_record` wrote it.
+
+Release 1.3 is the block's first metal-only change. Its RTL, model and testbench changes are
+patches in `eco/drain_busy/`, applied after release 1.1's, and a reviewer who had only the change
+and the specification found eleven cases at its limits, each answered in the design review with its
+fix and the run that covers it. The bench checks DRAIN_BUSY against the model in every STATUS read
+of four new runs. A script maps the change onto 53 spare cells of release 1.2, four of them flops,
+and rewires them with no cell added, removed or moved; the XOR of the two releases' GDS changes
+Via1 to Metal5 alone (`runs/eco_drain_busy.rst`).
+
+Release 1.3 is not yet signed off at the release bars. `make signoff SIGNOFF_SIDE_CORES=3` in a
+clean clone of 8c26dd1 built all four layouts, byte for byte as the working builds, and its four
+release runs were still running when the session ended, with 26 to 27 checks passed in each
+and none failed (`runs/release.rst`). On the
+same files, run `eco13_record` passed every figure check (slack, clocks, electrical, crossings,
+structure, equiv, frozen, goals), and the project's own checks pass: the equivalence job, the
+four-state checks, the scan shift, the floorplan and scan check, the clock check, the power loads and
+the mask XOR. The whole run with the kit's extra DRC rules passed everything but `electrical` on the
+fourth layout, whose two clock leaves went over their fanout; on the final layout it was stopped
+after ten checks. Those two runs remain to be made.
+
+The interface gives each new bit with the release that has it.
 
 ## Targets and results
 
-Figures for release 1.0 are from the sign-off run `closure3` (commit 10b8c17), and for release 1.1
-from the run `eco_full` (commit 2ff45b5, the layout of 7162dcb), unless the row says otherwise (slow
-corner 1.08 V 125 C, hold also at the fast corner 1.32 V -40 C).
+Figures for release 1.0 are from the sign-off run `closure3` (commit 10b8c17), for release 1.1 from
+`eco_full` (commit 2ff45b5, the layout of 7162dcb), for release 1.2 from `spare_full` (the layout
+of 4ab45f2 and c0f4f4c) and for release 1.3 from `eco13_record` on the layout of 8c26dd1, unless
+the row says otherwise (slow corner 1.08 V 125 C, hold also at the fast corner 1.32 V -40 C).
 
-| Target | Limit | Release 1.0 | Release 1.1 | Status |
-|---|---|---|---|---|
-| Setup, both clocks, both modes | slack >= 0 | +0.870 ns | +0.868 ns | met |
-| Hold, both modes, all corners | slack >= 0 | +0.074 ns | +0.072 ns | met |
-| Static IR drop per rail | 3% (the block's share 1%) | 0.095% (1.14 mV) | 0.095% (1.14 mV) | met |
-| Idle standard-cell power against full load, slow corner | 15% | 6.2% (2.48 of 40.10 mW) | 6.2% (2.49 of 40.13 mW) | met |
-| Partial-load power against full load, slow corner | 55% | 38.4% (24.82 of 64.62 mW) | 38.4% (24.85 of 64.65 mW) | met |
-| Dwell interval, back to back (`dwell_cycles`) | 2,048 cycles | 2,048 | 2,048 | met |
-| Last sample to first drain beat (`drain_cycles`) | 2,150 cycles | 2,102 | 2,102 | met |
-| DRC (main and extra rules) and LVS, on the filled GDS | no marker | 0 markers, LVS clean | 0 markers, LVS clean | met |
-| Line and branch coverage | 90% | 99.8%, 98.5% | 99.8%, 98.5% | met |
-| Mutants caught, by the design file's runs | 85% and 70% | 93.3%, 95.0% | 93.3%, 85.0% | met |
-| Die area and aspect | 3,996,600 um2, 2.95 to 3.05 | 3,996,597 um2, 3.007 | the same outline | met |
-| Scan chains balanced | within 10% | 8 chains, 1,011 to 1,025 flops | 8 chains, 1,012 to 1,026 flops | met |
-| Flops on ungated clocks | 10% | 4.7% | 4.8% | met |
-| ECO: cells moved, added, nets rerouted | 0, 78, 234 | n/a | 0, 52, 148 | met |
+| Target | Limit | Release 1.0 | Release 1.1 | Release 1.2 | Release 1.3 | Status |
+|---|---|---|---|---|---|---|
+| Setup, both clocks, both modes | slack >= 0 | +0.870 ns | +0.868 ns | +0.868 ns | +0.868 ns | met |
+| Hold, both modes, all corners | slack >= 0 | +0.074 ns | +0.072 ns | +0.072 ns | +0.071 ns | met |
+| Static IR drop per rail | 3% (the block's share 1%) | 0.095% | 0.095% | 0.095% | not yet run | met for 1.0 to 1.2 |
+| Idle standard-cell power against full load, slow corner | 15% | 6.2% | 6.2% | 6.2% | 6.2% | met |
+| Partial-load power against full load, slow corner | 55% | 38.4% | 38.4% | 38.4% | 38.5% | met |
+| Dwell interval, back to back (`dwell_cycles`) | 2,048 cycles | 2,048 | 2,048 | 2,048 | 2,048 | met |
+| Last sample to first drain beat (`drain_cycles`) | 2,150 cycles | 2,102 | 2,102 | 2,102 | 2,102 | met |
+| DRC (main and extra rules) and LVS, on the filled GDS | no marker | 0 markers, LVS clean | 0 markers, LVS clean | 0 markers, LVS clean | not yet run on the final layout | met for 1.0 to 1.2 |
+| Line and branch coverage | 90% | 99.8%, 98.5% | 99.8%, 98.5% | 99.8%, 98.5% | 99.8%, 98.6% | met |
+| Mutants caught, by the design file's runs | 85% and 70% | 93.3%, 95.0% | 93.3%, 85.0% | 96.7%, 90.0% | changed code: 27 to 29 of 30, 17 to 20 of 20 | met |
+| Die area and aspect | 3,996,600 um2, 2.95 to 3.05 | 3,996,597 um2, 3.007 | the same outline | the same outline | the same outline | met |
+| Scan chains balanced | within 10% | 8 chains, 1,011 to 1,025 flops | 1,012 to 1,026 | 1,012 to 1,026 | 1,012 to 1,027 | met |
+| Flops on ungated clocks | 10% | 4.7% | 4.8% | 4.8% | 4.8% | met |
+| ECO: cells moved, added, removed; nets rerouted | the release's bounds | n/a | 0, 52, 4; 148 (bounds 0, 78, -; 234) | 0, 1,650, 0; 636 (bounds 0, 1,800, -; 1,125) | 0, 0, 0; 134 (bounds 0, 0, 0; 387) | met |
+| Masks changed against the previous release | metal and vias only (1.3) | n/a | n/a | n/a | Via1 to Metal5 | met |
+| Spare cells: area, reach | 1% to 3%, 200 um | n/a | n/a | 2.77%, 194.6 um | 53 of 1,800 used | met |
+| Current density, supply grid, fast corner | kit's DC limits | n/a | n/a | 15.4% of the limit at worst (Metal1) | not run | met for 1.2 |
+| Static drop in scan shift, 25 MHz | the block's 1% | n/a | n/a | 0.048% slow, 0.049% fast | not run | met for 1.2 |
+| Slack with fill coupling | >= 0 | n/a | n/a | +0.730 ns setup, +0.070 ns hold | not run | met for 1.2 |
 
-Power at the three loads comes from `make power-loads` (release 1.0) and `make eco-power-loads`
-(release 1.1) on the same layouts, in the release runs of `make signoff`, with activity from the
-testbench's `workload`, `partial` and `idle` runs on the routed netlist (`runs/power.rst`). At the
-typical corner the ratios are the same, 6.2% and 38.4% (3.02 of 48.42 mW cells, 30.05 of 78.33 mW).
-Sign-off's own power figure averages the whole `workload` run, including its idle tail, at the
-typical corner, while `power-loads` stops at the last drain beat. Ungated flops come from
-`make check-clocks`.
+Power at the three loads comes from `make power-loads` (release 1.0) and its runs on each later
+release's layout (`make eco-power-loads`, `spare-power-loads`, `eco13-power-loads`), with activity
+from the testbench's `workload`, `partial` and `idle` runs on the routed netlist (`runs/power.rst`).
+At the typical corner the ratios are the same. Sign-off's own power figure averages the whole
+`workload` run, including its idle tail, at the typical corner, while `power-loads` stops at the
+last drain beat. Ungated flops come from `make check-clocks`. The spare, current-density,
+shift and fill rows come from `make spare-check` and the runs `current-1v2`, `shift-1v2` and
+`fill-1v2` (`runs/current_density.rst`, `runs/shift_power.rst`, `runs/fill_coupling.rst`). The
+hand-off analyses are made on release 1.2's base layers, which the chip takes; release 1.3 changes
+130 nets of its metal and was not analysed again.
 
 ## What is closed and what is open
 
-Both releases are signed off. For each, the release run and a whole run with the kit's extra DRC
-rules gave SIGNOFF PASS, and the project's own checks pass on its layout. For release 1.0 these are
-the routed-netlist equivalence, the four-state reset check, the scan shift through all eight chains,
-the floorplan and scan check (71 of 71), the clock and utilization check (34 of 34), the power at
-three loads and the worst-path excerpt (`runs/paths.rst`). Release 1.1 has the same checks on its
-own netlist and layout, the four-state check on its patched RTL, and the equivalence job of its
-routed netlist against the patched RTL, and its sign-off configuration adds a `[frozen]` table with
-release 1.0's layout as the start and the ECO's goals. Nothing stands in `signoff/pending`.
+Releases 1.0 to 1.2 are signed off. For each, a release run of `make signoff` gave SIGNOFF PASS
+with `--release`, and a whole run with the kit's extra DRC rules judged its layout (for release 1.2
+every check but `record` passed there). Release 1.3 is open: its release run and its whole run with
+the extra DRC rules on the final layout did not end within the session (above). The project's own checks pass on each layout: the routed-netlist
+equivalence, the four-state reset check, the scan shift through all eight chains, the floorplan and
+scan check (71 of 71), the clock and utilization check (34 of 34), the power at three loads, and for
+release 1.0 the worst-path excerpt (`runs/paths.rst`). Releases 1.1 to 1.3 prove their routed
+netlists equal to their patched RTL with the project's equivalence job, and their sign-off
+configurations add a `[frozen]` table with the previous release's layout as the start and the
+stage's goals. Release 1.2 adds the spare-cell check and the three hand-off analyses, and release
+1.3 the XOR of its GDS with release 1.2's, each with a target that is seen to fail on a planted
+fault. Nothing stands in `signoff/pending`.
 
 The bench of the sign-off command takes twelve runs from the design file, and release 1.0 has
 eleven. The design file of release 1.1 adds `saturation`, and its other three runs (`unsaturated`,
 `saturation_edges`, `saturation_resets`) form an extra bench entry, which the coverage and mutants
 checks run and a release run leaves out. `make signoff` therefore runs them under the coverage check
-as a step of its own (`eco-bench-extra`), which passed in the release run.
+as a step of its own (`eco-bench-extra`), and release 1.3's four drain-busy runs join that entry
+(`eco13-bench`). Two claims of release 1.1's mutant survivors, that
+`set_wanted` and `proc_in_reset` are never high together and that `newest_tag` is never compared
+while no dwell is live, are assertions in checker modules that the bench patch binds into the
+design. The sign-off bench refuses a bind, so `make eco-checks` runs every run with them, and
+`make eco-checks-bad` sees one fire on a planted fault.
 
 The kit's density deck is not part of the block's sign-off. Its rules are global rules over a
 filled die, and one of them, TM2.c, asks for 25% of TopMetal2, a layer that the specification
@@ -106,29 +164,42 @@ compared at their pins and glitches on clocks and resets not looked for (`tools/
 Sign-off's own `rtl` check leaves 492 of 26,904 compare points on 20,000 random cycles, as its
 report notes.
 
-Not run or not judged: glitch power, power at the fast corner and in scan shift, current density,
-and the fill's coupling to signal wires, which the timing extraction leaves out. The block is one
-level, so its own timing is the flat timing. Three mutants survive because no port can see them;
-`tb/README.rst` gives the reason for each. A draw of mutants from the modules that release 1.1
-changes caught every mutant in the added lines and left seven survivors in release 1.0's logic,
-each with its reason in `runs/eco_saturation.rst`. One of them, in the TILE_LOST logic, differs
-only when two synchronizers resolve differently, which no simulation shows. The placed design has 47,127 cells against the plan's
-estimate of 32,000, mostly because 8,114 scan flops need 1,311 scan-enable buffers at the kit's
-fanout limit of eight, plus clock, hold and repair buffers (specification, Dwell geometry); the
-limit on synthesized size is met.
+Not run or not judged: glitch power, the fill's coupling in the shift mode and at the typical
+corner, RMS or peak current limits, and the hand-off analyses on release 1.3's rerouted metal.
+Shift power and drop come from the project's own analysis, since the sign-off command's power
+workload is a run of the design's bench, which has no shift run and no room for one. The flow's own
+extraction, from which the timing views are written, takes its wire resistance from the platform's
+estimates rather than the kit's; on release 1.1 that read the worst hold 22 ps better than sign-off's
+extraction, and the effect on the views' port arcs was not measured (`runs/fill_coupling.rst`). The
+project's chain-end check knows a synchronizer's first stage by its name, so it cannot see a spare
+flop used as one; sign-off's crossings check found such a chain end in release 1.3's second layout.
+A `proc_rst_n` up to three `proc_clk` cycles after a tile's last beat may set TILE_LOST although
+every beat was taken, and one four or five cycles after it neither event (release 1.0 behaviour,
+seen in `drain_busy_resets`, now in the interface). The block is one level, so its own timing is
+the flat timing. Three mutants of release 1.0 survive because no port can see them; `tb/README.rst` gives the reason
+for each. A draw of mutants from the modules that release 1.1 changes caught every mutant in the
+added lines and left six survivors in release 1.0's logic, each with its reason in
+`runs/eco_saturation.rst`. One of them, in the TILE_LOST logic, differs only when two synchronizers
+resolve differently, which no simulation shows. Draws from the modules that release 1.3 changes
+caught every mutant in its added lines; their survivors lie in older logic, and those not listed in
+`runs/eco_drain_busy.rst` with a reason were not analysed. The placed design has 47,127 cells against the
+plan's estimate of 32,000, mostly because 8,114 scan flops need 1,311 scan-enable buffers at the
+kit's fanout limit of eight, plus clock, hold and repair buffers (specification, Dwell geometry);
+the limit on synthesized size is met.
 
-The RTL of release 1.0 is frozen at commit f7c99cb, and release 1.1 changes it only through the
-patch. The outline is fixed at a core of 3,435.84 x 1,122.66 um in a
-die of 3,466.56 x 1,152.90 um.
+The RTL of release 1.0 is frozen at commit f7c99cb, and later releases change it only through
+patches. The outline is fixed at a core of 3,435.84 x 1,122.66 um in a die of 3,466.56 x 1,152.90
+um.
 
 ## Hand-off views
 
 `views/` keeps the text views of release 1.0 that the chip team takes: the abstract, the Liberty
 models of the functional mode at the slow, typical and fast corners and of the shift mode at slow
 and fast, and both SDCs, written from the routed layout as plain SDC. `views_1v1/` keeps those of
-release 1.1, written by `make eco-views` from the ECO's layout. Sign-off holds each equal to the view
-just built. The filled GDS, the netlist and the SPEF are built only; the release
-record lists their SHA-256 sums. `doc/integration.rst` says how to use them.
+release 1.1, written by `make eco-views` from the ECO's layout, `views_1v2/` those of release 1.2,
+written by `make spare-views`, and `views_1v3/` those of release 1.3, written by `make eco13-views`.
+Sign-off holds each equal to the view just built. The filled GDS, the netlist and the SPEF are
+built only; the release record lists their SHA-256 sums. `doc/integration.rst` says how to use them.
 
 ## Building and testing
 
@@ -144,7 +215,11 @@ failing cases, and the model's unit tests, and ends with a line `N passed, M fai
 | `make views` | hand-off views and their checks |
 | `make eco-layout`, `make eco-fill` | release 1.1: the patched copy, its synthesis, the ECO on release 1.0's database, GDS and fill in `build/eco/` |
 | `make eco-views` | hand-off views of release 1.1 and their checks |
-| `make signoff` | rebuilds both releases through the filled GDS, runs the sign-off command with `--release` on each and the project's own checks, about 55 minutes |
+| `make spare-fill`, `make spare-views` | release 1.2: the spare clusters in release 1.1's database, GDS, fill and views in `build/spare/` |
+| `make spare-check` | the mix and reach of the spare clusters on the layout |
+| `make spare-current-density`, `make spare-shift-power`, `make spare-fill-coupling` | the hand-off analyses on release 1.2's layout |
+| `make eco13-estimate`, `make eco13-fill`, `make eco13-masks`, `make eco13-views` | release 1.3: the patched copy, its mapping onto spares, the metal-only layout, GDS, fill, mask XOR and views in `build/eco13/` |
+| `make signoff` | rebuilds every release through the filled GDS, runs the sign-off command with `--release` on each and the project's own checks |
 | `make worst-paths` | the worst setup and hold paths of the signed-off layout |
 | `make model` | the write-queue study and the two Murphi models (needs the `rumur` package) |
 
@@ -159,13 +234,13 @@ the checks use.
 |---|---|
 | `rtl/` | the Verilog, one module per file; `gmp_sine_rom.v` and `gmp_twiddle_rom.v` come from `model/gen_tables.py` |
 | `model/` | the bit-exact reference model, its unit tests, the write-queue study and the Murphi models |
-| `tb/`, `tests/` | the testbench, its cases from `tests/gen_cases.py`, and the own checks (four-state, scan, clocks, power, paths) |
+| `tb/`, `tests/` | the testbench, its cases from `tests/gen_cases.py`, and the own checks (four-state, scan, clocks, power, paths, shift power, fill coupling, current density) |
 | `constraints/` | functional and shift-mode SDC for the flow |
 | `flow/` | the layout flow: setup, floorplan, grid, placement and scan, clock trees, routing, ECO, views, GDS and fill |
-| `eco/` | the patches of release 1.1 and the rules that apply them and lay out the ECO |
-| `views/`, `views_1v1/` | the text views for the chip of releases 1.0 and 1.1, generated by `make views` and `make eco-views` |
+| `eco/` | the patches of the later releases and the rules that apply them and lay them out |
+| `views/`, `views_1v1/` to `views_1v3/` | the text views for the chip of releases 1.0 to 1.3, generated by `make views`, `make eco-views`, `make spare-views` and `make eco13-views` |
 | `tools/` | synthesis, equivalence and simulator rules, and the tools' notes |
 | `signoff/` | the sign-off configurations, the specification's limits and the feed points |
-| `scripts/` | the floorplan, unit placement, clock, power, path, feed-point and ECO netlist scripts |
+| `scripts/` | the floorplan, unit placement, clock, power, path, feed-point, spare-cell, current-density and ECO netlist scripts |
 | `doc/` | specification, interface, integration notes, design review |
 | `runs/` | the run table and a record of each run that decided something |
