@@ -102,7 +102,7 @@ ECO13_SIGNOFF_CONFIG := signoff/seaboard_gmp_eco13.toml
 ECO13_LAYOUT_STEPS := eco13-fill eco13-src eco13-views
 ECO13_SIGNOFF_STEPS := eco13-masks mask-diff-bad eco13-bench \
 	eco13-equivalence eco13-fourstate eco13-fourstate-netlist eco13-scan-sim eco13-check-floorplan eco13-check-clocks \
-	eco13-power-loads
+	eco13-power-loads eco13-shift-power eco13-fill-coupling eco13-current-ir eco13-current-density eco13-current-wires
 
 .PHONY: signoff-run-eco13 eco13-fourstate eco13-fourstate-netlist eco13-scan-sim eco13-check-floorplan \
 	eco13-check-clocks eco13-power-loads
@@ -128,5 +128,24 @@ eco13-check-clocks: $(ECO13_DIR)/6_final.def $(ECO13_DIR)/6_final.spef
 eco13-power-loads: $(ECO13_DIR)/6_final.v $(ECO13_DIR)/6_final.def
 	@$(MAKE) --no-print-directory power-loads POWER_NETLIST=$(ECO13_DIR)/6_final.v POWER_DEF=$(ECO13_DIR)/6_final.def \
 		POWER_DIR=$(ECO13_DIR)/power
+
+# Hand-off analyses on release 1.3's layout
+# Release 1.3 keeps release 1.2's cells and supply grid but reroutes signal
+# wires and refills the metal, so the three analyses are repeated on it.
+.PHONY: eco13-shift-power eco13-fill-coupling eco13-current-ir eco13-current-density eco13-current-wires
+eco13-shift-power: $(ECO13_DIR)/6_final.v $(ECO13_DIR)/6_final.def $(ECO13_DIR)/6_final.spef $(ECO13_DIR)/6_final.scan
+	@$(MAKE) --no-print-directory shift-power SHIFT_FLOW_DIR=$(ECO13_DIR) SHIFT_DIR=$(ECO13_DIR)/shift
+
+eco13-fill-coupling: $(ECO13_DIR)/6_final.odb $(ECO13_DIR)/6_final.spef $(ECO13_DIR)/6_final_filled.gds
+	@$(MAKE) --no-print-directory fill-coupling FILL_LAYOUT=$(ECO13_DIR)
+
+ECO13_CURRENT = CURRENT_LAYOUT=$(ECO13_DIR) CURRENT_SIGNOFF_CONFIG=$(ECO13_SIGNOFF_CONFIG) \
+	CURRENT_SIGNOFF_OUT=$(SIGNOFF_OUT)/eco13_current_fast CURRENT_CORNER=fast_1p32V_m40C
+
+eco13-current-ir: $(ECO13_DIR)/6_final_filled.gds $(ECO13_DIR)/design.json
+	@$(MAKE) --no-print-directory current-ir $(ECO13_CURRENT)
+
+eco13-current-density eco13-current-wires: eco13-%:
+	@$(MAKE) --no-print-directory $* $(ECO13_CURRENT)
 
 endif
