@@ -143,7 +143,9 @@ The block's timing, and so its timing views, was extracted without the fill. An 
 release 1.2 with its fill in, the tiles held at ground, takes the worst setup slack at the slow
 corner from +0.815 to +0.730 ns and the worst hold slack at the fast corner from +0.072 to +0.070
 ns, timed with the sign-off constraints and corner factors (run ``fill-1v2``, in the run record
-*Metal fill coupling*). Holding the tiles at ground makes these losses an upper limit of their load.
+*Metal fill coupling*). On release 1.3 the same extraction gives +0.815 to +0.732 ns and +0.071 to
++0.070 ns (run ``fill-1v3``). Holding the tiles at ground makes these losses an upper limit of their
+load.
 The chip needs no margin for the block's own fill beyond these figures.
 
 Pins
@@ -214,11 +216,13 @@ reset synchronizers, so the reset pins control every flop's reset during test. F
 where chains pass between hclk and proc_clk flops. In functional operation ``scan_out`` carries the last
 flop of each chain, which is reset.
 
-From release 1.2 on, 150 spare flops sit on no chain, with their clock, reset and scan pins tied
-low. Shifting at 25 MHz through all eight chains with random data draws 26.3 mW at the slow corner
-and 39.5 mW at the fast one (1.32 V, -40 C), and drops at most 0.52 mV (0.048%) and 0.64 mV (0.049%)
-on VSS, within the block's 1% share (run ``shift-1v2``, in the run record *Power and static drop in
-scan shift*).
+In release 1.2, 150 spare flops sit on no chain, with their clock, reset and scan pins tied low.
+Release 1.3 uses four of them and leaves 146 so. Shifting at 25 MHz through all eight chains with
+random data draws 26.3 mW at the slow corner and 39.5 mW at the fast one (1.32 V, -40 C), and drops
+at most 0.52 mV (0.048%) and 0.64 mV (0.049%) on VSS, within the block's 1% share (run
+``shift-1v2``, in the run record *Power and static drop in scan shift*). Release 1.3's four flops
+sit on three of the chains, and its shift figures are the same to 0.02 mW and 1 uV (run
+``shift-1v3``).
 
 Spare cells
 -----------
@@ -251,7 +255,7 @@ At the fast corner (1.32 V, -40 C), where the block draws the most current, the 
 90.2 mW and drops 0.098% (1.29 mV) on release 1.2. We held every segment and via of that analysis
 against the kit's DC current-density limits (DCCURRENTDENSITY AVERAGE of the technology LEF, per cut
 on via layers), with the same feed points (run ``current-1v2``, in the run record *Current density
-of the supply grid*):
+of the supply grid*). Release 1.3 gives the same worst figures to 0.01 points (run ``current-1v3``):
 
 .. list-table::
    :header-rows: 1

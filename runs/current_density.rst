@@ -193,6 +193,20 @@ the slow, max-RC extraction of ``eco_full`` and the same 1.32 V, as a bound. The
 at most 0.1 fF between the two releases. At the typical corner release 1.1's worst clock net was
 at 12.2%.
 
+Release 1.3
+-----------
+
+Run ``current-1v3`` is ``make eco13-current-ir``, ``make eco13-current-density`` and ``make
+eco13-current-wires`` with the scripts of commit ba896fa on release 1.3's layout
+(``build/eco13/6_final.def``), into ``build/signoff/eco13_current_fast``. Both checks of the
+sign-off run passed, and the block drew 90.19 mW at the fast corner (release 1.2: 90.17 mW). Release
+1.3 draws no supply metal of its own, so the same 683,328 segments and vias were matched, none of
+them over its limit. The worst use per layer is that of release 1.2 to 0.01 points: Metal1 15.38%
+(a cell pin), Metal4 2.05%, Metal5 2.01%, TopMetal1 1.30%, TopVia1 3.61%, Via1 to Via4 2.95%. The
+wire estimate puts the worst clock net at 12.51% (``clknet_1_0__f_proc_clk``) and the worst signal
+net at 5.11% (``net3314``), and no net over the limit. The ``-bad`` target was not run again on
+release 1.3; it tests the check, which is unchanged.
+
 Not checked
 -----------
 

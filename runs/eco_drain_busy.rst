@@ -216,5 +216,8 @@ hclk leaves over their fanout. The same run on the sixth layout passed its first
 stopped, so that the release runs had the cores before the end of the session. A whole run of the
 final layout with the extra DRC rules is therefore still to be made.
 
-The hand-off analyses of release 1.2 were not run again on release 1.3, whose change is 130 nets
-of metal.
+The hand-off analyses of release 1.2 were run again on release 1.3's layout with commit ba896fa
+(runs ``current-1v3``, ``shift-1v3`` and ``fill-1v3``): no supply segment or via over its DC
+limit (worst 15.38%, Metal1), scan-shift drop 0.048% slow and 0.049% fast, and slack with the fill
++0.732 ns setup and +0.070 ns hold (``current_density.rst``, ``shift_power.rst``,
+``fill_coupling.rst``).

@@ -188,6 +188,23 @@ then fails on slack:
    FAIL hold: -0.9587 ns with the fill, floor +0.0000 ns
    0 passed, 2 failed
 
+Release 1.3
+-----------
+
+Run ``fill-1v3`` is ``make eco13-fill-coupling`` with the scripts of commit ba896fa on release 1.3's
+layout (``build/eco13``), whose 134 rerouted nets carry new fill beside them. Outputs are in
+``build/fillcoupling/eco13``:
+
+.. code-block:: text
+
+   fill: 49.0 pF added to 397.9 pF of the signal nets (12.3%), at most 107.0 fF on u_cdc.event_toggle[1]
+   fill: setup at slow (factor 1.12), worst +0.8149 ns before fill, +0.7316 ns with it, -0.5506 ns with the bound on the 50 worst paths
+   PASS setup: +0.7316 ns with the fill, floor +0.0000 ns
+   fill: hold at fast (factor 0.88), worst +0.0713 ns before fill, +0.0696 ns with it, -0.0694 ns with the bound on the 50 worst paths
+   PASS hold: +0.0696 ns with the fill, floor +0.0000 ns
+
+The worst setup and hold paths are release 1.2's, and the fill takes about the same from them.
+
 Known weakness
 --------------
 

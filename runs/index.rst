@@ -244,3 +244,30 @@ folder.
      - n/a
      - n/a
      - the session ended during the four sign-off runs, with no check failed (``release.rst``)
+   * - ``current-1v3``
+     - ba896fa
+     - release 1.3 layout, power and drop at the fast corner, supply current density
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 683,328 grid segments and vias, 0 over the DC limit, worst 15.38% (Metal1 cell pin), wires at most 12.5% (``current_density.rst``)
+   * - ``shift-1v3``
+     - ba896fa
+     - release 1.3 layout, scan shift power and static drop
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 26.27 mW slow and 39.49 mW fast, worst drop VSS 0.516 mV (0.048%) slow and 0.644 mV (0.049%) fast (``shift_power.rst``)
+   * - ``fill-1v3``
+     - ba896fa
+     - release 1.3 layout, extraction with fill, functional mode only
+     - +0.815 before fill, +0.732 with it (own extraction)
+     - n/a
+     - +0.071 before fill, +0.070 with it (own extraction)
+     - n/a
+     - n/a
+     - 49.0 pF of fill coupling on 397.9 pF of signal nets, 12.3% (``fill_coupling.rst``)

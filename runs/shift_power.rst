@@ -178,6 +178,25 @@ It took 9 s:
    FAIL VSS drop at the fast (1.32 V, -40 C, min RC) corner: 0.644 mV, 0.049% of 1.32 V (at most 0.001%; the solver reports 0.644 mV)
    SHIFT FAIL
 
+Release 1.3
+-----------
+
+Run ``shift-1v3`` is ``make eco13-shift-power`` with the scripts of commit ba896fa on release 1.3's
+layout in ``build/eco13`` (outputs in ``build/eco13/shift``). The simulation shifted through chains
+of 1,012 to 1,027 flops. The figures are release 1.2's to 0.02 mW and 1 uV: of the 53 spare cells
+that release 1.3 uses, the four flops join three chains, and the rest is a few gates behind them:
+
+.. code-block:: text
+
+   corner   total mW  internal  switching   leakage   clock  macros  annotated
+   slow        26.27     20.15       6.05     0.074    5.23    6.99    100.0%
+   fast        39.49     30.82       8.64     0.034    8.22   11.22    100.0%
+   PASS VSS drop at the slow (1.08 V, 125 C, max RC) corner: 0.516 mV, 0.048% of 1.08 V (at most 1.0%; the solver reports 0.516 mV)
+   PASS VSS drop at the fast (1.32 V, -40 C, min RC) corner: 0.644 mV, 0.049% of 1.32 V (at most 1.0%; the solver reports 0.644 mV)
+   SHIFT PASS
+
+``make eco13-shift-power`` has no ``-bad`` target of its own; the check is the same script.
+
 What was not judged
 -------------------
 

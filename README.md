@@ -110,9 +110,9 @@ the row says otherwise (slow corner 1.08 V 125 C, hold also at the fast corner 1
 | ECO: cells moved, added, removed; nets rerouted | the release's bounds | n/a | 0, 52, 4; 148 (bounds 0, 78, -; 234) | 0, 1,650, 0; 636 (bounds 0, 1,800, -; 1,125) | 0, 0, 0; 134 (bounds 0, 0, 0; 387) | met |
 | Masks changed against the previous release | metal and vias only (1.3) | n/a | n/a | n/a | Via1 to Metal5 | met |
 | Spare cells: area, reach | 1% to 3%, 200 um | n/a | n/a | 2.77%, 194.6 um | 53 of 1,800 used | met |
-| Current density, supply grid, fast corner | kit's DC limits | n/a | n/a | 15.4% of the limit at worst (Metal1) | not run | met for 1.2 |
-| Static drop in scan shift, 25 MHz | the block's 1% | n/a | n/a | 0.048% slow, 0.049% fast | not run | met for 1.2 |
-| Slack with fill coupling | >= 0 | n/a | n/a | +0.730 ns setup, +0.070 ns hold | not run | met for 1.2 |
+| Current density, supply grid, fast corner | kit's DC limits | n/a | n/a | 15.4% of the limit at worst (Metal1) | 15.4% (Metal1) | met |
+| Static drop in scan shift, 25 MHz | the block's 1% | n/a | n/a | 0.048% slow, 0.049% fast | 0.048% slow, 0.049% fast | met |
+| Slack with fill coupling | >= 0 | n/a | n/a | +0.730 ns setup, +0.070 ns hold | +0.732 ns setup, +0.070 ns hold | met |
 
 Power at the three loads comes from `make power-loads` (release 1.0) and its runs on each later
 release's layout (`make eco-power-loads`, `spare-power-loads`, `eco13-power-loads`), with activity
@@ -121,9 +121,9 @@ At the typical corner the ratios are the same. Sign-off's own power figure avera
 `workload` run, including its idle tail, at the typical corner, while `power-loads` stops at the
 last drain beat. Ungated flops come from `make check-clocks`. The spare, current-density,
 shift and fill rows come from `make spare-check` and the runs `current-1v2`, `shift-1v2` and
-`fill-1v2` (`runs/current_density.rst`, `runs/shift_power.rst`, `runs/fill_coupling.rst`). The
-hand-off analyses are made on release 1.2's base layers, which the chip takes; release 1.3 changes
-130 nets of its metal and was not analysed again.
+`fill-1v2`, and for release 1.3 from the runs `current-1v3`, `shift-1v3` and `fill-1v3` of commit
+ba896fa on its layout (`runs/current_density.rst`, `runs/shift_power.rst`,
+`runs/fill_coupling.rst`), which `make signoff` repeats from that commit on.
 
 ## What is closed and what is open
 
@@ -165,7 +165,7 @@ Sign-off's own `rtl` check leaves 492 of 26,904 compare points on 20,000 random 
 report notes.
 
 Not run or not judged: glitch power, the fill's coupling in the shift mode and at the typical
-corner, RMS or peak current limits, and the hand-off analyses on release 1.3's rerouted metal.
+corner, and RMS or peak current limits.
 Shift power and drop come from the project's own analysis, since the sign-off command's power
 workload is a run of the design's bench, which has no shift run and no room for one. The flow's own
 extraction, from which the timing views are written, takes its wire resistance from the platform's
