@@ -213,8 +213,32 @@ The whole run ``eco13_full`` (``--record``, the kit's extra DRC rules) on the fo
 every check but ``electrical``, DRC with the extra rules included (3,748 s), and failed on the two
 hclk leaves over their fanout. The same run on the sixth layout passed its first ten checks
 (lock, rebuilt, design, size, structure, placement, crossings, frozen, equiv, grid) and was then
-stopped, so that the release runs had the cores before the end of the session. A whole run of the
-final layout with the extra DRC rules is therefore still to be made.
+stopped, so that the release runs had the cores before the end of the session.
+
+Run ``eco13_full2`` is the whole run of the final layout: ``signoff run`` with ``--record``,
+``-j 4`` and the kit's extra DRC rules, in a clean clone of commit 0be3c5f whose build of release
+1.3 is byte for byte that of 8c26dd1. It gave SIGNOFF PASS in 107 minutes, beside that clone's release
+runs for most of that time (run ``release-1.3b`` in ``release.rst``). Its lines for the ECO and for the layout's physical checks:
+
+::
+
+   PASS  frozen       7 of 7 items passed, 1236 s
+           note: clock_tree: frozen.except allows 4 changes
+   PASS  equiv        6 of 6 items passed, 406 s
+   PASS  lvs          11 of 11 items passed, 3146 s
+   PASS  ir           2 of 2 items passed, 4936 s
+   PASS  drc          3 of 3 items passed, 6416 s
+   PASS  goals        9 of 9 items passed, 0 s
+   N/A   record       16 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS seaboard_gmp_eco13: 30 passed; not applicable: lock, levels, faults, record
+
+The DRC deck ran 862 KLayout rules with no marker, and the density rules were not checked (the
+block's sign-off leaves the kit's density deck out, as the README says). The static drop is 0.085%
+on VDD and 0.095% on VSS, as in release 1.2. The 16 figures it wrote to ``runs/signoff.csv`` are
+the ones that ``eco13_record`` wrote, so the run table did not change. Its mutant draw caught 96.7%
+of all mutants and 90.0% of control mutants; the two survivors are ``u_tile_drain.drain_last``
+never reset and ``upd_valid[2]`` stuck at 1 in the map bank's scatter logic, both in release 1.0
+logic and both listed with their reasons in the testbench's notes (``tb/README.rst``).
 
 The hand-off analyses of release 1.2 were run again on release 1.3's layout with commit ba896fa
 (runs ``current-1v3``, ``shift-1v3`` and ``fill-1v3``): no supply segment or via over its DC

@@ -271,3 +271,30 @@ folder.
      - n/a
      - n/a
      - 49.0 pF of fill coupling on 397.9 pF of signal nets, 12.3% (``fill_coupling.rst``)
+   * - ``eco13_full2``
+     - 0be3c5f
+     - release 1.3 as a whole with ``--record`` and the kit's extra DRC rules, final layout (that of 8c26dd1)
+     - +0.868
+     - 0
+     - +0.071
+     - 0
+     - 0
+     - SIGNOFF PASS, 30 checks pass; 0 cells added, removed or moved, 134 nets rerouted; drop 0.095% (``eco_drain_busy.rst``)
+   * - ``release-1.3b``
+     - 0be3c5f
+     - sign-off ``--release`` of releases 1.0 to 1.3, clean checkout, beside ``eco13_full2``
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - SIGNOFF PASS for 1.0 to 1.2; release 1.3's run stopped by the out-of-memory killer after 6 checks (``release.rst``)
+   * - ``release-1.3c``
+     - 0be3c5f
+     - sign-off ``--release`` of releases 1.0 to 1.3, clean checkout
+     - +0.868
+     - 0
+     - +0.071
+     - 0
+     - 0
+     - 144 minutes, 63 of 63 steps pass, SIGNOFF PASS for all four (``release.rst``)

@@ -276,47 +276,130 @@ only, under ``build/spare/views/``:
 Release 1.3
 -----------
 
-Release 1.3 is commit 8c26dd1. ``make signoff SIGNOFF_SIDE_CORES=3`` ran in a clean clone of that
-commit, with an empty build folder and an empty ``HOME``. It built the layouts of the four releases
-one after the other, wrote and checked their views, and then ran the four sign-off runs side by
-side with ``--release``, three cores each:
+Release 1.3 is commit 0be3c5f. Its layout stage is that of commit 8c26dd1; the two commits after it
+add the hand-off analyses on release 1.3's layout to ``make signoff`` and the records.
+``make signoff SIGNOFF_SIDE_CORES=3`` ran in a clean clone of 0be3c5f, with an empty build folder
+and an empty ``HOME`` (run ``release-1.3c``). It built the layouts of the four releases one after
+the other, wrote and checked their views, ran the four sign-off runs side by side with
+``--release``, three cores each, and then the project's own checks. It took 144 minutes, exit
+status 0:
 
 .. code-block:: text
 
-   == fill passed, 252 s
-   == views passed, 23 s
-   == eco-fill passed, 200 s
-   == eco-src passed, 1 s
-   == eco-views passed, 22 s
-   == spare-fill passed, 175 s
-   == spare-views passed, 31 s
-   == eco13-fill passed, 212 s
-   == eco13-src passed, 1 s
-   == eco13-views passed, 24 s
-   == signoff-runs
+   == fill passed, 336 s
+   == views passed, 30 s
+   == eco-fill passed, 270 s
+   == eco-src passed, 0 s
+   == eco-views passed, 35 s
+   == spare-fill passed, 210 s
+   == spare-views passed, 33 s
+   == eco13-fill passed, 231 s
+   == eco13-src passed, 0 s
+   == eco13-views passed, 29 s
+   == signoff-runs passed, 3486 s
+   == worst-paths passed, 191 s
+   == equivalence-final passed, 35 s
+   == signoff-fourstate-netlist passed, 5 s
+   == signoff-scan-sim passed, 8 s
+   == signoff-check-floorplan passed, 20 s
+   == check-clocks passed, 56 s
+   == power-loads passed, 150 s
+   == feed-points-bad passed, 1 s
+   == worst-paths-bad passed, 33 s
+   == fill-bad passed, 85 s
+   == fourstate passed, 1 s
+   == eco-bench-extra passed, 98 s
+   == eco-checks passed, 22 s
+   == eco-checks-bad passed, 2 s
+   == eco-equivalence passed, 105 s
+   == eco-fourstate passed, 2 s
+   == eco-fourstate-netlist passed, 4 s
+   == eco-scan-sim passed, 6 s
+   == eco-check-floorplan passed, 19 s
+   == eco-check-clocks passed, 51 s
+   == eco-power-loads passed, 129 s
+   == eco13-masks passed, 113 s
+   == mask-diff-bad passed, 164 s
+   == eco13-bench passed, 317 s
+   == eco13-equivalence passed, 123 s
+   == eco13-fourstate passed, 1 s
+   == eco13-fourstate-netlist passed, 4 s
+   == eco13-scan-sim passed, 7 s
+   == eco13-check-floorplan passed, 21 s
+   == eco13-check-clocks passed, 61 s
+   == eco13-power-loads passed, 142 s
+   == eco13-shift-power passed, 64 s
+   == eco13-fill-coupling passed, 43 s
+   == eco13-current-ir passed, 686 s
+   == eco13-current-density passed, 41 s
+   == eco13-current-wires passed, 13 s
+   == spare-check passed, 9 s
+   == spare-check-bad passed, 10 s
+   == spare-equivalence passed, 107 s
+   == spare-fourstate-netlist passed, 3 s
+   == spare-scan-sim passed, 6 s
+   == spare-check-floorplan passed, 17 s
+   == spare-check-clocks passed, 45 s
+   == spare-power-loads passed, 128 s
+   == spare-shift-power passed, 52 s
+   == spare-shift-power-bad passed, 14 s
+   == spare-fill-coupling passed, 42 s
+   == spare-fill-coupling-bad passed, 18 s
+   == spare-current-ir passed, 577 s
+   == spare-current-density passed, 39 s
+   == spare-current-wires passed, 11 s
+   == spare-current-density-bad passed, 68 s
+   63 passed, 0 failed
 
-The session ended while the four runs were still going. Their state at that point, from each
-run's log:
+The four sign-off runs took 58 minutes side by side, and each gave SIGNOFF PASS:
 
 .. code-block:: text
 
-   release 1.0: 26 checks passed, 0 failed, still running
-   release 1.1: 27 checks passed, 0 failed, still running
-   release 1.2: 27 checks passed, 0 failed, still running
-   release 1.3: 27 checks passed, 0 failed, still running
+   full: SIGNOFF PASS seaboard_gmp: 30 passed; not applicable: lock, frozen, levels, faults
+   eco: SIGNOFF PASS seaboard_gmp_eco: 31 passed; not applicable: lock, levels, faults
+   spare: SIGNOFF PASS seaboard_gmp_spare: 31 passed; not applicable: lock, levels, faults
+   eco13: SIGNOFF PASS seaboard_gmp_eco13: 31 passed; not applicable: lock, levels, faults
 
-None of the four had failed a check. The project's own checks that follow in ``make signoff`` did not
-start in this clone; on the same files in the working build, release 1.3's passed (its run record).
+The sign-off command's report for release 1.3, in part:
 
-The clone built release 1.3's DEF, netlist, SPEF and filled GDS byte for byte as the working build
-that runs ``eco13_record`` and ``eco13_record2`` judged, and releases 1.0 to 1.2 as in their own
-release runs.
+.. code-block:: text
+
+   PASS  equiv        6 of 6 items passed, 401 s
+   PASS  frozen       7 of 7 items passed, 406 s
+           note: clock_tree: frozen.except allows 4 changes
+   PASS  slack        36 of 36 items passed, 461 s
+   PASS  lvs          11 of 11 items passed, 2503 s
+   PASS  ir           2 of 2 items passed, 2523 s
+   PASS  drc          3 of 3 items passed, 2920 s
+           note: the kit's extra rules were not run: this is a release of over 10,000 cells
+   PASS  mutants      2 of 2 items passed, 3476 s
+   PASS  goals        9 of 9 items passed, 0 s
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS seaboard_gmp_eco13: 31 passed; not applicable: lock, levels, faults
+
+The four runs side by side left about 4.6 GB of the machine's 48 GB free at their peak (a log of
+``free`` every 30 s). The clone built release 1.3's DEF, netlist, SPEF and filled GDS byte for
+byte as the working build that ``eco13_record`` judged and as the clone of 8c26dd1 below, and the
+whole run ``eco13_full2`` judged the same files with the kit's extra DRC rules
+(``eco_drain_busy.rst``).
+
+What failed on the way to this run:
+
+- Run ``release-1.3`` (a clean clone of 8c26dd1) built all four layouts, byte for byte as above,
+  and the session ended while its four sign-off runs were going, with 26 to 27 checks passed in
+  each and none failed.
+- Run ``release-1.3b`` (a clean clone of 0be3c5f) gave SIGNOFF PASS for releases 1.0 to 1.2, but
+  the kernel's out-of-memory killer stopped release 1.3's run after 6 of its checks had passed,
+  since the whole run ``eco13_full2`` was started in the same clone beside the four release runs:
+  five sign-off runs of this size do not fit in 48 GB. ``make signoff`` failed on that step, and
+  the clone was stopped during the project's own checks, all of which had passed so far.
 
 Built views of release 1.3
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The text views are kept in ``views_1v3/``. The other views are built only, under
-``build/eco13/views/``:
+The text views are kept in ``views_1v3/``, and ``rebuilt`` passed on them in run ``release-1.3c``
+and in ``eco13_full2``. The other views are built only, under ``build/eco13/views/``, and the clone
+of run ``release-1.3c`` built them with these digests:
 
 .. list-table::
    :header-rows: 1

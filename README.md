@@ -29,7 +29,7 @@ a strip beside its macro, and the east end of the band holds only bank 3's strip
 | 1.0 | 10b8c17 | the block as built from its RTL | SIGNOFF PASS in the release run and in run `closure3` |
 | 1.1 | 7162dcb | EVENTS[8] MAP_SATURATED, as an ECO on the database of release 1.0 | SIGNOFF PASS in the release run and in run `eco_full` |
 | 1.2 | c0f4f4c | 75 clusters of spare cells in the database of release 1.1, and the hand-off analyses | SIGNOFF PASS in the release run; run `spare_full` passed every check but `record` |
-| 1.3 (not yet signed off) | 8c26dd1 | STATUS[3] DRAIN_BUSY, as a metal-only ECO on the spare cells of release 1.2 | every check run so far passed; the release run and the whole run were cut short (below) |
+| 1.3 | 0be3c5f | STATUS[3] DRAIN_BUSY, as a metal-only ECO on the spare cells of release 1.2 | SIGNOFF PASS in the release run and in run `eco13_full2` |
 
 Release 1.0 is signed off. `make signoff` in a clean clone of 10b8c17, with an empty build folder,
 rebuilt the layout to the filled GDS, wrote and checked the views, and ran the sign-off command with
@@ -72,16 +72,15 @@ of four new runs. A script maps the change onto 53 spare cells of release 1.2, f
 and rewires them with no cell added, removed or moved; the XOR of the two releases' GDS changes
 Via1 to Metal5 alone (`runs/eco_drain_busy.rst`).
 
-Release 1.3 is not yet signed off at the release bars. `make signoff SIGNOFF_SIDE_CORES=3` in a
-clean clone of 8c26dd1 built all four layouts, byte for byte as the working builds, and its four
-release runs were still running when the session ended, with 26 to 27 checks passed in each
-and none failed (`runs/release.rst`). On the
-same files, run `eco13_record` passed every figure check (slack, clocks, electrical, crossings,
-structure, equiv, frozen, goals), and the project's own checks pass: the equivalence job, the
-four-state checks, the scan shift, the floorplan and scan check, the clock check, the power loads and
-the mask XOR. The whole run with the kit's extra DRC rules passed everything but `electrical` on the
-fourth layout, whose two clock leaves went over their fanout; on the final layout it was stopped
-after ten checks. Those two runs remain to be made.
+Release 1.3 is commit 0be3c5f and is signed off; its layout stage is that of 8c26dd1, and the
+later commits add only the hand-off analyses on its layout and the records. `make signoff
+SIGNOFF_SIDE_CORES=3` in a clean clone of 0be3c5f, with an empty build folder, rebuilt releases 1.0
+to 1.3 byte for byte as the working builds and gave SIGNOFF PASS with `--release` for all four,
+with all 63 steps passing in 144 minutes (`runs/release.rst`). The whole run
+`eco13_full2`, with `--record` and the kit's extra DRC rules, gave SIGNOFF PASS for release 1.3 too:
+`frozen` holds base layers, ports, pins, pin order, outline and clock tree with only the four spare
+flops joining the tree, and the goals hold 0 cells added, removed or moved and 134 nets rerouted
+against the bound of 387 (`runs/eco_drain_busy.rst`).
 
 The interface gives each new bit with the release that has it.
 
@@ -89,19 +88,19 @@ The interface gives each new bit with the release that has it.
 
 Figures for release 1.0 are from the sign-off run `closure3` (commit 10b8c17), for release 1.1 from
 `eco_full` (commit 2ff45b5, the layout of 7162dcb), for release 1.2 from `spare_full` (the layout
-of 4ab45f2 and c0f4f4c) and for release 1.3 from `eco13_record` on the layout of 8c26dd1, unless
+of 4ab45f2 and c0f4f4c) and for release 1.3 from `eco13_record` and `eco13_full2` (the layout of 8c26dd1 and 0be3c5f), unless
 the row says otherwise (slow corner 1.08 V 125 C, hold also at the fast corner 1.32 V -40 C).
 
 | Target | Limit | Release 1.0 | Release 1.1 | Release 1.2 | Release 1.3 | Status |
 |---|---|---|---|---|---|---|
 | Setup, both clocks, both modes | slack >= 0 | +0.870 ns | +0.868 ns | +0.868 ns | +0.868 ns | met |
 | Hold, both modes, all corners | slack >= 0 | +0.074 ns | +0.072 ns | +0.072 ns | +0.071 ns | met |
-| Static IR drop per rail | 3% (the block's share 1%) | 0.095% | 0.095% | 0.095% | not yet run | met for 1.0 to 1.2 |
+| Static IR drop per rail | 3% (the block's share 1%) | 0.095% | 0.095% | 0.095% | 0.095% (`eco13_full2`) | met |
 | Idle standard-cell power against full load, slow corner | 15% | 6.2% | 6.2% | 6.2% | 6.2% | met |
 | Partial-load power against full load, slow corner | 55% | 38.4% | 38.4% | 38.4% | 38.5% | met |
 | Dwell interval, back to back (`dwell_cycles`) | 2,048 cycles | 2,048 | 2,048 | 2,048 | 2,048 | met |
 | Last sample to first drain beat (`drain_cycles`) | 2,150 cycles | 2,102 | 2,102 | 2,102 | 2,102 | met |
-| DRC (main and extra rules) and LVS, on the filled GDS | no marker | 0 markers, LVS clean | 0 markers, LVS clean | 0 markers, LVS clean | not yet run on the final layout | met for 1.0 to 1.2 |
+| DRC (main and extra rules) and LVS, on the filled GDS | no marker | 0 markers, LVS clean | 0 markers, LVS clean | 0 markers, LVS clean | 0 markers, LVS clean (`eco13_full2`) | met |
 | Line and branch coverage | 90% | 99.8%, 98.5% | 99.8%, 98.5% | 99.8%, 98.5% | 99.8%, 98.6% | met |
 | Mutants caught, by the design file's runs | 85% and 70% | 93.3%, 95.0% | 93.3%, 85.0% | 96.7%, 90.0% | changed code: 27 to 29 of 30, 17 to 20 of 20 | met |
 | Die area and aspect | 3,996,600 um2, 2.95 to 3.05 | 3,996,597 um2, 3.007 | the same outline | the same outline | the same outline | met |
@@ -127,10 +126,9 @@ ba896fa on its layout (`runs/current_density.rst`, `runs/shift_power.rst`,
 
 ## What is closed and what is open
 
-Releases 1.0 to 1.2 are signed off. For each, a release run of `make signoff` gave SIGNOFF PASS
+Releases 1.0 to 1.3 are signed off. For each, a release run of `make signoff` gave SIGNOFF PASS
 with `--release`, and a whole run with the kit's extra DRC rules judged its layout (for release 1.2
-every check but `record` passed there). Release 1.3 is open: its release run and its whole run with
-the extra DRC rules on the final layout did not end within the session (above). The project's own checks pass on each layout: the routed-netlist
+every check but `record` passed there). The project's own checks pass on each layout: the routed-netlist
 equivalence, the four-state reset check, the scan shift through all eight chains, the floorplan and
 scan check (71 of 71), the clock and utilization check (34 of 34), the power at three loads, and for
 release 1.0 the worst-path excerpt (`runs/paths.rst`). Releases 1.1 to 1.3 prove their routed
@@ -161,8 +159,9 @@ TopMetal2 shape in the block.
 The routed netlist is proved equal to the RTL by the project's equivalence job (`make
 equivalence-final`, in `make signoff`), with `scan_en` held at 0, both clocks listed, the SRAMs
 compared at their pins and glitches on clocks and resets not looked for (`tools/README.rst`).
-Sign-off's own `rtl` check leaves 492 of 26,904 compare points on 20,000 random cycles, as its
-report notes.
+Sign-off's own `rtl` check leaves compare points on 20,000 random cycles, as its report notes: 492 of
+26,943 for release 1.3 (run `eco13_full2`), and 483 to 492 of 26,904 in the runs on release 1.0's
+RTL that `runs/signoff.rst` quotes.
 
 Not run or not judged: glitch power, the fill's coupling in the shift mode and at the typical
 corner, and RMS or peak current limits.
