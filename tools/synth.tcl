@@ -39,7 +39,7 @@ read_rtl -top seaboard_gmp {*}$parameters $sources
 
 # Constraints as the flow reads them, with the scan pins free
 set ::env(TEST_PINS_FREE) 1
-read_sdc -read_dir /opt/signoff constraints/seaboard_gmp.sdc
+read_sdc -read_dir /opt/signoff $::env(SYNTH_SDC)
 
 # Synthesis-only timing
 # gatesyn keeps the enable multiplexer of every register whose clear an untimed
@@ -49,7 +49,7 @@ unset_path_exceptions -from [get_ports proc_rst_n]
 set_input_delay -clock proc_clk 3.1 [get_ports proc_rst_n]
 # The layout estimate bounds hresetn's test-mode path into proc_clk by the
 # crossing limit, so the crossings take the longer bound of that port here.
-set_max_delay -ignore_clock_latency 18.695 -from [get_clocks hclk] -to [get_clocks proc_clk]
+set_max_delay -ignore_clock_latency $::env(SYNTH_HRESETN_BOUND) -from [get_clocks hclk] -to [get_clocks proc_clk]
 
 synthesize -stages $work/hints
 write_hints $work/hints

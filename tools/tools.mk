@@ -3,7 +3,9 @@
 FLOW_DIR ?= build/flow
 DESIGN_TOP := seaboard_gmp
 RTL_FILES := $(if $(wildcard design.json),$(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))'),$(sort $(wildcard rtl/*.v)))
-SYNTH_SDC := constraints/seaboard_gmp.sdc
+SYNTH_SDC ?= constraints/seaboard_gmp.sdc
+# The bound of hresetn into proc_clk, which synthesis gives every hclk to proc_clk crossing
+SYNTH_HRESETN_BOUND ?= 18.695
 
 # Place and route, called by the layout rules of the top Makefile
 PNR := laypnr -no_splash -exit
@@ -41,7 +43,7 @@ synth: $(FLOW_DIR)/1_synth.v
 
 $(FLOW_DIR)/1_synth.v: $(FLOW_DIR)/stamps/synth.sha
 	@mkdir -p $(FLOW_DIR)/logs
-	SYNTH_THREADS=$(SYNTH_THREADS) gatesyn tools/synth.tcl $(FLOW_DIR) $(RTL_FILES) > $(FLOW_DIR)/logs/1_synth.log 2>&1 \
+	SYNTH_THREADS=$(SYNTH_THREADS) SYNTH_SDC=$(SYNTH_SDC) SYNTH_HRESETN_BOUND=$(SYNTH_HRESETN_BOUND) gatesyn tools/synth.tcl $(FLOW_DIR) $(RTL_FILES) > $(FLOW_DIR)/logs/1_synth.log 2>&1 \
 		|| { tail -n 20 $(FLOW_DIR)/logs/1_synth.log; exit 1; }
 	@grep -E "FLOW-040|^worst slack|^total negative" $(FLOW_DIR)/logs/1_synth.log
 	python3 tools/synth_finish.py $(FLOW_DIR)/synth/netlist.v $@ --counts $(FLOW_DIR)/synth/counts.txt
