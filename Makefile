@@ -108,15 +108,17 @@ check-floorplan: $(FLOW_DIR)/2_1_floorplan.def $(FLOW_DIR)/3_place.def
 
 check-floorplan-bad:
 	@mkdir -p $(FLOW_DIR)
-	@if python3 scripts/check_floorplan.py --floorplan tests/cases/floorplan_bad.def \
-		--placed tests/cases/floorplan_bad.def > $(FLOW_DIR)/check_floorplan_bad.txt 2>&1; then \
-		cat $(FLOW_DIR)/check_floorplan_bad.txt; echo "the bad floorplan passed"; exit 1; fi
-	@for fault in $$(sed -n 's/^# fault: //p' tests/cases/floorplan_bad.def); do \
-		grep -q "^FAIL $$fault" $(FLOW_DIR)/check_floorplan_bad.txt \
-			|| { cat $(FLOW_DIR)/check_floorplan_bad.txt; echo "the check missed $$fault"; exit 1; }; \
+	@for case in floorplan_bad floorplan_chain_end; do \
+		if python3 scripts/check_floorplan.py --floorplan tests/cases/$$case.def \
+			--placed tests/cases/$$case.def > $(FLOW_DIR)/check_$$case.txt 2>&1; then \
+			cat $(FLOW_DIR)/check_$$case.txt; echo "$$case passed"; exit 1; fi; \
+		for fault in $$(sed -n 's/^# fault: //p' tests/cases/$$case.def); do \
+			grep -q "^FAIL $$fault" $(FLOW_DIR)/check_$$case.txt \
+				|| { cat $(FLOW_DIR)/check_$$case.txt; echo "the check missed $$fault in $$case"; exit 1; }; \
+		done; \
+		echo "$$case failed as expected:"; \
+		grep "^FAIL" $(FLOW_DIR)/check_$$case.txt; \
 	done
-	@echo "the bad floorplan failed as expected:"
-	@grep "^FAIL" $(FLOW_DIR)/check_floorplan_bad.txt
 
 # Project checks: four-state reset check and scan shift simulation
 -include tests/fourstate/fourstate.mk

@@ -96,6 +96,22 @@ spare-check-bad: $(SPARE_DIR)/6_final.def
 	@echo "the check failed as expected without cluster c00:"
 	@grep "^FAIL" $(SPARE_DIR)/bad/result.txt
 
+# Picture of the spare clusters, kept in runs/
+$(SPARE_DIR)/stamps/picture.sha: $(SPARE_DIR)/6_final.def flow/spare_picture.tcl FORCE
+	$(content_stamp)
+
+runs/spare_cells.png: $(SPARE_DIR)/stamps/picture.sha
+	@mkdir -p $(SPARE_DIR)/logs
+	PICTURE_DEF=$(SPARE_DIR)/6_final.def PICTURE_FILE=$(SPARE_DIR)/spare_cells.png FLOW_THREADS=4 QT_QPA_PLATFORM=offscreen \
+		timeout 600 openroad -gui -exit flow/spare_picture.tcl > $(SPARE_DIR)/logs/spare_picture.log 2>&1 \
+		|| { tail -n 20 $(SPARE_DIR)/logs/spare_picture.log; exit 1; }
+	@grep -h "^picture:" $(SPARE_DIR)/logs/spare_picture.log
+	magick $(SPARE_DIR)/spare_cells.png +dither -colors 32 $@
+	@test $$(stat -c %s $@) -lt 300000 || { echo "$@ is over 300 KB"; exit 1; }
+
+.PHONY: spare-picture
+spare-picture: runs/spare_cells.png
+
 # Equivalence of the netlist with release 1.1's patched RTL
 -include tools/spares.mk
 

@@ -84,6 +84,13 @@ now sets them itself. The stage's own report:
    FAIL cluster c00 of the plan is missing
    FAIL 8 logic cells lie farther than 200 um from a complete cluster (worst u_intake.capture[31]$_DFFE_PP_ at 215.6 um)
 
+.. figure:: spare_cells.png
+
+   Release 1.2's layout with the 75 spare clusters in red, each labelled by its number. Run
+   ``spare-picture`` (``make spare-picture``, flow/spare_picture.tcl) drew it from
+   ``build/spare/6_final.def``, the layout that the sign-off report in ``build/signoff/spare``
+   judged (SHA-256 ``10b85b50cc0d781b97121d995e05f532eb8f593b10e3ef7bb941f40c470e4c84``).
+
 Sign-off
 --------
 
@@ -105,6 +112,44 @@ parts (the second for ``die_aspect``, which the goals check gives). The lines of
 Sign-off counts 1,650 cells added and 636 nets rerouted, against the bounds of 1,800 and 1,125, and
 the stage's own report counts 1,800 and 623. The structure check passed with no ``[[allow]]``
 entry for the spares.
+
+The 150 cells between the two counts are the 75 spare tie-high cells and the 75 spare antenna
+diodes. We compared ``build/eco/6_final.def`` and ``6_final.v`` (release 1.1) with
+``build/spare/6_final.def`` and ``6_final.v`` (release 1.2). Every one of the 1,800 spare cells is
+a component of the new DEF and an instance of the new netlist. The only components that the DEF
+gains without a netlist instance are fill cells, and the stage's 2,559 fill changes are 2,173 fill
+cells removed and 386 narrowed in place under their names. The two groups are the cells that
+sign-off's figure leaves out: a spare tie-high drives nothing in release 1.2, and the kit's antenna
+diode has a single input and no output. Sign-off's own netlists of the two layouts in
+``build/signoff/spare/frozen/`` (``start.v`` and ``final.v``) differ by 2,780 instances, and
+without the fill cells and those two groups they differ by 1,650.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Master
+     - Components added to the DEF
+     - Instances added to the netlist
+     - Counted by sign-off
+   * - 13 logic and tie-low masters of the clusters
+     - 1,650
+     - 1,650
+     - 1,650
+   * - ``sg13g2_tiehi``
+     - 75
+     - 75
+     - 0 (no pin connected)
+   * - ``sg13g2_antennanp``
+     - 75
+     - 75
+     - 0 (no output)
+   * - ``sg13g2_fill_1``, ``_2``, ``_4``, ``_8``
+     - 392, 317, 264, 7 (147, 181, 217, 1,628 removed)
+     - 0
+     - 0
+
+The goal's bound of 1,800 was set from the plan's cells, so as sign-off counts them it leaves room
+for 150 cells beyond the plan.
 
 .. list-table::
    :header-rows: 1

@@ -433,6 +433,47 @@ def check_chains(report, design, masters, settings):
         pin = "GATE_N" if components[component]["master"] == lockup else "CLK"
         return clock_root(pin_net.get((component, pin)))
 
+    # Synchronizer first stages
+    # A flop whose D comes from a flop of the other clock, directly or through
+    # buffers and inverters, is a first stage whatever its name, since a spare
+    # flop keeps its own name when a fix makes it one. The name rule stays for
+    # the first stages whose crossing enters through a reset pin: those of the
+    # reset synchronizers, whose D is tied, and those that sample a reset of
+    # their own clock (hreset_clear, proc_down).
+    flop_masters = scan_masters | set(tcl_list(settings["scan_twins"])[0::2])
+    driver = {}
+    for net, connections in design["nets"].items():
+        for component, pin in connections:
+            if component != "PIN" and direction(component, pin) == "OUTPUT":
+                driver[net] = component
+
+    def launching_flop(net):
+        seen = set()
+        while net is not None and net not in seen:
+            seen.add(net)
+            component = driver.get(net)
+            if component is None:
+                return None
+            master = components[component]["master"]
+            if master in flop_masters:
+                return component
+            inputs = signal_pins(component, "INPUT")
+            if master == lockup or master in gates or len(inputs) != 1 or len(signal_pins(component, "OUTPUT")) != 1:
+                return None
+            net = pin_net.get((component, inputs[0]))
+        return None
+
+    first_stages = set()
+    for name, component in components.items():
+        if component["master"] not in flop_masters:
+            continue
+        if sync.search(name):
+            first_stages.add(name)
+            continue
+        source = launching_flop(pin_net.get((name, "D")))
+        if source is not None and None not in (domain(name), domain(source)) and domain(name) != domain(source):
+            first_stages.add(name)
+
     # Follows a chain from its scan input to its scan output, through buffers that repairs may add.
     def next_cells(net, seen):
         found = []
@@ -509,9 +550,10 @@ def check_chains(report, design, masters, settings):
     report.check("chain-balance", spread <= CHAIN_BALANCE, f"lengths {lengths}, spread {100 * spread:.1f}% of the longest")
 
     ends = [cells[-1] for cells in flops if cells]
-    on_sync = [end for end in ends if sync.search(end)]
+    on_sync = [end for end in ends if end in first_stages]
     report.check("chain-ends", len(ends) == SCAN_CHAINS and not on_sync,
-                 "no chain ends on a synchronizer's first stage" if not on_sync else f"chains end on {on_sync}")
+                 f"no chain ends on any of {len(first_stages)} synchronizer first stages" if not on_sync
+                 else f"chains end on synchronizer first stages {on_sync}")
 
     # A chain's last flop drives scan_out in functional mode, so its reset must
     # come from a reset net and not from a tie cell.
