@@ -11,18 +11,40 @@ FUNC_LIBS := $(patsubst %,$(VIEWS_DIR)/%.lib,$(FUNC_LIBRARIES))
 SHIFT_LIBS := $(patsubst %,$(VIEWS_DIR)/%.lib,$(SHIFT_LIBRARIES))
 VIEW_SDCS := $(patsubst %,$(VIEWS_DIR)/%.sdc,$(VIEW_MODES))
 VIEW_TEXT := $(VIEWS_DIR)/seaboard_gmp.lef $(VIEW_SDCS) $(FUNC_LIBS) $(SHIFT_LIBS)
-VIEW_FILES := $(VIEW_TEXT) $(addprefix $(VIEWS_DIR)/seaboard_gmp,.v .spef .gds)
+VIEW_SPEFS := $(patsubst %,$(VIEWS_DIR)/seaboard_gmp_%.spef,$(VIEW_CORNERS))
+VIEW_FILES := $(VIEW_TEXT) $(VIEW_SPEFS) $(addprefix $(VIEWS_DIR)/seaboard_gmp,.v .gds)
+RCX_SPEFS := $(patsubst %,$(FLOW_DIR)/views_rcx/%.spef,$(VIEW_CORNERS))
 VIEW_REFERENCES := $(patsubst %,$(FLOW_DIR)/views_sdc/%.reference,$(VIEW_MODES))
 VIEW_CHECKS := $(FLOW_DIR)/views_check/func.check $(FLOW_DIR)/views_check/shift.check
 export FLOW_VIEWS := $(VIEWS_DIR)
 
 $(FLOW_DIR)/6_final.spef: $(FLOW_DIR)/6_final.odb ;
 
+# Kit extraction
+# The models, the delivered SDCs and SPEFs take their parasitics from the
+# kit's rules with sign-off's via resistances, one SPEF a corner. OpenROAD
+# extracts them, as in sign-off: the router's own extraction of the same
+# layout with the same rules gave arcs up to 65 ps away from sign-off's.
+$(FLOW_DIR)/stamps/views_rcx.sha: $(FLOW_DIR)/6_final.def $(LAYOUT_COMMON) $(LAYOUT_SCRIPTS)/views_rcx.tcl FORCE
+	$(content_stamp)
+
+$(firstword $(RCX_SPEFS)): $(FLOW_DIR)/stamps/views_rcx.sha
+	@mkdir -p $(FLOW_DIR)/logs
+	@rm -f $(RCX_SPEFS)
+	@start=$$(date +%s); \
+	openroad -no_splash -no_init -exit $(LAYOUT_SCRIPTS)/views_rcx.tcl > $(FLOW_DIR)/logs/views_rcx.log 2>&1 \
+		|| { tail -n 30 $(FLOW_DIR)/logs/views_rcx.log; exit 1; }; \
+	echo "views_rcx: $$(( $$(date +%s) - start )) s"
+	@for file in $(RCX_SPEFS); do test -f $$file || { echo "views_rcx wrote no $$file"; exit 1; }; done
+	@grep -h "^views rcx:" $(FLOW_DIR)/logs/views_rcx.log
+
+$(wordlist 2,$(words $(RCX_SPEFS)),$(RCX_SPEFS)): $(firstword $(RCX_SPEFS)) ;
+
 # Delivered constraints
 # Each mode's SDC is written from the routed layout, with the port budgets'
 # reference registers named. The session also keeps the layout's slack under
 # the source constraints, which the check compares.
-$(FLOW_DIR)/stamps/views_sdc.sha: $(FLOW_DIR)/6_final.odb $(FLOW_DIR)/6_final.spef \
+$(FLOW_DIR)/stamps/views_sdc.sha: $(FLOW_DIR)/6_final.odb $(RCX_SPEFS) \
 		$(patsubst %,constraints/%.sdc,$(VIEW_MODES)) $(LAYOUT_COMMON) $(LAYOUT_SCRIPTS)/views_sdc.tcl FORCE
 	$(content_stamp)
 
@@ -35,7 +57,7 @@ $(VIEWS_DIR)/%.sdc $(FLOW_DIR)/views_sdc/%.reference: $(FLOW_DIR)/stamps/views_s
 $(FLOW_DIR)/views_sdc/%.check: export VIEW_STEP := check
 $(FLOW_DIR)/views_sdc/%.check: export VIEW_SOURCE_SDC = constraints/$*.sdc
 $(FLOW_DIR)/views_sdc/%.check: $(VIEWS_DIR)/%.sdc $(FLOW_DIR)/views_sdc/%.reference \
-		$(VIEWS_DIR)/seaboard_gmp.v $(VIEWS_DIR)/seaboard_gmp.spef $(LAYOUT_COMMON) $(LAYOUT_SCRIPTS)/views_sdc.tcl
+		$(VIEWS_DIR)/seaboard_gmp.v $(VIEW_SPEFS) $(LAYOUT_COMMON) $(LAYOUT_SCRIPTS)/views_sdc.tcl
 	$(call run_layout,views_sdc,views_sdc_$*_check)
 	@grep -h "^views sdc:" $(FLOW_DIR)/logs/views_sdc_$*_check.log
 
@@ -45,7 +67,7 @@ $(FLOW_DIR)/views_sdc/%.check: $(VIEWS_DIR)/%.sdc $(FLOW_DIR)/views_sdc/%.refere
 views-sdc-bad: export VIEW_STEP := check
 views-sdc-bad: export VIEW_SOURCE_SDC := constraints/seaboard_gmp.sdc
 views-sdc-bad: export VIEW_CHECK_SDC := constraints/seaboard_gmp.sdc
-views-sdc-bad: $(FLOW_DIR)/views_sdc/seaboard_gmp.reference $(VIEWS_DIR)/seaboard_gmp.v $(VIEWS_DIR)/seaboard_gmp.spef
+views-sdc-bad: $(FLOW_DIR)/views_sdc/seaboard_gmp.reference $(VIEWS_DIR)/seaboard_gmp.v $(VIEW_SPEFS)
 	@mkdir -p $(FLOW_DIR)/logs
 	@if $(PNR) $(LAYOUT_SCRIPTS)/views_sdc.tcl > $(FLOW_DIR)/logs/views_sdc_bad.log 2>&1; then \
 		echo "the check took $(VIEW_CHECK_SDC)"; exit 1; fi
@@ -65,7 +87,7 @@ $(FLOW_DIR)/views_model/%.sdc: $(VIEWS_DIR)/%.sdc
 		sed '/^[[:space:]]*set_driving_cell/d' $<; } > $@
 	@! grep -q "^[^#]*set_driving_cell" $@ || { rm $@; echo "$@ still sets a driving cell"; exit 1; }
 
-$(FLOW_DIR)/stamps/views.sha: $(FLOW_DIR)/6_final.odb $(FLOW_DIR)/6_final.spef \
+$(FLOW_DIR)/stamps/views.sha: $(FLOW_DIR)/6_final.odb $(RCX_SPEFS) \
 		$(patsubst %,$(FLOW_DIR)/views_model/%.sdc,$(VIEW_MODES)) $(LAYOUT_COMMON) $(LAYOUT_SCRIPTS)/views.tcl FORCE
 	$(content_stamp)
 
@@ -97,8 +119,12 @@ $(FUNC_LIBS) $(SHIFT_LIBS): $(VIEWS_DIR)/%.lib: $(FLOW_DIR)/stamps/views.sha
 	$(call run_layout,views,views_$*)
 	$(call neutral_first_line,/*, */)
 
-# Netlist, parasitics and layout as they stand
+# Netlist and layout as they stand, and the kit's parasitics
 $(VIEWS_DIR)/seaboard_gmp.%: $(FLOW_DIR)/6_final.%
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(VIEW_SPEFS): $(VIEWS_DIR)/seaboard_gmp_%.spef: $(FLOW_DIR)/views_rcx/%.spef
 	@mkdir -p $(@D)
 	cp $< $@
 

@@ -87,6 +87,10 @@ only, under ``build/flow/views/``:
    * - ``seaboard_gmp.spef``
      - ``35f721349856244593d278138c6bf012c6c52aeed507b08e9ec20ce25d5ac15a``
 
+Run ``views-rcx`` wrote the timing models, delivered SDCs and parasitics of release 1.0 again from
+the kit's extraction, since the arcs written from the flow's own SPEF were up to 258 ps off, and the
+single SPEF above is now one file a corner, with the digests in ``views.rst``.
+
 Release 1.1
 -----------
 
@@ -171,6 +175,10 @@ only, under ``build/eco/views/``:
      - ``a907771141820dda4263b05df95000a3bcde8d4249e38748bca587429328075d``
    * - ``seaboard_gmp.spef``
      - ``1e4f5fa108232e04b8ecd30d4608e79f2965a58d6726173312856d21bed08d22``
+
+Run ``views-rcx`` wrote the timing models, delivered SDCs and parasitics of release 1.1 again from
+the kit's extraction, since the arcs written from the flow's own SPEF were up to 252 ps off, and the
+single SPEF above is now one file a corner, with the digests in ``views.rst``.
 
 Release 1.2
 -----------
@@ -272,6 +280,10 @@ only, under ``build/spare/views/``:
      - ``e61dac0e010e737571aa70cf00b9ca2a097fb70d670a69bf6b57f1b87d29bf02``
    * - ``seaboard_gmp.spef``
      - ``d894aba0d8e4e4c6cfa82e3b31ca50d8de673802822d7bb8df41ab09e2e2dfd0``
+
+Run ``views-rcx`` wrote the timing models, delivered SDCs and parasitics of release 1.2 again from
+the kit's extraction, since the arcs written from the flow's own SPEF were up to 252 ps off, and the
+single SPEF above is now one file a corner, with the digests in ``views.rst``.
 
 Release 1.3
 -----------
@@ -412,3 +424,7 @@ of run ``release-1.3c`` built them with these digests:
      - ``b06a29b34f871892043f8959abe359a158401959d2d5c86b5cbd574f2df680d2``
    * - ``seaboard_gmp.spef``
      - ``63cd6d355b1b01a7bde4c1de773ae4d6a66ca680fa42570897a0b3b97038e1e2``
+
+Run ``views-rcx`` wrote the timing models, delivered SDCs and parasitics of release 1.3 again from
+the kit's extraction, since the arcs written from the flow's own SPEF were up to 407 ps off, and the
+single SPEF above is now one file a corner, with the digests in ``views.rst``.

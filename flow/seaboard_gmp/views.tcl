@@ -28,7 +28,7 @@ switch $step {
         }
         set corners [dict create $corner $suffix]
         read_stage 6_final
-        read_spef $final.spef
+        read_spef [flow_setting VIEW_SPEF [file join $results views_rcx $suffix.spef]]
 
         # The mode comes from its delivered constraints
         read_sdc [flow_setting VIEW_SDC [file join $results views_model $design.sdc]]
