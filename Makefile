@@ -32,9 +32,11 @@ FORCE:
 # make include) that reads the previous stage's database and writes its own
 # as .odb, .def and netlist.
 LAYOUT_SCRIPTS := flow/seaboard_gmp
-LAYOUT_COMMON := flow/lib/flow.tcl $(LAYOUT_SCRIPTS)/setup.tcl constraints/seaboard_gmp.sdc
+# A grade names its own constraints and settings files
+LAYOUT_COMMON := flow/lib/flow.tcl $(LAYOUT_SCRIPTS)/setup.tcl $(or $(FLOW_SDC),constraints/seaboard_gmp.sdc) $(FLOW_SETTINGS) \
+	$(FLOW_INPUTS)
 export FLOW_RESULTS := $(FLOW_DIR)
-export FLOW_THREADS
+export FLOW_THREADS FLOW_SDC FLOW_SETTINGS
 
 define run_layout
 	@test -n "$(PNR)" || { echo "PNR, the place-and-route command, is not set by tools/tools.mk"; exit 1; }
@@ -137,6 +139,9 @@ check-floorplan-bad:
 -include eco/drain_busy.mk
 -include eco/drain_busy_layout.mk
 
+# The 130 MHz grade
+-include flow/grade_130.mk
+
 .PHONY: model-test
 model-test:
 	python3 -m pytest -q model/test_model.py
@@ -198,33 +203,43 @@ endef
 # sign-off command and the project's own checks then judge the final views.
 # The sign-off configuration reads its views from build/flow.
 .PHONY: signoff signoff-run signoff-fourstate-netlist signoff-scan-sim signoff-check-floorplan
-SIGNOFF_CHECKS := views $(ECO_LAYOUT_STEPS) $(SPARE_LAYOUT_STEPS) $(ECO13_LAYOUT_STEPS) signoff-runs \
+SIGNOFF_CHECKS := views $(ECO_LAYOUT_STEPS) $(SPARE_LAYOUT_STEPS) $(ECO13_LAYOUT_STEPS) $(G130_LAYOUT_STEPS) signoff-runs \
 	worst-paths equivalence-final signoff-fourstate-netlist signoff-scan-sim \
 	signoff-check-floorplan check-clocks power-loads feed-points-bad worst-paths-bad fill-bad
 # A release run holds every bar; set SIGNOFF_FLAGS=--record to renew runs/signoff.csv instead.
 SIGNOFF_FLAGS ?= --release
 
-# Releases 1.1, 1.2 and 1.3 are then made from that layout and judged the same way.
+# Releases 1.1, 1.2 and 1.3 are then made from that layout, and release 2.0 is
+# laid out from its own synthesis; each is judged the same way.
 signoff:
 	@test "$(FLOW_DIR)" = build/flow || { echo "the sign-off configuration reads build/flow, not $(FLOW_DIR)"; exit 1; }
-	$(call run_steps,fill,$(SIGNOFF_CHECKS),fourstate $(ECO_SIGNOFF_STEPS) $(ECO13_SIGNOFF_STEPS) $(SPARE_SIGNOFF_STEPS))
+	$(call run_steps,fill,$(SIGNOFF_CHECKS),fourstate $(ECO_SIGNOFF_STEPS) $(ECO13_SIGNOFF_STEPS) $(SPARE_SIGNOFF_STEPS) $(G130_SIGNOFF_STEPS))
 
 signoff-run: $(FLOW_DIR)/6_final_filled.gds
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/full
 
 # The sign-off runs of every release go side by side once every layout is
 # built. They call the sign-off command directly, so that no two of them
-# remake the same build stamp at once.
-SIGNOFF_RUNS := full:$(SIGNOFF_CONFIG) eco:$(ECO_SIGNOFF_CONFIG) spare:$(SPARE_SIGNOFF_CONFIG) eco13:$(ECO13_SIGNOFF_CONFIG)
+# remake the same build stamp at once. One run of this size peaks near 11 GB,
+# so the runs take as many slots as the machine's memory holds (four in
+# 48 GB), and each further run starts when one of them ends.
+SIGNOFF_RUNS := full:$(SIGNOFF_CONFIG) eco:$(ECO_SIGNOFF_CONFIG) spare:$(SPARE_SIGNOFF_CONFIG) eco13:$(ECO13_SIGNOFF_CONFIG) \
+	g130:$(G130_CONFIG)
 SIGNOFF_SIDE_CORES ?= 4
+SIGNOFF_RUN_GB ?= 11
+SIGNOFF_SLOTS ?= $(shell awk '/^MemTotal:/ { slots = int($$2 / 1048576 / $(SIGNOFF_RUN_GB)); print (slots < 1 ? 1 : slots) }' /proc/meminfo)
 
 .PHONY: signoff-runs
 signoff-runs:
 	@mkdir -p $(SIGNOFF_OUT)
-	@for run in $(SIGNOFF_RUNS); do \
+	@echo "sign-off runs: $(words $(SIGNOFF_RUNS)) in $(SIGNOFF_SLOTS) slots"
+	@running=0; for run in $(SIGNOFF_RUNS); do \
+		if [ $$running -ge $(SIGNOFF_SLOTS) ]; then wait -n; running=$$((running - 1)); fi; \
 		name=$${run%%:*}; config=$${run#*:}; rm -f $(SIGNOFF_OUT)/$$name.status; \
+		echo "$$name: started $$(date +%H:%M)"; \
 		( signoff run $$config $(SIGNOFF_FLAGS) -j $(SIGNOFF_SIDE_CORES) --out $(SIGNOFF_OUT)/$$name \
 			> $(SIGNOFF_OUT)/$$name.log 2>&1; echo $$? > $(SIGNOFF_OUT)/$$name.status ) & \
+		running=$$((running + 1)); \
 	done; wait; \
 	failed=0; for run in $(SIGNOFF_RUNS); do \
 		name=$${run%%:*}; echo "$$name: $$(tail -n 1 $(SIGNOFF_OUT)/$$name.log)"; \
@@ -241,9 +256,10 @@ signoff-check-floorplan: $(FLOW_DIR)/2_1_floorplan.def $(FLOW_DIR)/6_final.def
 	python3 scripts/check_floorplan.py --floorplan $(FLOW_DIR)/2_1_floorplan.def --placed $(FLOW_DIR)/6_final.def
 
 # Continuous integration
-# The synthesis is part of the layout steps.
+# The synthesis is part of the layout steps. The 130 MHz grade is laid out
+# through global placement and judged by the early sign-off run.
 CI_CHECKS := check-floorplan equivalence early scan-sim scan-sim-bad feed-points-bad
-CI_STEPS := bench check-floorplan-bad fourstate fourstate-bad model-test
+CI_STEPS := bench check-floorplan-bad fourstate fourstate-bad model-test g130-early
 
 .PHONY: ci
 ci:

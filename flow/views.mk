@@ -17,6 +17,9 @@ RCX_SPEFS := $(patsubst %,$(FLOW_DIR)/views_rcx/%.spef,$(VIEW_CORNERS))
 VIEW_REFERENCES := $(patsubst %,$(FLOW_DIR)/views_sdc/%.reference,$(VIEW_MODES))
 VIEW_CHECKS := $(FLOW_DIR)/views_check/func.check $(FLOW_DIR)/views_check/shift.check
 export FLOW_VIEWS := $(VIEWS_DIR)
+# A grade writes its views from its own functional constraints, under the same names
+VIEW_FUNC_SDC ?= constraints/seaboard_gmp.sdc
+view_source_sdc = $(if $(filter seaboard_gmp,$(1)),$(VIEW_FUNC_SDC),constraints/$(1).sdc)
 
 $(FLOW_DIR)/6_final.spef: $(FLOW_DIR)/6_final.odb ;
 
@@ -45,17 +48,17 @@ $(wordlist 2,$(words $(RCX_SPEFS)),$(RCX_SPEFS)): $(firstword $(RCX_SPEFS)) ;
 # reference registers named. The session also keeps the layout's slack under
 # the source constraints, which the check compares.
 $(FLOW_DIR)/stamps/views_sdc.sha: $(FLOW_DIR)/6_final.odb $(RCX_SPEFS) \
-		$(patsubst %,constraints/%.sdc,$(VIEW_MODES)) $(LAYOUT_COMMON) $(LAYOUT_SCRIPTS)/views_sdc.tcl FORCE
+		$(foreach mode,$(VIEW_MODES),$(call view_source_sdc,$(mode))) $(LAYOUT_COMMON) $(LAYOUT_SCRIPTS)/views_sdc.tcl FORCE
 	$(content_stamp)
 
 $(VIEWS_DIR)/%.sdc $(FLOW_DIR)/views_sdc/%.reference: export VIEW_STEP := write
-$(VIEWS_DIR)/%.sdc $(FLOW_DIR)/views_sdc/%.reference: export VIEW_SOURCE_SDC = constraints/$*.sdc
+$(VIEWS_DIR)/%.sdc $(FLOW_DIR)/views_sdc/%.reference: export VIEW_SOURCE_SDC = $(call view_source_sdc,$*)
 $(VIEWS_DIR)/%.sdc $(FLOW_DIR)/views_sdc/%.reference: $(FLOW_DIR)/stamps/views_sdc.sha
 	$(call run_layout,views_sdc,views_sdc_$*)
 
 # Each delivered SDC is read on the views alone and must time as the layout did
 $(FLOW_DIR)/views_sdc/%.check: export VIEW_STEP := check
-$(FLOW_DIR)/views_sdc/%.check: export VIEW_SOURCE_SDC = constraints/$*.sdc
+$(FLOW_DIR)/views_sdc/%.check: export VIEW_SOURCE_SDC = $(call view_source_sdc,$*)
 $(FLOW_DIR)/views_sdc/%.check: $(VIEWS_DIR)/%.sdc $(FLOW_DIR)/views_sdc/%.reference \
 		$(VIEWS_DIR)/seaboard_gmp.v $(VIEW_SPEFS) $(LAYOUT_COMMON) $(LAYOUT_SCRIPTS)/views_sdc.tcl
 	$(call run_layout,views_sdc,views_sdc_$*_check)
@@ -65,8 +68,8 @@ $(FLOW_DIR)/views_sdc/%.check: $(VIEWS_DIR)/%.sdc $(FLOW_DIR)/views_sdc/%.refere
 # command's budget procedures while they are read
 .PHONY: views-sdc-bad
 views-sdc-bad: export VIEW_STEP := check
-views-sdc-bad: export VIEW_SOURCE_SDC := constraints/seaboard_gmp.sdc
-views-sdc-bad: export VIEW_CHECK_SDC := constraints/seaboard_gmp.sdc
+views-sdc-bad: export VIEW_SOURCE_SDC := $(VIEW_FUNC_SDC)
+views-sdc-bad: export VIEW_CHECK_SDC := $(VIEW_FUNC_SDC)
 views-sdc-bad: $(FLOW_DIR)/views_sdc/seaboard_gmp.reference $(VIEWS_DIR)/seaboard_gmp.v $(VIEW_SPEFS)
 	@mkdir -p $(FLOW_DIR)/logs
 	@if $(PNR) $(LAYOUT_SCRIPTS)/views_sdc.tcl > $(FLOW_DIR)/logs/views_sdc_bad.log 2>&1; then \

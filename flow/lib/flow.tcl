@@ -101,6 +101,9 @@ proc read_constraints {} {
         flow_stop "constraints match nothing: [join $::flow_unmatched {, }]"
     }
     source [file join $::platform setRC.tcl]
+    foreach file $::wire_rc_files {
+        source $file
+    }
 }
 
 # Stages
@@ -211,6 +214,53 @@ proc macro_flop_pins {macro} {
     return $flop_pins
 }
 
+# Clock pins of the flops that capture a macro port's read data, and of
+# those that launch into its inputs, with the port named by its clock pin
+proc port_flop_pins {clock_pin side} {
+    set macro [get_cells -of_objects $clock_pin]
+    set prefix [regsub {CLK$} [get_property $clock_pin lib_pin_name] {}]
+    if {$side eq "capture"} {
+        set pins [get_pins -of_objects $macro -filter "direction == output && lib_pin_name =~ ${prefix}*"]
+        set flops [get_fanout -from $pins -endpoints_only -only_cells -flat]
+    } else {
+        set pins [get_pins -of_objects $macro -filter "direction == input && !is_register_clock && lib_pin_name =~ ${prefix}*"]
+        set flops [get_fanin -to $pins -startpoints_only -only_cells -flat]
+    }
+    set flop_pins {}
+    foreach flop $flops {
+        if {[get_property $flop is_macro]} continue
+        lappend flop_pins {*}[get_pins -of_objects $flop -filter "is_register_clock"]
+    }
+    return $flop_pins
+}
+
+# Delays the capture flops of one read port until each is clocked at least
+# the read skew after the port's clock pin at the slow corner. Buffers go in
+# per leaf net, so flops that share a leaf move together.
+proc delay_read_captures {clock_pin skew limit} {
+    set inserted 0
+    for {set round 1} {$round <= $limit} {incr round} {
+        set macro_time [clock_arrival $clock_pin proc_clk slow]
+        set short {}
+        foreach pin [port_flop_pins $clock_pin capture] {
+            set time [clock_arrival $pin proc_clk slow]
+            if {$time ne "" && $time - $macro_time < $skew} {
+                dict lappend short [get_full_name [get_nets -of_objects $pin]] $pin
+            }
+        }
+        if {![dict size $short]} {
+            return $inserted
+        }
+        dict for {net pins} $short {
+            set name [string map {/ _ . _ \[ _ \] _} $net]_read_skew
+            insert_buffer -buffer_cell $::sram_delay_cell -load_pins $pins -buffer_name $name -net_name $name
+            incr inserted
+        }
+        estimate_parasitics -placement
+    }
+    flow_stop "captures of [get_full_name $clock_pin] are still within $skew ns of it after $limit buffers"
+}
+
 # Repair and routing
 # Shared by the clock, routing and ECO stages.
 proc repair_hold {} {
@@ -250,7 +300,10 @@ proc route_in_detail {report} {
 # Extraction with the kit's rules, read back for timing
 proc extract_for_timing {name} {
     set spef [file join $::results $name.spef]
-    extract_parasitics -ext_model_file [file join $::platform rcx_patterns.rules]
+    dict for {layer ohms} $::cut_resistances {
+        [[ord::get_db_tech] findLayer $layer] setResistance $ohms
+    }
+    extract_parasitics -ext_model_file $::extraction_rules
     write_spef $spef
     read_spef $spef
 }

@@ -40,6 +40,7 @@ foreach macro [get_cells -filter "ref_name =~ RM_IHPSG13_*" *] {
     if {![llength $flop_times]} continue
     set flop_mean [mean $flop_times]
     foreach pin [get_pins -of_objects $macro -filter "is_register_clock"] {
+        if {$sram_clock_plan eq "read_skew"} continue
         set time [clock_arrival $pin proc_clk slow]
         if {$time eq "" || $flop_mean - $time <= $sram_routed_early} continue
         set name [string map {/ _ . _} [get_full_name $pin]]_routed
@@ -48,6 +49,30 @@ foreach macro [get_cells -filter "ref_name =~ RM_IHPSG13_*" *] {
     }
 }
 puts "eco: $sram_routed_delays buffers ahead of SRAM clock pins"
+
+# Read captures short of their skew on extracted wires
+# One more buffer goes ahead of each leaf whose capture flops are clocked
+# under the read skew after their macro's read clock.
+set read_skew_delays 0
+if {$sram_clock_plan eq "read_skew"} {
+    foreach macro [get_cells -filter "ref_name =~ RM_IHPSG13_*" *] {
+        foreach pin [get_pins -of_objects $macro -filter "is_register_clock"] {
+            set macro_time [clock_arrival $pin proc_clk slow]
+            set short {}
+            foreach capture [port_flop_pins $pin capture] {
+                if {[clock_arrival $capture proc_clk slow] - $macro_time < $sram_read_skew} {
+                    dict lappend short [get_full_name [get_nets -of_objects $capture]] $capture
+                }
+            }
+            dict for {net pins} $short {
+                set name [string map {/ _ . _ \[ _ \] _} $net]_routed_skew
+                insert_buffer -buffer_cell $sram_delay_cell -load_pins $pins -buffer_name $name -net_name $name
+                incr read_skew_delays
+            }
+        }
+    }
+    puts "eco: $read_skew_delays buffers ahead of SRAM read captures"
+}
 
 # Hold on extracted wires
 # Estimates make the long wire behind a hold buffer slower than extraction

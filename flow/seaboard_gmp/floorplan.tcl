@@ -170,9 +170,52 @@ foreach port [port_names *] {
         lappend west_ports $port
     }
 }
-set_io_pin_constraint -pin_names $south_ports -region [format "bottom:%.2f-%.2f" {*}$south_channel]
-set_io_pin_constraint -pin_names $north_ports -region [format "top:%.2f-%.2f" {*}$north_channel]
-set_io_pin_constraint -pin_names $west_ports -region [format "left:%.2f-%.2f" {*}$band]
-place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical
+if {$pin_abstract eq ""} {
+    set_io_pin_constraint -pin_names $south_ports -region [format "bottom:%.2f-%.2f" {*}$south_channel]
+    set_io_pin_constraint -pin_names $north_ports -region [format "top:%.2f-%.2f" {*}$north_channel]
+    set_io_pin_constraint -pin_names $west_ports -region [format "left:%.2f-%.2f" {*}$band]
+    place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical
+} else {
+    # Pins copied from a released abstract, shape for shape, so that the
+    # layout drops into that release's place in the chip
+    set shapes {}
+    set use ""
+    set file [open $pin_abstract]
+    foreach line [split [read $file] \n] {
+        if {[regexp {^\s*PIN\s+(\S+)} $line -> pin]} {
+            set layer ""
+            set use ""
+        } elseif {[regexp {^\s*USE\s+(\S+)\s*;} $line -> use]} {
+        } elseif {[regexp {^\s*(END|OBS)\M} $line]} {
+            set use ""
+        } elseif {[regexp {^\s*LAYER\s+(\S+)\s*;} $line -> layer]} {
+        } elseif {$use eq "SIGNAL" && [regexp {^\s*RECT\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)\s*;} $line -> x0 y0 x1 y1]} {
+            if {[dict exists $shapes $pin]} {
+                flow_stop "$pin has more than one shape in $pin_abstract"
+            }
+            dict set shapes $pin [list $layer $x0 $y0 $x1 $y1]
+        }
+    }
+    close $file
+    set tech [ord::get_db_tech]
+    foreach port [port_names *] {
+        if {![dict exists $shapes $port]} {
+            flow_stop "$pin_abstract has no pin $port"
+        }
+        lassign [dict get $shapes $port] layer x0 y0 x1 y1
+        set bterm [$block findBTerm $port]
+        foreach bpin [$bterm getBPins] {
+            odb::dbBPin_destroy $bpin
+        }
+        set bpin [odb::dbBPin_create $bterm]
+        odb::dbBox_create $bpin [$tech findLayer $layer] [to_dbu $x0] [to_dbu $y0] [to_dbu $x1] [to_dbu $y1]
+        $bpin setPlacementStatus PLACED
+        dict unset shapes $port
+    }
+    if {[dict size $shapes]} {
+        flow_stop "the netlist has no ports [dict keys $shapes] of $pin_abstract"
+    }
+    puts "floorplan: [llength [port_names *]] pins copied from $pin_abstract"
+}
 
 save_stage 2_1_floorplan

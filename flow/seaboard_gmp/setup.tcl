@@ -30,7 +30,16 @@ set supply_pin_layer TopMetal1
 set pin_layer_horizontal Metal3
 set pin_layer_vertical Metal2
 
+# Wire models
+# Estimates take the platform's layer values unless a grade adds its own, and
+# post-route timing extracts with the platform's rules.
+set wire_rc_files {}
+set extraction_rules [file join $platform rcx_patterns.rules]
+set cut_resistances {}
+
 # Floorplan
+# A grade copies its pins from a released abstract instead of placing them
+set pin_abstract ""
 set aspect_ratio 3.0
 set utilization 0.52
 set core_margin 15.0
@@ -90,3 +99,15 @@ set clock_hold_uncertainty 0.05
 
 # Delay cell ahead of an SRAM clock pin that comes out early
 set sram_delay_cell sg13g2_buf_1
+
+# SRAM clocks
+# balanced: each macro clock pin is delayed toward the mean of its flops.
+# read_skew: read clock pins stay early and the flops that capture the read
+# data are clocked sram_read_skew later; write-only clock pins stay balanced.
+set sram_clock_plan balanced
+set sram_read_skew 0.0
+
+# A grade reads its own settings last
+foreach file [flow_setting FLOW_SETTINGS ""] {
+    source $file
+}

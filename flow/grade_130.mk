@@ -1,0 +1,73 @@
+# 130 MHz grade: release 1.3's patched copy, laid out again from synthesis
+# with proc_clk at 7.692 ns, in release 1.0's outline and pins
+
+ifeq ($(ECO_SYNTHESIS)$(ECO_VIEWS),)
+
+G130_DIR := build/g130
+G130_FLOW := $(G130_DIR)/flow
+G130_FINAL := $(G130_DIR)/final
+G130_SDC := constraints/seaboard_gmp_130.sdc
+G130_SETTINGS := $(LAYOUT_SCRIPTS)/grade_130.tcl
+G130_CONFIG := signoff/seaboard_gmp_130.toml
+# Read by the settings, and hashed into the stage stamps with them
+G130_INPUTS := views_1v3/seaboard_gmp.lef $(LAYOUT_SCRIPTS)/layer_rc_130.tcl
+
+# The layout rules of the top Makefile, run on the grade's folder
+G130_MAKE = $(MAKE) --no-print-directory ECO_SYNTHESIS=1 FLOW_DIR=$(G130_FLOW) RTL_FILES="$(ECO13_RTL_FILES)" \
+	SYNTH_SDC=$(G130_SDC) SYNTH_HRESETN_BOUND=17.692 FLOW_SDC=$(G130_SDC) FLOW_SETTINGS="$(G130_SETTINGS)" FLOW_INPUTS="$(G130_INPUTS)"
+
+.PHONY: g130-synth g130-place g130-route g130-final
+g130-synth: $(ECO13_SRC)/patched
+	@$(G130_MAKE) synth
+
+g130-place: g130-synth
+	@$(G130_MAKE) place
+
+g130-route: g130-place
+	@$(G130_MAKE) route
+
+g130-final: g130-route
+	@$(G130_MAKE) final
+	@cmp -s $(G130_FLOW)/3_place.scan $(G130_FLOW)/6_final.scan 2>/dev/null || cp $(G130_FLOW)/3_place.scan $(G130_FLOW)/6_final.scan
+
+# Spare clusters, GDS and fill
+# Release 1.2's spare stage, with its plan and check, on the grade's routed
+# layout after its post-route fixes.
+G130_SPARES = $(MAKE) --no-print-directory SPARE_DIR=$(G130_FINAL) SPARE_START=$(G130_FLOW) \
+	FLOW_SDC=$(G130_SDC) FLOW_SETTINGS="$(G130_SETTINGS)" FLOW_INPUTS="$(G130_INPUTS)"
+
+.PHONY: g130-fill g130-spare-check g130-spare-check-bad
+g130-fill: g130-final
+	@$(G130_SPARES) spare-fill
+
+g130-spare-check g130-spare-check-bad: g130-%:
+	@$(G130_SPARES) $*
+
+# Hand-off views of release 2.0, kept in views_2v0/
+G130_VIEW_FILES := $(addprefix $(G130_FINAL)/views/,$(notdir $(VIEW_TEXT)))
+
+.PHONY: g130-views g130-views-commit
+g130-views: g130-fill
+	@$(MAKE) --no-print-directory views FLOW_DIR=$(G130_FINAL) ECO_VIEWS=1 VIEW_FUNC_SDC=$(G130_SDC) \
+		FLOW_SDC=$(G130_SDC) FLOW_SETTINGS="$(G130_SETTINGS)" FLOW_INPUTS="$(G130_INPUTS)"
+
+g130-views-commit: g130-views
+	@mkdir -p views_2v0
+	cp $(G130_VIEW_FILES) views_2v0/
+
+# Design file for the sign-off configuration: release 1.3's, with proc_clk at the grade's period
+$(G130_DIR)/design.json: $(ECO13_DIR)/design.json scripts/grade_design.py
+	python3 scripts/grade_design.py $< --period-ns 7.692 --sdc $(G130_SDC) --output $@
+
+.PHONY: g130-design
+g130-design: $(G130_DIR)/design.json
+
+# Early sign-off run on the grade's placement, for continuous integration
+.PHONY: g130-early
+g130-early: g130-place $(G130_DIR)/design.json
+	signoff run $(G130_CONFIG) -j $(SIGNOFF_CORES) --early $(G130_FLOW)/3_place.def --out $(SIGNOFF_OUT)/g130_early
+
+# The project's own checks on the grade
+-include flow/grade_130_checks.mk
+
+endif
