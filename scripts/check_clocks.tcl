@@ -15,6 +15,9 @@ set utilization_tolerance [flow_setting CLOCKS_UTILIZATION_TOLERANCE 1.0]
 set skew_limit [flow_setting CLOCKS_SKEW_LIMIT ""]
 set sram_late_limit [flow_setting CLOCKS_SRAM_LATE_LIMIT 0.10]
 set sram_early_limit [flow_setting CLOCKS_SRAM_EARLY_LIMIT 0.20]
+# The SRAM clock plan and its read skew come from the layout's settings
+set sram_plan [flow_setting CLOCKS_SRAM_PLAN $sram_clock_plan]
+set read_skew_least [flow_setting CLOCKS_SRAM_READ_SKEW $sram_read_skew]
 set port_percent [flow_setting CLOCKS_PORT_PERCENT 3.0]
 set port_limit [flow_setting CLOCKS_PORT_LIMIT 0.50]
 set ungated_percent [flow_setting CLOCKS_UNGATED_PERCENT 10.0]
@@ -41,6 +44,11 @@ proc figure {name body} {
 proc finish {} {
     puts "$::passed passed, $::failed failed"
     exit [expr {$::failed > 0}]
+}
+
+if {$sram_plan ni {balanced read_skew}} {
+    verdict 0 sram "no SRAM clock plan $sram_plan, only balanced and read_skew"
+    finish
 }
 
 proc ns {seconds} { expr {$seconds * 1e9} }
@@ -142,8 +150,9 @@ figure floorplan-utilization {
 # Clock arrival
 # The arrival at a clock pin is taken midway between its early and late
 # values, which removes the derates, for the rising edge of one clock. The
-# result maps each scene to nanoseconds from the clock's edge.
-proc clock_arrival {pin clock} {
+# result maps each scene to nanoseconds from the clock's edge. The late value
+# alone can be asked for, to judge a plan that the layout made with it.
+proc clock_arrival {pin clock {take mid}} {
     set edge [ns [lindex [[lindex [get_clocks $clock] 0] waveform] 0]]
     set vertex [lindex [$pin vertices] 0]
     set times {}
@@ -166,7 +175,8 @@ proc clock_arrival {pin clock} {
     set found {}
     dict for {scene sides} $times {
         if {[dict exists $sides min] && [dict exists $sides max]} {
-            dict set found $scene [expr {([dict get $sides min] + [dict get $sides max]) / 2}]
+            dict set found $scene [expr {$take eq "late" ? [dict get $sides max] \
+                : ([dict get $sides min] + [dict get $sides max]) / 2}]
         }
     }
     return $found
@@ -194,10 +204,64 @@ foreach clock $clocks {
     }
 }
 
+# Late flops of the read-skew plan
+# The layout clocks the flops that capture a macro's read data, and those
+# that launch into a write-only port of the same macro, at least the read
+# skew after the read clock pin, so that the read-modify-write loop keeps its
+# whole cycle. They are judged against that pin below and left out of the
+# skew and the mean of their clock. The open timer's search can return the
+# macro itself among a port's flops, so SRAMs are left out by their master.
+proc port_flops {pin side} {
+    set flops {}
+    foreach flop_pin [port_flop_pins $pin $side] {
+        set cell [get_cells -of_objects $flop_pin]
+        if {[get_property $cell ref_name] ni $::macro_masters} {
+            lappend flops [list [get_full_name $cell] $flop_pin]
+        }
+    }
+    return $flops
+}
+
+set late_groups {}
+set late_flops {}
+if {$sram_plan eq "read_skew"} {
+    figure "late flops" {
+        set macro_ports {}
+        dict for {label value} $sram_pins {
+            lassign $value pin clock
+            dict lappend macro_ports [get_full_name [get_cells -of_objects $pin]] $label
+        }
+        dict for {macro labels} $macro_ports {
+            set reads {}
+            set launches {}
+            foreach label $labels {
+                lassign [dict get $sram_pins $label] pin clock
+                set captures [port_flops $pin capture]
+                if {[llength $captures]} {
+                    dict set reads $label $captures
+                } else {
+                    lappend launches {*}[port_flops $pin launch]
+                }
+            }
+            dict for {label captures} $reads {
+                lassign [dict get $sram_pins $label] pin clock
+                foreach flop [lsort -unique [concat $captures $launches]] {
+                    set name [lindex $flop 0]
+                    if {![dict exists $flop_arrivals $clock $name]} {
+                        error "late flop $name of $label is no $clock flop"
+                    }
+                    dict lappend late_groups $label $flop
+                    dict set late_flops $name $clock
+                }
+            }
+        }
+    }
+}
+
 proc flop_times {clock scene} {
     set times {}
     dict for {name arrival} [dict get $::flop_arrivals $clock] {
-        if {[dict exists $arrival $scene]} {
+        if {[dict exists $arrival $scene] && ![dict exists $::late_flops $name]} {
             lappend times [dict get $arrival $scene]
         }
     }
@@ -215,7 +279,8 @@ foreach clock $clocks {
     foreach scene $scenes {
         figure "skew $clock $scene" {
             set times [flop_times $clock $scene]
-            set flops [dict size [dict get $flop_arrivals $clock]]
+            set left_out [llength [lsearch -all -exact [dict values $late_flops] $clock]]
+            set flops [expr {[dict size [dict get $flop_arrivals $clock]] - $left_out}]
             if {![llength $times] || [llength $times] != $flops} {
                 error "[llength $times] of $flops flops have an arrival"
             }
@@ -223,8 +288,9 @@ foreach clock $clocks {
             set skew [expr {[maximum $times] - [minimum $times]}]
             set limit [expr {$skew_limit eq "" ? [port_bound $clock] : $skew_limit}]
             verdict [expr {$skew <= $limit}] "skew $clock $scene" \
-                [format "%5d flops, insertion %.3f to %.3f ns, mean %.3f ns, skew %.3f ns (limit %.3f)" \
-                    [llength $times] [minimum $times] [maximum $times] [mean $times] $skew $limit]
+                [format "%5d flops, insertion %.3f to %.3f ns, mean %.3f ns, skew %.3f ns (limit %.3f)%s" \
+                    [llength $times] [minimum $times] [maximum $times] [mean $times] $skew $limit \
+                    [expr {$left_out ? ", $left_out late flops left out" : ""}]]
         }
     }
 }
@@ -242,16 +308,51 @@ foreach inst [$block getInsts] {
 # Each macro clock pin is held to the mean of the flops that drive its inputs
 # and capture its read data. Late costs hold margin on inputs that need about
 # 1 ns of it, so that side gets the narrower bound.
+# Under the read-skew plan a pin that clocks out read data is early by design.
+# Its late flops must then be clocked at least the read skew after it at the
+# slow corner, and no earlier than it at the others, on late arrivals as the
+# layout plans them. None may lie further after the mean than the port bound.
+# A write-only pin is held to the flops that launch into its port.
 foreach label [lsort [dict keys $sram_pins]] {
     lassign [dict get $sram_pins $label] pin clock
     set macro [get_cells -of_objects $pin]
     foreach scene $scenes {
+        if {[dict exists $late_groups $label]} {
+            figure "sram-read $label $scene" {
+                set macro_time [clock_arrival $pin $clock late]
+                if {![dict exists $macro_time $scene]} {
+                    error "no arrival at the macro"
+                }
+                set skews {}
+                set times {}
+                foreach flop [dict get $late_groups $label] {
+                    lassign $flop name flop_pin
+                    set time [clock_arrival $flop_pin $clock late]
+                    if {![dict exists $time $scene] || ![dict exists $flop_arrivals $clock $name $scene]} {
+                        error "late flop $name has no arrival"
+                    }
+                    lappend skews [expr {[dict get $time $scene] - [dict get $macro_time $scene]}]
+                    lappend times [dict get $flop_arrivals $clock $name $scene]
+                }
+                set least [expr {$scene eq "slow" ? $read_skew_least : 0.0}]
+                set latest [expr {[maximum $times] - [dict get $clock_means $clock $scene]}]
+                set limit [port_bound $clock]
+                verdict [expr {[minimum $skews] >= $least && $latest <= $limit}] "sram-read $label $scene" \
+                    [format "late arrival at the macro %.3f ns, %d late flops %.3f to %.3f ns after it (least %.3f), latest %+.3f ns from the mean (limit %.3f)" \
+                        [dict get $macro_time $scene] [llength $skews] [minimum $skews] [maximum $skews] $least $latest $limit]
+            }
+            continue
+        }
         figure "sram $label $scene" {
-            set inputs [get_pins -of_objects $macro -filter "direction == input && !is_register_clock"]
-            set outputs [get_pins -of_objects $macro -filter "direction == output"]
-            set neighbours [concat \
-                [get_fanin -to $inputs -startpoints_only -only_cells -flat] \
-                [get_fanout -from $outputs -endpoints_only -only_cells -flat]]
+            if {$sram_plan eq "read_skew"} {
+                set neighbours [lmap flop [port_flop_pins $pin launch] { get_cells -of_objects $flop }]
+            } else {
+                set inputs [get_pins -of_objects $macro -filter "direction == input && !is_register_clock"]
+                set outputs [get_pins -of_objects $macro -filter "direction == output"]
+                set neighbours [concat \
+                    [get_fanin -to $inputs -startpoints_only -only_cells -flat] \
+                    [get_fanout -from $outputs -endpoints_only -only_cells -flat]]
+            }
             set times {}
             foreach cell $neighbours {
                 set name [get_full_name $cell]

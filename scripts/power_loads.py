@@ -563,6 +563,12 @@ def main():
                 raise StepFailed(f"missing input {path}")
         args.def_file, args.sdc = args.def_file.resolve(), args.sdc.resolve()
 
+        # The bench must run at the period that the analysis takes from the constraints
+        clock = re.search(r"^create_clock\s+-name\s+proc_clk\s+-period\s+([0-9.]+)", args.sdc.read_text(), re.M)
+        if not clock or float(clock.group(1)) != float(args.period_ns):
+            raise StepFailed(f"--period-ns {args.period_ns} is not the proc_clk period of {args.sdc} "
+                             f"({clock.group(1) if clock else 'no proc_clk clock found'})")
+
         activities = {}
         for item in args.activity:
             load, _, file = item.partition("=")

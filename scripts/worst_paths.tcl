@@ -9,7 +9,8 @@ set netlist_file [flow_setting PATHS_NETLIST [file join $results 6_final.v]]
 set spef_dir [flow_setting PATHS_SPEF_DIR [file join $flow_root build signoff full parasitics]]
 set out_dir [flow_setting PATHS_DIR [file join $flow_root build paths]]
 
-set mode_sdc {func seaboard_gmp.sdc shift seaboard_gmp_shift.sdc}
+# The functional constraints are the layout's own, which a grade names
+set mode_sdc [dict create func $sdc_file shift [file join $flow_root constraints seaboard_gmp_shift.sdc]]
 if {![dict exists $mode_sdc $mode]} {
     flow_stop "no mode $mode, only [dict keys $mode_sdc]"
 }
@@ -18,7 +19,7 @@ if {![dict exists $corners $role]} {
 }
 set corner [dict get $corners $role]
 set corners [dict create $role $corner]
-set sdc [file join $flow_root constraints [dict get $mode_sdc $mode]]
+set sdc [dict get $mode_sdc $mode]
 set spef [file join $spef_dir $corner.spef]
 foreach file [list $netlist_file $spef $sdc] {
     if {![file readable $file]} {

@@ -23,7 +23,8 @@ CURRENT_LEFS = $(CURRENT_KIT)/sg13g2_stdcell/lef/sg13g2_tech.lef $(CURRENT_KIT)/
 # The kit's fast SRAM models are at -55 C, not -40 C; only their pin capacitance is read.
 CURRENT_LIBS = $(CURRENT_KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_$(CURRENT_CORNER).lib \
 	$(foreach macro,$(CURRENT_MACROS),$(firstword $(wildcard $(CURRENT_KIT)/sg13g2_sram/lib/$(macro)_$(CURRENT_SUPPLY)_*.lib)))
-CURRENT_CLOCKS := --clock proc_clk=8.695 --clock hclk=20.0
+CURRENT_PROC_PERIOD_NS ?= 8.695
+CURRENT_CLOCKS = --clock proc_clk=$(CURRENT_PROC_PERIOD_NS) --clock hclk=20.0
 
 CURRENT_GRID = python3 scripts/current_density.py grid --def $(CURRENT_DEF) --lef $(CURRENT_LEFS) \
 	--run-report $(CURRENT_RUN_REPORT)

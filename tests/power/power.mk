@@ -8,6 +8,9 @@ POWER_DEF ?= $(FLOW_DIR)/6_final.def
 # same layout is given for it (slow=FILE typical=FILE)
 POWER_SPEF ?=
 POWER_JOBS ?= 2
+# proc_clk period of the bench runs, and the constraints that clock the analysis
+POWER_PERIOD_NS ?= 8.695
+POWER_SDC ?= constraints/seaboard_gmp.sdc
 
 ifndef SIMULATE_MODEL
 include tools/simulator.mk
@@ -16,7 +19,7 @@ endif
 # The power analysis runs in the place-and-route tool (PNR, from the tools' make include)
 POWER_LOADS = python3 scripts/power_loads.py --netlist $(POWER_NETLIST) --def $(POWER_DEF) \
 	$(foreach item,$(POWER_SPEF),--spef $(item)) --compile "$(SIMULATE_MODEL)" --layout-tool "$(PNR)" \
-	--jobs $(POWER_JOBS)
+	--jobs $(POWER_JOBS) --period-ns $(POWER_PERIOD_NS) --sdc $(POWER_SDC)
 
 .PHONY: power-loads power-loads-bad
 
