@@ -53,12 +53,14 @@ $(FLOW_DIR)/stamps/views_sdc.sha: $(FLOW_DIR)/6_final.odb $(RCX_SPEFS) \
 
 $(VIEWS_DIR)/%.sdc $(FLOW_DIR)/views_sdc/%.reference: export VIEW_STEP := write
 $(VIEWS_DIR)/%.sdc $(FLOW_DIR)/views_sdc/%.reference: export VIEW_SOURCE_SDC = $(call view_source_sdc,$*)
+$(VIEWS_DIR)/%.sdc $(FLOW_DIR)/views_sdc/%.reference: export VIEW_NAME = $*
 $(VIEWS_DIR)/%.sdc $(FLOW_DIR)/views_sdc/%.reference: $(FLOW_DIR)/stamps/views_sdc.sha
 	$(call run_layout,views_sdc,views_sdc_$*)
 
 # Each delivered SDC is read on the views alone and must time as the layout did
 $(FLOW_DIR)/views_sdc/%.check: export VIEW_STEP := check
 $(FLOW_DIR)/views_sdc/%.check: export VIEW_SOURCE_SDC = $(call view_source_sdc,$*)
+$(FLOW_DIR)/views_sdc/%.check: export VIEW_NAME = $*
 $(FLOW_DIR)/views_sdc/%.check: $(VIEWS_DIR)/%.sdc $(FLOW_DIR)/views_sdc/%.reference \
 		$(VIEWS_DIR)/seaboard_gmp.v $(VIEW_SPEFS) $(LAYOUT_COMMON) $(LAYOUT_SCRIPTS)/views_sdc.tcl
 	$(call run_layout,views_sdc,views_sdc_$*_check)
@@ -70,6 +72,7 @@ $(FLOW_DIR)/views_sdc/%.check: $(VIEWS_DIR)/%.sdc $(FLOW_DIR)/views_sdc/%.refere
 views-sdc-bad: export VIEW_STEP := check
 views-sdc-bad: export VIEW_SOURCE_SDC := $(VIEW_FUNC_SDC)
 views-sdc-bad: export VIEW_CHECK_SDC := $(VIEW_FUNC_SDC)
+views-sdc-bad: export VIEW_NAME := seaboard_gmp
 views-sdc-bad: $(FLOW_DIR)/views_sdc/seaboard_gmp.reference $(VIEWS_DIR)/seaboard_gmp.v $(VIEW_SPEFS)
 	@mkdir -p $(FLOW_DIR)/logs
 	@if $(PNR) $(LAYOUT_SCRIPTS)/views_sdc.tcl > $(FLOW_DIR)/logs/views_sdc_bad.log 2>&1; then \

@@ -228,21 +228,47 @@ proc port_flop_pins {clock_pin side} {
     }
     set flop_pins {}
     foreach flop $flops {
-        if {[get_property $flop is_macro]} continue
+        if {[get_property $flop is_macro] || [get_property $flop ref_name] in $::macro_masters} continue
         lappend flop_pins {*}[get_pins -of_objects $flop -filter "is_register_clock"]
     }
     return $flop_pins
 }
 
-# Delays the capture flops of one read port until each is clocked at least
-# the read skew after the port's clock pin at the slow corner. Buffers go in
-# per leaf net, so flops that share a leaf move together.
-proc delay_read_captures {clock_pin skew limit} {
+# Flops that the read-skew plan clocks late: those that capture a macro's
+# read data, and those that launch into a port that only writes, so that the
+# read-modify-write loop from the read data to the write port keeps its
+# whole cycle. Returns the read clock pin and the flops' clock pins.
+proc late_flop_pins {macro} {
+    set read_pin ""
+    set late {}
+    set write_pins {}
+    foreach pin [get_pins -of_objects $macro -filter "is_register_clock"] {
+        set captures [port_flop_pins $pin capture]
+        if {[llength $captures]} {
+            set read_pin $pin
+            lappend late {*}$captures
+        } else {
+            lappend write_pins $pin
+        }
+    }
+    if {$read_pin eq ""} {
+        return {}
+    }
+    foreach pin $write_pins {
+        lappend late {*}[port_flop_pins $pin launch]
+    }
+    return [list $read_pin [lsort -unique $late]]
+}
+
+# Delays flops until each is clocked at least the read skew after the read
+# clock pin at the slow corner. Buffers go in per leaf net, so flops that
+# share a leaf move together.
+proc delay_late_flops {read_pin flop_pins skew limit} {
     set inserted 0
     for {set round 1} {$round <= $limit} {incr round} {
-        set macro_time [clock_arrival $clock_pin proc_clk slow]
+        set macro_time [clock_arrival $read_pin proc_clk slow]
         set short {}
-        foreach pin [port_flop_pins $clock_pin capture] {
+        foreach pin $flop_pins {
             set time [clock_arrival $pin proc_clk slow]
             if {$time ne "" && $time - $macro_time < $skew} {
                 dict lappend short [get_full_name [get_nets -of_objects $pin]] $pin
@@ -258,7 +284,11 @@ proc delay_read_captures {clock_pin skew limit} {
         }
         estimate_parasitics -placement
     }
-    flow_stop "captures of [get_full_name $clock_pin] are still within $skew ns of it after $limit buffers"
+    set examples [lmap pin [lrange [concat {*}[dict values $short]] 0 4] {
+        format "%s at %.3f ns" [get_full_name $pin] [clock_arrival $pin proc_clk slow]
+    }]
+    flow_stop [format "flops of %s (%.3f ns) are still clocked within %s ns of it after %d buffers, such as %s" \
+        [get_full_name $read_pin] [clock_arrival $read_pin proc_clk slow] $skew $limit [join $examples {, }]]
 }
 
 # Repair and routing

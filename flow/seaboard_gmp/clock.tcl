@@ -118,23 +118,25 @@ puts "clock: $stages buffers ahead of the hclk tree, whose latest register is th
 # tree levels. Routed wires made that 0.20 to 0.24 ns at the slow corner where
 # placement estimates showed 0.14. Buffers go in ahead of each pin until the
 # estimate is within sram_early_target of the flops' mean at the slow corner.
-# Under the read-skew plan a read clock pin keeps its early arrival, its
-# capture flops are delayed instead, and only write-only pins are balanced,
-# against the flops that launch into that port.
+# Under the read-skew plan a read clock pin keeps its early arrival, and its
+# capture flops are delayed instead, with the flops that launch into a
+# write-only port of the same macro. That port's clock pin is then balanced
+# against those delayed flops.
 set sram_early_target 0.02
 set sram_delay_limit 4
+set sram_skew_limit 8
 set sram_delays 0
 set sram_skew_delays 0
 foreach macro [get_cells -filter "ref_name =~ RM_IHPSG13_*" *] {
     set flop_times [lsearch -all -inline -not -exact [lmap pin [macro_flop_pins $macro] { clock_arrival $pin proc_clk slow }] {}]
     if {![llength $flop_times]} continue
     set flop_mean [mean $flop_times]
+    if {$sram_clock_plan eq "read_skew" && [llength [set late [late_flop_pins $macro]]]} {
+        incr sram_skew_delays [delay_late_flops {*}$late $sram_read_skew $sram_skew_limit]
+    }
     foreach pin [get_pins -of_objects $macro -filter "is_register_clock"] {
         if {$sram_clock_plan eq "read_skew"} {
-            if {[llength [port_flop_pins $pin capture]]} {
-                incr sram_skew_delays [delay_read_captures $pin $sram_read_skew $sram_delay_limit]
-                continue
-            }
+            if {[llength [port_flop_pins $pin capture]]} continue
             set launch_times [lsearch -all -inline -not -exact [lmap flop [port_flop_pins $pin launch] { clock_arrival $flop proc_clk slow }] {}]
             if {![llength $launch_times]} continue
             set flop_mean [mean $launch_times]
@@ -153,7 +155,7 @@ foreach macro [get_cells -filter "ref_name =~ RM_IHPSG13_*" *] {
     }
 }
 if {$sram_clock_plan eq "read_skew"} {
-    puts "clock: $sram_skew_delays buffers ahead of SRAM read captures"
+    puts "clock: $sram_skew_delays buffers ahead of SRAM read captures and write launches"
 }
 puts "clock: $sram_delays buffers ahead of SRAM clock pins"
 
@@ -268,15 +270,15 @@ foreach macro [get_cells -filter "ref_name =~ RM_IHPSG13_*" *] {
         foreach pin $clock_pins {
             set time [clock_arrival $pin proc_clk $scene]
             if {$time eq ""} continue
-            if {$sram_clock_plan eq "read_skew" && [llength [set captures [port_flop_pins $pin capture]]]} {
-                set skews [lmap capture $captures { expr {[clock_arrival $capture proc_clk $scene] - $time} }]
-                set line [format "%-28s %-6s %-5s macro %6.3f ns  captures %4d  read skew %6.3f to %6.3f ns" \
+            if {$sram_clock_plan eq "read_skew" && [llength [port_flop_pins $pin capture]]} {
+                set skews [lmap late [lindex [late_flop_pins $macro] 1] { expr {[clock_arrival $late proc_clk $scene] - $time} }]
+                set line [format "%-28s %-6s %-5s macro %6.3f ns  late flops %4d  read skew %6.3f to %6.3f ns" \
                     $name [get_property $pin lib_pin_name] $scene $time [llength $skews] \
                     [tcl::mathfunc::min {*}$skews] [tcl::mathfunc::max {*}$skews]]
                 puts "clock: $line"
                 puts $clock_report $line
                 if {$scene eq "slow" && [tcl::mathfunc::min {*}$skews] < $sram_read_skew} {
-                    flow_stop "a capture of [get_full_name $pin] is clocked under $sram_read_skew ns after it at $scene"
+                    flow_stop "a late flop of [get_full_name $pin] is clocked under $sram_read_skew ns after it at $scene"
                 }
                 continue
             }

@@ -50,28 +50,29 @@ foreach macro [get_cells -filter "ref_name =~ RM_IHPSG13_*" *] {
 }
 puts "eco: $sram_routed_delays buffers ahead of SRAM clock pins"
 
-# Read captures short of their skew on extracted wires
-# One more buffer goes ahead of each leaf whose capture flops are clocked
-# under the read skew after their macro's read clock.
+# Late flops short of their skew on extracted wires
+# One more buffer goes ahead of each leaf whose read captures or write
+# launches are clocked under the read skew after their macro's read clock.
 set read_skew_delays 0
 if {$sram_clock_plan eq "read_skew"} {
     foreach macro [get_cells -filter "ref_name =~ RM_IHPSG13_*" *] {
-        foreach pin [get_pins -of_objects $macro -filter "is_register_clock"] {
-            set macro_time [clock_arrival $pin proc_clk slow]
-            set short {}
-            foreach capture [port_flop_pins $pin capture] {
-                if {[clock_arrival $capture proc_clk slow] - $macro_time < $sram_read_skew} {
-                    dict lappend short [get_full_name [get_nets -of_objects $capture]] $capture
-                }
-            }
-            dict for {net pins} $short {
-                set name [string map {/ _ . _ \[ _ \] _} $net]_routed_skew
-                insert_buffer -buffer_cell $sram_delay_cell -load_pins $pins -buffer_name $name -net_name $name
-                incr read_skew_delays
+        set late [late_flop_pins $macro]
+        if {![llength $late]} continue
+        lassign $late read_pin flop_pins
+        set macro_time [clock_arrival $read_pin proc_clk slow]
+        set short {}
+        foreach pin $flop_pins {
+            if {[clock_arrival $pin proc_clk slow] - $macro_time < $sram_read_skew} {
+                dict lappend short [get_full_name [get_nets -of_objects $pin]] $pin
             }
         }
+        dict for {net pins} $short {
+            set name [string map {/ _ . _ \[ _ \] _} $net]_routed_skew
+            insert_buffer -buffer_cell $sram_delay_cell -load_pins $pins -buffer_name $name -net_name $name
+            incr read_skew_delays
+        }
     }
-    puts "eco: $read_skew_delays buffers ahead of SRAM read captures"
+    puts "eco: $read_skew_delays buffers ahead of SRAM read captures and write launches"
 }
 
 # Hold on extracted wires

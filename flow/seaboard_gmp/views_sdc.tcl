@@ -5,7 +5,7 @@ set views [flow_setting FLOW_VIEWS [file join $results views]]
 set records_dir [file join $results views_sdc]
 set step [flow_setting VIEW_STEP write]
 set source_sdc [flow_setting VIEW_SOURCE_SDC $sdc_file]
-set name [file rootname [file tail $source_sdc]]
+set name [flow_setting VIEW_NAME [file rootname [file tail $source_sdc]]]
 file mkdir $views $records_dir
 
 # Commands, comments and blank lines of an SDC, in order
