@@ -10,17 +10,20 @@ SPARE_START := build/eco
 SPARE_START_FILES := $(addprefix $(SPARE_START)/,6_final.v 6_final.def 6_final.spef 6_final.scan)
 SPARES := python3 scripts/spares.py
 SPARE_LEF := $(KIT_PLATFORM)/lef/sg13g2_stdcell.lef
+# Planning radius, under the 200 um reach that the check holds, and bin size
+SPARE_PLAN_OPTIONS ?= --radius 170
 
 # Plan
 $(SPARE_DIR)/stamps/plan.sha: scripts/spares.py FORCE
 	@mkdir -p $(@D)
 	@for file in $(SPARE_START)/6_final.odb $(SPARE_START_FILES); do \
 		test -f $$file || { echo "$$file is missing: make eco-fill first"; exit 1; }; done
-	@sha256sum $(filter-out FORCE,$^) $(SPARE_START)/6_final.def > $@.new
+	@{ sha256sum $(filter-out FORCE,$^) $(SPARE_START)/6_final.def; echo "options $(SPARE_PLAN_OPTIONS)"; } > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 $(SPARE_DIR)/spare_plan.tcl: $(SPARE_DIR)/stamps/plan.sha
-	$(SPARES) plan $(SPARE_START)/6_final.def --lef $(SPARE_LEF) --output $@ --summary $(SPARE_DIR)/spare_plan.txt
+	$(SPARES) plan $(SPARE_START)/6_final.def --lef $(SPARE_LEF) $(SPARE_PLAN_OPTIONS) --output $@ \
+		--summary $(SPARE_DIR)/spare_plan.txt
 
 # Layout stage
 $(SPARE_DIR)/stamps/layout.sha: $(SPARE_DIR)/spare_plan.tcl $(LAYOUT_COMMON) $(LAYOUT_SCRIPTS)/spare_cells.tcl FORCE

@@ -278,6 +278,9 @@ def plan(arguments):
     with open(arguments.summary, "w") as file:
         file.write("\n".join(summary) + "\n")
     print("\n".join("plan: " + line for line in summary))
+    if 100 * len(chosen) * area / placed > 3.0:
+        raise SystemExit(f"FAIL the plan's spare area is {100 * len(chosen) * area / placed:.2f}% of the placed "
+                         f"logic, over the 3% that the check allows; plan at another radius")
 
 
 # Check
