@@ -223,8 +223,8 @@ signoff-run: $(FLOW_DIR)/6_final_filled.gds
 # remake the same build stamp at once. One run of this size peaks near 11 GB,
 # so the runs take as many slots as the machine's memory holds (four in
 # 48 GB), and each further run starts when one of them ends.
-SIGNOFF_RUNS := full:$(SIGNOFF_CONFIG) eco:$(ECO_SIGNOFF_CONFIG) spare:$(SPARE_SIGNOFF_CONFIG) eco13:$(ECO13_SIGNOFF_CONFIG) \
-	g130:$(G130_CONFIG)
+SIGNOFF_RUNS := g130:$(G130_CONFIG) full:$(SIGNOFF_CONFIG) eco:$(ECO_SIGNOFF_CONFIG) spare:$(SPARE_SIGNOFF_CONFIG) \
+	eco13:$(ECO13_SIGNOFF_CONFIG)
 SIGNOFF_SIDE_CORES ?= 4
 SIGNOFF_RUN_GB ?= 11
 SIGNOFF_SLOTS ?= $(shell awk '/^MemTotal:/ { slots = int($$2 / 1048576 / $(SIGNOFF_RUN_GB)); print (slots < 1 ? 1 : slots) }' /proc/meminfo)

@@ -37,6 +37,14 @@ abstract is the same as release 1.2's. The timing models and the registers that 
 SDC counts its port budgets from differ slightly, since four spare flops join clock leaves and 130
 nets are routed again, so a chip takes the SDC and models of the release whose metal it builds.
 
+Release 2.0 is a second grade of release 1.3 for a chip that runs ``proc_clk`` at 130 MHz. It has
+release 1.3's function and is laid out again from synthesis, in the same outline, with the same
+pins shape for shape, the same pin order, the same TopMetal1 supply straps and the same eight
+SRAMs, so it drops into the place that releases 1.0 to 1.3 take. Its base layers are new, so a chip
+changes every mask to take it, and its spare clusters are its own. ``make g130-views`` writes its
+views under ``build/g130/final/views/``, and its text views are kept under ``views_2v0/``. A chip
+that runs ``proc_clk`` at 115 MHz can take either grade.
+
 .. list-table::
    :header-rows: 1
 
@@ -51,17 +59,23 @@ nets are routed again, so a chip takes the SDC and models of the release whose m
        ``seaboard_gmp_fast_1p32V_m40C.lib``
    * - Timing, shift mode, slow and fast
      - ``seaboard_gmp_shift_slow_1p08V_125C.lib``, ``seaboard_gmp_shift_fast_1p32V_m40C.lib``
-   * - Netlist and parasitics
-     - ``seaboard_gmp.v``, ``seaboard_gmp.spef``
+   * - Netlist
+     - ``seaboard_gmp.v``
+   * - Parasitics, slow, typical and fast, from the kit's extraction
+     - ``seaboard_gmp_slow_1p08V_125C.spef``, ``seaboard_gmp_typ_1p20V_25C.spef``,
+       ``seaboard_gmp_fast_1p32V_m40C.spef``
    * - Constraints, functional and shift
      - ``seaboard_gmp.sdc``, ``seaboard_gmp_shift.sdc``
 
-Each timing model was written in a session with only its own corner loaded, from the mode's
-delivered constraints without the driving cell, so that the chip's own drivers are not counted
+Each timing model was written in a session with only its own corner loaded, from the kit's
+extraction of the routed layout at that corner and the mode's delivered constraints without the
+driving cell, so that the chip's own drivers are not counted
 twice. The arcs include the block's clock tree, so read the models with propagated clocks, one
 corner per session, and drive and load the ports as the constraints do. The functional model leaves
-out the 18.695 ns bound on ``hresetn`` into proc_clk, so a top times that input as an ordinary
-one-cycle path.
+out the 18.695 ns bound on ``hresetn`` into proc_clk (17.692 ns in release 2.0), so a top times
+that input as an ordinary one-cycle path. The views of releases 1.0 to 1.3 were written again from
+the kit's extraction when their arcs were found up to 0.41 ns away from it (the run record of the
+views), so a chip that took the earlier files takes them again.
 
 The delivered constraints are plain SDC, written from the routed layout. The port budgets count from
 the clock at one named register of each clock, whose arrival is the mean over the port registers,
@@ -164,7 +178,8 @@ Timing at the ports
 
 The port budgets count from the mean clock arrival at the block's port registers, which is about
 1.7 ns after the clock pin at the slow corner and 0.75 ns at the fast one. The timing views carry
-these latencies.
+these latencies. In release 2.0 the mean is about 1.97 ns and 0.87 ns, and the budgets in ns are
+the same as at 115 MHz, so they take a larger share of the shorter period.
 
 .. list-table::
    :header-rows: 1

@@ -355,6 +355,54 @@ enters hclk. ``test_mode`` bypasses the reset synchronizers so that scan control
 reset alone returns its own domain to reset and clears both halves of every handshake that crosses
 to the other. The outcomes seen from outside are listed in the interface document.
 
+The 130 MHz grade
+~~~~~~~~~~~~~~~~~
+
+Release 2.0 is a second grade of release 1.3 that runs ``proc_clk`` at 7.692 ns (130 MHz), with
+hclk, the shift mode, the uncertainties and the port budgets in ns unchanged. Its constraints are
+``constraints/seaboard_gmp_130.sdc``, which also bounds the crossings and ``proc_rst_n`` by the
+shorter period. The SRAM read decides the grade. The 2P macro's clock-to-output at the slow corner,
+with the 5% derate, is 6.93 ns, and the capture flop needs 0.35 ns of setup, so with 0.25 ns of
+uncertainty and the buffer beside the pins the read fits in 7.692 ns only if the capture flops are
+clocked after the macro. At 115 MHz the tree clocks the macro 0.19 ns after its captures.
+
+The grade therefore plans the skew around each SRAM (``sram_clock_plan read_skew`` in the layout
+settings). A read clock pin keeps the early arrival that it has alone on its clock gate, and the
+flops that capture its read data are clocked at least 0.30 ns after it at the slow corner. On the
+two-port map banks the flops that launch into the write port move with the captures, and the write
+clock ``B_CLK`` is balanced against them, so the read-modify-write loop from ``read_data_q``
+through the sum to port B keeps its whole cycle. The clock stage finds these flops by tracing each
+macro's read data and write inputs, and puts buffers on their clock leaves. Routed, the targets
+and their results are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock pins
+     - Target, slow corner
+     - Routed, slow corner
+     - Routed, fast corner
+   * - Read clock ``A_CLK`` of every macro
+     - early, on its own gate
+     - 1.96 to 2.06 ns
+     - 0.87 to 0.96 ns
+   * - Read captures, and map write launches
+     - at least 0.30 ns after ``A_CLK``
+     - 0.33 to 0.52 ns after it
+     - 0.08 to 0.20 ns after it
+   * - Map write clock ``B_CLK``
+     - within +0.10 / -0.20 ns of its launches
+     - -0.06 to +0.00 ns
+     - +0.01 to +0.06 ns
+   * - All other flops
+     - skew under 0.5 ns
+     - mean 1.97 ns, skew 0.30 ns
+     - mean 0.87 ns, skew 0.15 ns
+
+The late flops cost hold. Their own inputs from early flops lose the skew, and the flow adds 2,104
+hold buffers to the grade against 1,499 in release 1.0, about 220 of them for the write launches.
+The macros' inputs gain, since the macros are clocked earlier than the flops that feed them.
+
 Clock gating and isolation
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 

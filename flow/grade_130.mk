@@ -58,6 +58,21 @@ g130-views-commit: g130-views
 	@mkdir -p views_2v0
 	cp $(G130_VIEW_FILES) views_2v0/
 
+# Layout picture for the grade's record
+$(G130_DIR)/stamps/picture.sha: $(G130_FINAL)/6_final.def flow/picture.tcl FORCE
+	$(content_stamp)
+
+runs/grade_130.png: $(G130_DIR)/stamps/picture.sha
+	@mkdir -p $(G130_DIR)/logs
+	PICTURE_DEF=$(G130_FINAL)/6_final.def PICTURE_FILE=$(G130_DIR)/layout.png QT_QPA_PLATFORM=offscreen \
+		openroad -exit flow/picture.tcl > $(G130_DIR)/logs/picture.log 2>&1 \
+		|| { tail -n 20 $(G130_DIR)/logs/picture.log; exit 1; }
+	magick $(G130_DIR)/layout.png +dither -colors 32 $@
+	@test $$(stat -c %s $@) -lt 300000 || { echo "$@ is over 300 KB"; exit 1; }
+
+.PHONY: g130-picture
+g130-picture: runs/grade_130.png
+
 # Design file for the sign-off configuration: release 1.3's, with proc_clk at the grade's period
 $(G130_DIR)/design.json: $(ECO13_DIR)/design.json scripts/grade_design.py
 	python3 scripts/grade_design.py $< --period-ns 7.692 --sdc $(G130_SDC) --output $@

@@ -648,3 +648,14 @@ are read from the reports, and the gain from clocking the gates higher in the tr
 from the present tree's stage delays, not timed. The spread of the capture clocks within a bank
 (up to 32 or 48 flops behind several gates) is not in the table. Only the worst path of each bank
 and class was read in full.
+
+Outcome
+-------
+
+The grade's own layout (``grade_130.rst``) took the skew on the other side. A read clock pin stays
+on its own gate, where it already arrives early, and the captures are clocked 0.30 ns or more after
+it. Moving ``A_CLK`` itself earlier would have meant tapping the macros higher in the tree. The
+grade's synthesis at 7.692 ns gave the path from ``read_data_q`` to ``p3_sum`` 0.77 ns, against
+0.016 ns here, and the flops that launch into each map bank's write port move with the captures, so
+the loop from ``read_data_q`` to port B keeps its whole cycle. Every class had at least +0.367 ns on
+the grade's third layout.

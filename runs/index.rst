@@ -298,3 +298,84 @@ folder.
      - 0
      - 0
      - 144 minutes, 63 of 63 steps pass, SIGNOFF PASS for all four (``release.rst``)
+   * - ``paths130``
+     - 35c4cd3
+     - release 1.3's routed layout timed at 7.692 ns, sign-off's parasitics
+     - -0.135
+     - -1.076
+     - +0.071
+     - n/a
+     - n/a
+     - 16 failing endpoints: SRAM reads and the map sum; plan by path class (``grade_130_start.rst``)
+   * - ``layer-rc-1v3``
+     - 35c4cd3
+     - layer values fitted to the kit's extraction of release 1.3
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - net R within 0.1% (median), C within 14.2% (median) (``layer_rc.rst``)
+   * - ``views-rcx``
+     - 80b073e
+     - views of releases 1.0 to 1.3 written again from the kit's extraction
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 11,139 arcs were over the rebuilt tolerance, up to 407 ps; 0 after (``views.rst``)
+   * - ``spare-picture``
+     - 8e3e8d2
+     - picture of release 1.2's spare clusters
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 75 clusters marked (``spare_cells.rst``)
+   * - ``g130_try1``
+     - before 35c4cd3
+     - 130 MHz grade, routed, pins from the pin placer
+     - +0.304
+     - 0
+     - +0.086
+     - 0
+     - n/a
+     - frozen failed: 271 pins moved against release 1.3 (``grade_130.rst``)
+   * - ``g130_try2``
+     - before 35c4cd3
+     - 130 MHz grade, routed, pins copied from release 1.3
+     - +0.304
+     - 0
+     - +0.050
+     - 0
+     - n/a
+     - frozen held; +0.003 ns with fill coupling (``grade_130.rst``)
+   * - ``g130_try3``
+     - 35c4cd3
+     - 130 MHz grade, routed, fitted layer values
+     - +0.367
+     - 0
+     - +0.080
+     - 0
+     - n/a
+     - every path class +0.367 ns or more (``grade_130.rst``)
+   * - ``g130_try4``
+     - d8f9b2f
+     - 130 MHz grade, routed, map write launches late with the captures
+     - +0.384
+     - 0
+     - +0.075
+     - 0
+     - n/a
+     - release 2.0's layout; +0.192 ns with fill coupling (``grade_130.rst``)
+   * - ``g130_record``
+     - 62c6e95
+     - release 2.0's final layout, ``--record`` with the checks that give figures
+     - +0.383
+     - 0
+     - +0.074
+     - 0
+     - n/a
+     - 16 figures written to ``signoff.csv`` (``grade_130.rst``)
