@@ -299,3 +299,47 @@ stated in the interface instead. Runs named here are runs of the patched testben
        stage, which the scan rule keeps off a chain's end.
      - ``drain_busy_resets`` (reads after test mode and both resets). The flow's scan checks run
        with the release's layout.
+
+Releases 1.2 and 1.3 after hand-off
+-----------------------------------
+
+A review of the two releases' records and views found four gaps. None changed a layout. The views
+of every release were written again, and the checks and records below were added.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Finding
+     - Severity
+     - Fix
+     - Covered by
+   * - H1
+     - The timing views of releases 1.0 to 1.3 came from the flow's extraction with the
+       platform's wire resistance, and their port arcs were never measured against the kit's.
+     - Serious
+     - Measured: up to 0.41 ns and over 500 arcs a corner beyond the rebuilt tolerance. The views
+       are written from the kit's extraction, one SPEF a corner, for every release.
+     - Run ``views-rcx`` and ``scripts/compare_models.py``; sign-off's ``rebuilt`` entries.
+   * - H2
+     - Sign-off counted 1,650 cells added for release 1.2 and the stage 1,800, with the 150 not
+       named.
+     - Minor
+     - They are the 75 spare tie-high cells and 75 antenna diodes, which sign-off's figure leaves
+       out (``runs/spare_cells.rst``).
+     - The netlists and DEFs of releases 1.1 and 1.2, compared by master.
+   * - H3
+     - The chain-end check knew a synchronizer's first stage by its name, so a spare flop used as
+       one was not seen.
+     - Serious
+     - The check also takes a flop whose data comes from a flop of the other clock as a first
+       stage. Its rule that a first stage drives only its second stage still goes by name, and
+       release 1.3's spare first stage also drives a scan input, which that rule does not see.
+     - ``make check-floorplan-bad`` (a planted chain end on a spare first stage), and the floorplan
+       check of every release.
+   * - H4
+     - No picture showed the spare clusters.
+     - Minor
+     - ``runs/spare_cells.png`` marks the 75 clusters of release 1.2.
+     - ``make spare-picture``, which fails on a layout without spares.

@@ -21,7 +21,8 @@ Ports
      - in
      - 1
      -
-     - Processing clock, 115 MHz (8.695 ns). 25 MHz in scan shift.
+     - Processing clock, 115 MHz (8.695 ns), or 130 MHz (7.692 ns) in release 2.0. 25 MHz in
+       scan shift.
    * - ``proc_rst_n``
      - in
      - 1
@@ -299,7 +300,8 @@ A read that returns DRAIN_BUSY 0 means:
 
 So a ``proc_rst_n`` that falls within 35 us of the read, with no FLUSH written in between, cuts no
 drain and sets no TILE_LOST. The 35 us are the drain's 36.03 us less the read's largest lag,
-rounded down. They hold as built (115 MHz, 8 bins) and grow at 16 and 32 bins. A 0 read says
+rounded down. They hold as built (115 MHz, 8 bins) and grow at 16 and 32 bins. In release 2.0,
+at 130 MHz, the 4,148 cycles take 31.91 us and the window is 31 us. A 0 read says
 nothing about a reset more than 35 us later, which needs a new read. DRAIN_BUSY at 0 means that
 no TILE_LOST will come, not that nothing is lost: the reset still discards the open tile and every
 dwell in flight without an event.

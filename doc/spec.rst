@@ -10,7 +10,8 @@ Doppler cell, and accumulate each cell's power into a 64 x 32 tile with bilinear
 tiles leave on the north edge. A host programs and watches the block over AHB-Lite on the west
 edge.
 
-The block is one flat level, ``seaboard_gmp``, closed as an IHP SG13G2 hard macro at 115 MHz.
+The block is one flat level, ``seaboard_gmp``, closed as an IHP SG13G2 hard macro at 115 MHz,
+and in release 2.0 at 130 MHz.
 The ports, registers and host-visible outcomes are in the interface document. This document covers
 the processing, the microarchitecture, clocking, floorplan and power grid, and how they were sized.
 
