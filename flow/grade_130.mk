@@ -34,9 +34,11 @@ g130-final: g130-route
 # Release 1.2's spare stage, with its plan and check, on the grade's routed
 # layout after its post-route fixes. On 10 um bins the plan's greedy cover of
 # this layout takes 83 clusters, 3.02% of the logic area and over the check's
-# 3%. On 5 um bins it places them closer to the logic: 79 clusters (2.88%).
+# 3%, so it plans on 5 um bins. At 170 um one cluster's tie net was routed
+# with a wire that sign-off's extraction left open, and 169 um places the
+# clusters elsewhere.
 G130_SPARES = $(MAKE) --no-print-directory SPARE_DIR=$(G130_FINAL) SPARE_START=$(G130_FLOW) \
-	SPARE_PLAN_OPTIONS="--radius 170 --bin 5" \
+	SPARE_PLAN_OPTIONS="--radius 169 --bin 5" \
 	FLOW_SDC=$(G130_SDC) FLOW_SETTINGS="$(G130_SETTINGS)" FLOW_INPUTS="$(G130_INPUTS)"
 
 .PHONY: g130-fill g130-spare-check g130-spare-check-bad

@@ -31,35 +31,35 @@ set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
 
 # Port budgets count from the mean clock arrival at the port registers
-# proc_clk budgets count from the clock at u_divider.step[3].partial.stage_remainder[15]$_DFFE_PP_/CLK, 1.948 to 2.153 ns at slow and 0.823 to 0.910 ns at fast
-# hclk budgets count from the clock at u_regs.committed_set[36]$_DFFE_PN0P_/CLK, 1.922 to 2.125 ns at slow and 0.808 to 0.894 ns at fast
+# proc_clk budgets count from the clock at u_divider.top_remainder[10]$_DFFE_PP_/CLK, 1.934 to 2.138 ns at slow and 0.820 to 0.907 ns at fast
+# hclk budgets count from the clock at u_regs.committed_set[4]$_DFFE_PN0P_/CLK, 1.921 to 2.123 ns at slow and 0.809 to 0.894 ns at fast
 
 # South edge: samples from the pulse compressor
-set_input_delay -clock proc_clk -reference_pin [get_pins {u_divider.step[3].partial.stage_remainder[15]$_DFFE_PP_/CLK}] -max 3.1 [get_ports {pc_valid pc_data[*] pc_pulse_start pc_dwell_start}]
-set_input_delay -clock proc_clk -reference_pin [get_pins {u_divider.step[3].partial.stage_remainder[15]$_DFFE_PP_/CLK}] -min 0.0 [get_ports {pc_valid pc_data[*] pc_pulse_start pc_dwell_start}]
-set_output_delay -clock proc_clk -reference_pin [get_pins {u_divider.step[3].partial.stage_remainder[15]$_DFFE_PP_/CLK}] -max 3.1 [get_ports pc_ready]
-set_output_delay -clock proc_clk -reference_pin [get_pins {u_divider.step[3].partial.stage_remainder[15]$_DFFE_PP_/CLK}] -min 0.0 [get_ports pc_ready]
+set_input_delay -clock proc_clk -reference_pin [get_pins {u_divider.top_remainder[10]$_DFFE_PP_/CLK}] -max 3.1 [get_ports {pc_valid pc_data[*] pc_pulse_start pc_dwell_start}]
+set_input_delay -clock proc_clk -reference_pin [get_pins {u_divider.top_remainder[10]$_DFFE_PP_/CLK}] -min 0.0 [get_ports {pc_valid pc_data[*] pc_pulse_start pc_dwell_start}]
+set_output_delay -clock proc_clk -reference_pin [get_pins {u_divider.top_remainder[10]$_DFFE_PP_/CLK}] -max 3.1 [get_ports pc_ready]
+set_output_delay -clock proc_clk -reference_pin [get_pins {u_divider.top_remainder[10]$_DFFE_PP_/CLK}] -min 0.0 [get_ports pc_ready]
 
 # North edge: tile drain to the map memory controller
-set_input_delay -clock proc_clk -reference_pin [get_pins {u_divider.step[3].partial.stage_remainder[15]$_DFFE_PP_/CLK}] -max 3.3 [get_ports md_ready]
-set_input_delay -clock proc_clk -reference_pin [get_pins {u_divider.step[3].partial.stage_remainder[15]$_DFFE_PP_/CLK}] -min 0.0 [get_ports md_ready]
-set_output_delay -clock proc_clk -reference_pin [get_pins {u_divider.step[3].partial.stage_remainder[15]$_DFFE_PP_/CLK}] -max 3.3 [get_ports {md_valid md_data[*] md_last}]
-set_output_delay -clock proc_clk -reference_pin [get_pins {u_divider.step[3].partial.stage_remainder[15]$_DFFE_PP_/CLK}] -min 0.0 [get_ports {md_valid md_data[*] md_last}]
+set_input_delay -clock proc_clk -reference_pin [get_pins {u_divider.top_remainder[10]$_DFFE_PP_/CLK}] -max 3.3 [get_ports md_ready]
+set_input_delay -clock proc_clk -reference_pin [get_pins {u_divider.top_remainder[10]$_DFFE_PP_/CLK}] -min 0.0 [get_ports md_ready]
+set_output_delay -clock proc_clk -reference_pin [get_pins {u_divider.top_remainder[10]$_DFFE_PP_/CLK}] -max 3.3 [get_ports {md_valid md_data[*] md_last}]
+set_output_delay -clock proc_clk -reference_pin [get_pins {u_divider.top_remainder[10]$_DFFE_PP_/CLK}] -min 0.0 [get_ports {md_valid md_data[*] md_last}]
 
 # West edge: AHB-Lite slave and interrupt on hclk
-set_input_delay -clock hclk -reference_pin [get_pins {u_regs.committed_set[36]$_DFFE_PN0P_/CLK}] -max 10.0 [get_ports {hresetn ahb_hsel ahb_haddr[*] ahb_htrans[*] ahb_hwrite ahb_hsize[*] ahb_hwdata[*] ahb_hready}]
-set_input_delay -clock hclk -reference_pin [get_pins {u_regs.committed_set[36]$_DFFE_PN0P_/CLK}] -min 0.0 [get_ports {hresetn ahb_hsel ahb_haddr[*] ahb_htrans[*] ahb_hwrite ahb_hsize[*] ahb_hwdata[*] ahb_hready}]
-set_output_delay -clock hclk -reference_pin [get_pins {u_regs.committed_set[36]$_DFFE_PN0P_/CLK}] -max 10.0 [get_ports {ahb_hreadyout ahb_hresp ahb_hrdata[*] dwell_irq}]
-set_output_delay -clock hclk -reference_pin [get_pins {u_regs.committed_set[36]$_DFFE_PN0P_/CLK}] -min 0.0 [get_ports {ahb_hreadyout ahb_hresp ahb_hrdata[*] dwell_irq}]
+set_input_delay -clock hclk -reference_pin [get_pins {u_regs.committed_set[4]$_DFFE_PN0P_/CLK}] -max 10.0 [get_ports {hresetn ahb_hsel ahb_haddr[*] ahb_htrans[*] ahb_hwrite ahb_hsize[*] ahb_hwdata[*] ahb_hready}]
+set_input_delay -clock hclk -reference_pin [get_pins {u_regs.committed_set[4]$_DFFE_PN0P_/CLK}] -min 0.0 [get_ports {hresetn ahb_hsel ahb_haddr[*] ahb_htrans[*] ahb_hwrite ahb_hsize[*] ahb_hwdata[*] ahb_hready}]
+set_output_delay -clock hclk -reference_pin [get_pins {u_regs.committed_set[4]$_DFFE_PN0P_/CLK}] -max 10.0 [get_ports {ahb_hreadyout ahb_hresp ahb_hrdata[*] dwell_irq}]
+set_output_delay -clock hclk -reference_pin [get_pins {u_regs.committed_set[4]$_DFFE_PN0P_/CLK}] -min 0.0 [get_ports {ahb_hreadyout ahb_hresp ahb_hrdata[*] dwell_irq}]
 
 # West edge: scan pins, which carry nothing in this mode
-set_input_delay -clock proc_clk -reference_pin [get_pins {u_divider.step[3].partial.stage_remainder[15]$_DFFE_PP_/CLK}] -max 3.1 [get_ports {scan_en test_mode scan_in[*]}]
-set_input_delay -clock proc_clk -reference_pin [get_pins {u_divider.step[3].partial.stage_remainder[15]$_DFFE_PP_/CLK}] -min 0.0 [get_ports {scan_en test_mode scan_in[*]}]
+set_input_delay -clock proc_clk -reference_pin [get_pins {u_divider.top_remainder[10]$_DFFE_PP_/CLK}] -max 3.1 [get_ports {scan_en test_mode scan_in[*]}]
+set_input_delay -clock proc_clk -reference_pin [get_pins {u_divider.top_remainder[10]$_DFFE_PP_/CLK}] -min 0.0 [get_ports {scan_en test_mode scan_in[*]}]
 # A chain may end on a flop of either clock, so scan_out is timed against both
-set_output_delay -clock proc_clk -reference_pin [get_pins {u_divider.step[3].partial.stage_remainder[15]$_DFFE_PP_/CLK}] -max 3.1 [get_ports scan_out[*]]
-set_output_delay -clock proc_clk -reference_pin [get_pins {u_divider.step[3].partial.stage_remainder[15]$_DFFE_PP_/CLK}] -min 0.0 [get_ports scan_out[*]]
-set_output_delay -clock hclk -reference_pin [get_pins {u_regs.committed_set[36]$_DFFE_PN0P_/CLK}] -max 3.1 -add_delay [get_ports scan_out[*]]
-set_output_delay -clock hclk -reference_pin [get_pins {u_regs.committed_set[36]$_DFFE_PN0P_/CLK}] -min 0.0 -add_delay [get_ports scan_out[*]]
+set_output_delay -clock proc_clk -reference_pin [get_pins {u_divider.top_remainder[10]$_DFFE_PP_/CLK}] -max 3.1 [get_ports scan_out[*]]
+set_output_delay -clock proc_clk -reference_pin [get_pins {u_divider.top_remainder[10]$_DFFE_PP_/CLK}] -min 0.0 [get_ports scan_out[*]]
+set_output_delay -clock hclk -reference_pin [get_pins {u_regs.committed_set[4]$_DFFE_PN0P_/CLK}] -max 3.1 -add_delay [get_ports scan_out[*]]
+set_output_delay -clock hclk -reference_pin [get_pins {u_regs.committed_set[4]$_DFFE_PN0P_/CLK}] -min 0.0 -add_delay [get_ports scan_out[*]]
 
 # Crossings between hclk and proc_clk
 # The clocks are asynchronous. Each crossing goes through a two-flop synchronizer

@@ -279,7 +279,7 @@ proc delay_late_flops {read_pin flop_pins skew limit} {
         }
         dict for {net pins} $short {
             set name [string map {/ _ . _ \[ _ \] _} $net]_read_skew
-            insert_buffer -buffer_cell $::sram_delay_cell -load_pins $pins -buffer_name $name -net_name $name
+            insert_buffer -buffer_cell $::sram_skew_cell -load_pins $pins -buffer_name $name -net_name $name
             incr inserted
         }
         estimate_parasitics -placement

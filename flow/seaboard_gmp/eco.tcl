@@ -68,7 +68,7 @@ if {$sram_clock_plan eq "read_skew"} {
         }
         dict for {net pins} $short {
             set name [string map {/ _ . _ \[ _ \] _} $net]_routed_skew
-            insert_buffer -buffer_cell $sram_delay_cell -load_pins $pins -buffer_name $name -net_name $name
+            insert_buffer -buffer_cell $sram_skew_cell -load_pins $pins -buffer_name $name -net_name $name
             incr read_skew_delays
         }
     }

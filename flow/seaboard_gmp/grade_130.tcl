@@ -16,3 +16,6 @@ set cut_resistances {Cont 22.0 Via1 20.0 Via2 20.0 Via3 20.0 Via4 20.0 TopVia1 4
 # derived in the specification's clocking section.
 set sram_clock_plan read_skew
 set sram_read_skew 0.30
+# A buf_1 ahead of a leaf of eight flops left their clock slew at 188 ps at
+# the typical corner, over sign-off's 150 ps.
+set sram_skew_cell sg13g2_buf_4

@@ -106,6 +106,7 @@ set sram_delay_cell sg13g2_buf_1
 # data are clocked sram_read_skew later; write-only clock pins stay balanced.
 set sram_clock_plan balanced
 set sram_read_skew 0.0
+set sram_skew_cell $sram_delay_cell
 
 # A grade reads its own settings last
 foreach file [flow_setting FLOW_SETTINGS ""] {
