@@ -75,9 +75,34 @@ runs/grade_130.png: $(G130_DIR)/stamps/picture.sha
 .PHONY: g130-picture
 g130-picture: runs/grade_130.png
 
-# Design file for the sign-off configuration: release 1.3's, with proc_clk at the grade's period
-$(G130_DIR)/design.json: $(ECO13_DIR)/design.json scripts/grade_design.py
-	python3 scripts/grade_design.py $< --period-ns 7.692 --sdc $(G130_SDC) --output $@
+# Bench of the grade
+# Release 1.3's bench gives two reset times of drain_busy_resets in ns as at
+# 8.695 ns, where they bracket a drain that starts a fixed number of cycles
+# after a tile closes. The grade's patch scales them with the period. The RTL
+# is release 1.3's copy, unchanged.
+G130_SRC := $(G130_DIR)/src
+G130_PATCHES := $(sort $(wildcard eco/grade_130/*.patch))
+G130_BENCH := $(G130_SRC)/tb/seaboard_gmp_tb.sv
+
+$(G130_DIR)/stamps/src.sha: $(G130_PATCHES) $(ECO13_DIR)/stamps/src.sha FORCE
+	$(content_stamp)
+
+$(G130_SRC)/patched: $(G130_DIR)/stamps/src.sha $(ECO13_SRC)/patched
+	rm -rf $(G130_SRC).new
+	mkdir -p $(G130_SRC).new
+	cp -r $(ECO13_SRC)/tb $(G130_SRC).new/
+	@for patch in $(G130_PATCHES); do \
+		patch -p1 -s -d $(G130_SRC).new --no-backup-if-mismatch < $$patch \
+			|| { echo "$$patch does not apply"; exit 1; }; \
+	done
+	@touch $(G130_SRC).new/patched
+	rm -rf $(G130_SRC)
+	mv $(G130_SRC).new $(G130_SRC)
+
+# Design file for the sign-off configuration: release 1.3's, with proc_clk at
+# the grade's period and the grade's bench
+$(G130_DIR)/design.json: $(ECO13_DIR)/design.json $(G130_SRC)/patched scripts/grade_design.py
+	python3 scripts/grade_design.py $< --period-ns 7.692 --sdc $(G130_SDC) --bench $(G130_BENCH) --output $@
 
 .PHONY: g130-design
 g130-design: $(G130_DIR)/design.json

@@ -8,6 +8,7 @@ parser = argparse.ArgumentParser()
 parser.add_argument("design")
 parser.add_argument("--period-ns", type=float, required=True)
 parser.add_argument("--sdc", required=True)
+parser.add_argument("--bench", nargs="+", help="the grade's bench files, in place of the release's")
 parser.add_argument("--output", required=True)
 args = parser.parse_args()
 
@@ -20,6 +21,8 @@ if len(clocks) != 1 or design["clocks"][0] is not clocks[0]:
 clocks[0]["period_ns"] = args.period_ns
 clocks[0]["target_ns"] = args.period_ns
 design["flow"]["sdc"] = [args.sdc]
+if args.bench:
+    design["bench"]["files"] = args.bench
 
 with open(args.output, "w") as file:
     json.dump(design, file, indent=2)

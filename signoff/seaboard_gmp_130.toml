@@ -1,6 +1,6 @@
 # Seaboard-GMP release 2.0: the 130 MHz grade of release 1.3, laid out again in the same outline and pins
 include = ["signoff/seaboard_gmp_130.limits.toml", "signoff/seaboard_gmp.feeds.toml"]
-design = "build/g130/design.json"   # release 1.3's patched copy at 7.692 ns, written by make g130-design
+design = "build/g130/design.json"   # release 1.3's patched copy at 7.692 ns with the grade's bench, written by make g130-design
 
 [files]
 synth = "build/g130/flow/1_synth.v"
@@ -86,7 +86,7 @@ reason = "the slave tells a transfer from an idle or busy cycle by HTRANS[1] alo
 # coverage and mutants checks run with the design's own.
 [[extra_bench]]
 top = "seaboard_gmp_tb"
-files = ["build/eco13/src/tb/seaboard_gmp_tb.sv"]
+files = ["build/g130/src/tb/seaboard_gmp_tb.sv"]   # release 1.3's bench with the grade's patch
 plusargs = ["+test=unsaturated", "+test=saturation_edges", "+test=saturation_resets", "+test=drain_busy",
             "+test=drain_busy_stall", "+test=drain_busy_flush", "+test=drain_busy_resets"]
 
