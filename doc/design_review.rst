@@ -258,7 +258,8 @@ stated in the interface instead. Runs named here are runs of the patched testben
      - The interface gives the lag (up to 130 ns) and the 35 us within which a reset after a 0
        read cuts no drain.
      - ``drain_busy_resets`` (a tile closing right after a 0 read, resets 35.0 and 36.6 us after
-       it).
+       it). Release 2.0's bench scales the two times with the period (30.97 and 32.39 us at
+       130 MHz), since at 7.692 ns the drain starts before 35 us.
    * - D6
      - The level and the tile-done toggle crossed side by side, so a 0 could come one hclk cycle
        before TILE_DONE, and a reset at once lost the event.

@@ -401,7 +401,8 @@ Requests that meet
        to EVENTS, about 69 ns at the latest. A reset up to three proc_clk cycles after the last
        beat was taken may set TILE_LOST in its place, although every beat was taken, and one four
        or five cycles after it may set neither (seen in ``drain_busy_resets``, release 1.0
-       behaviour).
+       behaviour). At 130 MHz (release 2.0) the four hclk cycles span more proc_clk cycles, and a
+       reset six cycles after the last beat was also seen to set neither.
    * - ``hresetn`` alone
      - The registers, the committed set and the counters return to reset. The processing side
        keeps its configuration, its NCO word, the map and the stream. A copy in progress is

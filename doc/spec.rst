@@ -385,23 +385,24 @@ and their results are:
      - Routed, fast corner
    * - Read clock ``A_CLK`` of every macro
      - early, on its own gate
-     - 1.96 to 2.06 ns
-     - 0.87 to 0.96 ns
+     - 1.95 to 2.02 ns
+     - 0.87 to 0.94 ns
    * - Read captures, and map write launches
      - at least 0.30 ns after ``A_CLK``
-     - 0.33 to 0.52 ns after it
-     - 0.08 to 0.20 ns after it
+     - 0.37 to 0.52 ns after it
+     - 0.11 to 0.19 ns after it
    * - Map write clock ``B_CLK``
      - within +0.10 / -0.20 ns of its launches
-     - -0.06 to +0.00 ns
-     - +0.01 to +0.06 ns
+     - -0.10 to -0.02 ns
+     - +0.01 to +0.04 ns
    * - All other flops
      - skew under 0.5 ns
-     - mean 1.97 ns, skew 0.30 ns
-     - mean 0.87 ns, skew 0.15 ns
+     - mean 1.95 ns, skew 0.29 ns
+     - mean 0.86 ns, skew 0.13 ns
 
-The late flops cost hold. Their own inputs from early flops lose the skew, and the flow adds 2,104
+The late flops cost hold. Their own inputs from early flops lose the skew, and the flow adds 2,061
 hold buffers to the grade against 1,499 in release 1.0, about 220 of them for the write launches.
+The late leaves are driven by ``sg13g2_buf_4``, which keeps their slew within sign-off's 150 ps.
 The macros' inputs gain, since the macros are clocked earlier than the flops that feed them.
 
 Clock gating and isolation

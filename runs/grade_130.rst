@@ -63,7 +63,7 @@ the same, and sign-off read +0.383 ns setup and +0.074 ns hold on it (run ``g130
 .. figure:: grade_130.png
 
    Release 2.0's routed layout, drawn by ``make g130-picture`` from ``build/g130/final/6_final.def``
-   of commit 62c6e95. Dwell banks lie along the south edge and map banks along the north, as in
+   of commit f2ddcd5. Dwell banks lie along the south edge and map banks along the north, as in
    release 1.0.
 
 The first layout placed its pins with the pin placer, as release 1.0 did, and sign-off's frozen
@@ -200,12 +200,13 @@ Spare clusters
 The spare stage is release 1.2's, with its plan, mix and check. Its first plan of the grade's layout,
 on 10 um bins at the 170 um planning radius, took 83 clusters, 3.02% of the logic area, and
 ``make g130-spare-check`` failed it against the 3% bound. On 5 um bins at the same radius the greedy
-cover takes 79 clusters (2.88%), and the check passes with a worst reach of 198.5 um. The planner now
+cover takes 79 clusters (2.88%), and the check passes with a worst reach of 198.5 um. The final
+plan is at 169 um, for the reason given under the sign-off of the final layout. The planner now
 stops on a plan over 3%, as it does on the 10 um plan of this layout::
 
    FAIL the plan's spare area is 3.02% of the placed logic, over the 3% that the check allows
 
-The project's checks on the final layout (``make g130-*``, commit 62c6e95):
+The project's checks on the final layout (``make g130-*``, commit f2ddcd5):
 
 .. list-table::
    :header-rows: 1
@@ -213,21 +214,55 @@ The project's checks on the final layout (``make g130-*``, commit 62c6e95):
    * - Check
      - Result
    * - Spare clusters
-     - 79 complete, 2.88% of the logic area, worst reach 198.5 um
+     - 81 complete, 2.95% of the logic area, worst reach 198.1 um
    * - Floorplan and scan
      - 71 of 71, eight chains of 1,013 to 1,024 flops
    * - Clocks
      - 34 of 34, 4.8% of flops on ungated clocks
    * - Power at three loads, slow corner
-     - 74.14 mW full, 28.71 mW partial (38.7%), idle cells 6.2% of full-load cells
+     - 74.55 mW full, 28.87 mW partial (38.7%), idle cells 6.2% of full-load cells
    * - Shift power and drop
-     - 26.67 mW at slow, drop 0.046% (slow) and 0.047% (fast)
+     - 26.79 mW at slow, drop 0.047% at both corners
    * - Fill coupling
-     - setup +0.388 ns before fill, +0.187 ns with it; hold +0.072 ns and +0.086 ns
+     - setup +0.326 ns before fill, +0.169 ns with it; hold +0.083 ns and +0.082 ns
 
 Release 1.3 drew 64.67 mW at full load at 115 MHz on the same bench at the slow corner, so the
-grade's 74.14 mW is 15% more for 13% more cycles a second. The fill costs the grade 0.20 ns of
-setup, against 0.08 ns in release 1.3, on the angle unit's ``cell_tag`` to ``an_angle`` path.
+grade's 74.55 mW is 15% more for 13% more cycles a second. The fill costs the grade 0.16 ns of
+setup, against 0.08 ns in release 1.3, on the angle unit's ``cell_tag`` to ``an_angle`` path. The
+check's own extraction without fill reads +0.326 ns, 0.06 ns below sign-off's +0.382 ns.
+
+Sign-off of the final layout
+----------------------------
+
+The first whole run of the grade, ``g130_full`` on the layout of commit 62c6e95, found three
+faults before it reached DRC, and was stopped::
+
+   FAIL  parasitics   0 of 3 items passed
+           fail slow_1p08V_125C: 1 of 49170 loaded nets have no or partial parasitics (unrouted or open?): spare_c32_lo_1
+   ERROR coverage     1 of 2 items passed
+           error run: run test=drain_busy_resets of seaboard_gmp_tb does not pass: BENCH FAIL test=drain_busy_resets
+           at 190040.9 ns: unexpected drain beat 0 after tile 19, ...
+   FAIL  clocks       14 of 16 items passed
+           fail slew/func/typ_1p20V_25C: 188.23 ps (at most 150), u_map_bank0.read_data_q[31]$_DFFE_PP_/CLK; 384 of 8132 pins over
+
+Its LVS, antenna, frozen, equivalence, RTL, routing, slack and power checks passed on that layout.
+
+- Clock slew. The read-skew buffers were ``sg13g2_buf_1``, each driving a leaf of up to eight flops.
+  They are now ``sg13g2_buf_4`` (``sram_skew_cell``), and the clock check passed (run
+  ``g130_try5``): setup +0.382 ns, hold +0.076 ns. The tree needs 201 of them instead of 183.
+- Tie net. The extraction left one spare tie net in two pieces, although LVS found it connected.
+  Run ``g130_try5`` found the same fault on ``spare_c30_lo_1``, the tie net of the cluster at the same
+  site (about 2,700 um east, 470 um north) in the next layout. The plan at 169 um places the
+  clusters elsewhere, and the parasitics check passed on it (run ``g130_sp169``), with 81 clusters,
+  2.95% of the logic area and a worst reach of 198.1 um. The spare stage itself does not check
+  that a tie net's wires are joined, and this is listed as a weakness.
+- Bench. Release 1.3's ``drain_busy_resets`` resets 35.0 and 36.6 us after a DRAIN_BUSY 0 read,
+  times that bracket the start of the next drain only at 8.695 ns. The RTL offers that drain's first
+  beat 4,148 cycles after the tile closes at either period, as the interface gives, which at
+  7.692 ns is 31.95 us after the read, so the first reset came after the beat. The grade's patch set
+  ``eco/grade_130/tb.patch``, applied to a copy of release 1.3's bench, scales the two times with
+  the period (30.97 and 32.39 us at 7.692 ns). At 8.695 ns the run is unchanged. At 7.692 ns the
+  other 18 runs passed on the bench as it stands.
 
 What was not run
 ----------------
