@@ -266,6 +266,12 @@ to the cells, and leaves 2% to the chip's grid from the bumps to those pins. Sig
 fed as ideal sources at the assumed TopMetal2 crossings. The block's sign-off limit stays at 3%, and
 the 1% share is the figure that the chip's analysis should add to its own.
 
+Release 2.0 at 130 MHz draws more for its faster clock. On the same bench its full load takes
+74.55 mW at the slow corner and 90.43 mW at the typical one, against 64.67 and 78.39 mW for
+release 1.3 at 115 MHz, and idle takes 2.98 and 3.62 mW. Its static drop at the typical corner is
+0.086%, and at the fast corner the worst supply segment carries 21.7% of the kit's DC limit
+(``runs/grade_130.rst``).
+
 At the fast corner (1.32 V, -40 C), where the block draws the most current, the full-load run takes
 90.2 mW and drops 0.098% (1.29 mV) on release 1.2. We held every segment and via of that analysis
 against the kit's DC current-density limits (DCCURRENTDENSITY AVERAGE of the technology LEF, per cut

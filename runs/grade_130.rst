@@ -225,6 +225,9 @@ The project's checks on the final layout (``make g130-*``, commit f2ddcd5):
      - 26.79 mW at slow, drop 0.047% at both corners
    * - Fill coupling
      - setup +0.326 ns before fill, +0.169 ns with it; hold +0.083 ns and +0.082 ns
+   * - Current density, fast corner, full load
+     - 21.7% of the kit's DC limit at worst (Metal1 pin of a clock buffer), 0 signal or clock
+       nets over it (release 1.3: 15.4%)
 
 Release 1.3 drew 64.67 mW at full load at 115 MHz on the same bench at the slow corner, so the
 grade's 74.55 mW is 15% more for 13% more cycles a second. The fill costs the grade 0.16 ns of
@@ -264,10 +267,35 @@ Its LVS, antenna, frozen, equivalence, RTL, routing, slack and power checks pass
   the period (30.97 and 32.39 us at 7.692 ns). At 8.695 ns the run is unchanged. At 7.692 ns the
   other 18 runs passed on the bench as it stands.
 
+The whole run was started again on the final layout (``g130_full``, second start, commit f2ddcd5,
+``--record`` and the kit's extra DRC rules, ``-j 4``). Beside the release run's three sign-off runs
+it took the machine to 3 GB of free memory, and it was stopped after 53 minutes so that the release
+run could go on. By then these checks had passed::
+
+   PASS  lock         3 of 3 items passed, 7 s
+   PASS  rebuilt      8 of 8 items passed, 7 s
+   PASS  frozen       4 of 4 items passed, 392 s
+   PASS  equiv        6 of 6 items passed, 402 s
+   PASS  crossings    8 of 8 items passed, 859 s
+   PASS  antenna      1 of 1 items passed, 1090 s
+   PASS  electrical   19 of 19 items passed, 1894 s
+   PASS  parasitics   3 of 3 items passed, 1896 s
+   PASS  slack        36 of 36 items passed, 1899 s
+   PASS  grid         7 of 7 items passed, 1930 s
+   PASS  lvs          11 of 11 items passed, 3171 s
+
+with design, size, structure, placement and corners too. DRC with the extra rules, IR, power,
+gatesim, mutants, coverage, RTL, the goals and ``record`` were not reached, so the committed row of
+``signoff.csv`` for the grade is still that of run ``g130_record`` on the layout of 62c6e95. Run
+``g130_bench`` (``--only design,bench,coverage``) then ran every run of the design file and of the
+extra bench at 7.692 ns with the grade's bench patch. All passed, ``drain_busy_resets`` among them,
+and coverage was 99.8% of lines and 98.6% of branches.
+
 What was not run
 ----------------
 
-The class table was not repeated on ``g130_try4``. The early sign-off runs and the slack checks of
+The class table was not repeated on ``g130_try4`` or the final layout. The kit's extra DRC rules
+have not been run on the final layout, and no whole run of it has finished. The early sign-off runs and the slack checks of
 ``g130_try1`` to ``g130_try4`` judged only frozen pins, electrical rules and slack; the whole run of
 the grade is ``g130_full`` (``release.rst``). No pipeline stage was added, so the dwell and drain
 cycle counts are release 1.3's.

@@ -379,3 +379,48 @@ folder.
      - 0
      - n/a
      - 16 figures written to ``signoff.csv`` (``grade_130.rst``)
+   * - ``g130_full`` (first)
+     - 62c6e95
+     - release 2.0 as a whole, stopped after power
+     - +0.383
+     - 0
+     - +0.074
+     - 0
+     - not reached
+     - clock slew 188 ps on 384 pins, one tie net open in extraction, ``drain_busy_resets`` failed at 7.692 ns (``grade_130.rst``)
+   * - ``g130_try5``
+     - 72a21b8 before the 169 um plan
+     - release 2.0 with buf_4 on the late leaves
+     - +0.382
+     - 0
+     - +0.076
+     - 0
+     - n/a
+     - clocks pass; the tie net at the same site still open in extraction (``grade_130.rst``)
+   * - ``g130_sp169``
+     - 72a21b8
+     - release 2.0's spare stage planned at 169 um
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - parasitics pass; 81 clusters, 2.95%, reach 198.1 um (``grade_130.rst``)
+   * - ``g130_full`` (second)
+     - f2ddcd5
+     - release 2.0 as a whole with ``--record``, stopped after LVS to keep memory for the release run
+     - +0.382
+     - 0
+     - +0.076
+     - 0
+     - not reached
+     - lock, rebuilt, frozen, equiv, crossings, antenna, electrical, parasitics, slack, corners, grid and LVS pass (``grade_130.rst``)
+   * - ``g130_bench``
+     - f2ddcd5
+     - release 2.0's bench and coverage at 7.692 ns, with the grade's bench patch
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - every run passes, ``drain_busy_resets`` among them; 99.8% of lines, 98.6% of branches (``grade_130.rst``)
