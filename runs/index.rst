@@ -424,3 +424,12 @@ folder.
      - n/a
      - n/a
      - every run passes, ``drain_busy_resets`` among them; 99.8% of lines, 98.6% of branches (``grade_130.rst``)
+   * - ``release-2.0``
+     - f2ddcd5
+     - sign-off ``--release`` of releases 1.0 to 1.3 and 2.0, clean checkout beside the locked limits
+     - +0.383
+     - 0
+     - +0.076
+     - 0
+     - 0
+     - SIGNOFF PASS for all five; 1.0 to 1.3 rebuilt byte for byte; the project's checks after the sign-off runs did not finish (``release.rst``)

@@ -428,3 +428,92 @@ of run ``release-1.3c`` built them with these digests:
 Run ``views-rcx`` wrote the timing models, delivered SDCs and parasitics of release 1.3 again from
 the kit's extraction, since the arcs written from the flow's own SPEF were up to 407 ps off, and the
 single SPEF above is now one file a corner, with the digests in ``views.rst``.
+
+Release 2.0
+-----------
+
+Release 2.0 is commit f2ddcd5, the 130 MHz grade of release 1.3 (``grade_130.rst``). The commits
+after it add records only. ``make signoff SIGNOFF_SLOTS=3 SIGNOFF_SIDE_CORES=3`` ran in a clean
+clone of f2ddcd5 that sat beside the locked limits, so that the lock check applies, with an empty
+build folder and an empty ``HOME`` (run ``release-2.0``). Three slots instead of the four that 48 GB
+allows left room for the grade's whole run beside it. The layouts of the five releases were built
+one after the other:
+
+.. code-block:: text
+
+   == fill passed, 424 s
+   == views passed, 99 s
+   == eco-fill passed, 367 s
+   == eco-src passed, 1 s
+   == eco-views passed, 131 s
+   == spare-fill passed, 335 s
+   == spare-views passed, 120 s
+   == eco13-fill passed, 344 s
+   == eco13-src passed, 1 s
+   == eco13-views passed, 109 s
+   == g130-fill passed, 454 s
+   == g130-design passed, 1 s
+   == g130-views passed, 83 s
+
+The DEF, netlist, SPEF, GDS and filled GDS of releases 1.0 to 1.3 are byte for byte those of run
+``release-1.3c``, and the grade's DEF, netlist and filled GDS those of the working build that the
+grade's records come from. The sign-off runs went in three slots, release 2.0's first:
+
+.. code-block:: text
+
+   g130: SIGNOFF PASS seaboard_gmp_130: 32 passed; not applicable: levels, faults
+   full: SIGNOFF PASS seaboard_gmp: 31 passed; not applicable: frozen, levels, faults
+   eco: SIGNOFF PASS seaboard_gmp_eco: 32 passed; not applicable: levels, faults
+   spare: SIGNOFF PASS seaboard_gmp_spare: 32 passed; not applicable: levels, faults
+   eco13: SIGNOFF PASS seaboard_gmp_eco13: 32 passed; not applicable: levels, faults
+
+The lock check passed for releases 1.0 and 2.0, which include locked limits. Release 2.0's run:
+
+.. code-block:: text
+
+   PASS  lock         3 of 3 items passed, 5 s
+   PASS  rebuilt      8 of 8 items passed, 7 s
+   PASS  drc          3 of 3 items passed, 2052 s
+   PASS  lvs          11 of 11 items passed, 2253 s
+   PASS  frozen       4 of 4 items passed, 2269 s
+   PASS  slack        36 of 36 items passed, 2306 s
+   PASS  clocks       16 of 16 items passed, 2634 s
+   PASS  ir           2 of 2 items passed, 2674 s
+   PASS  mutants      2 of 2 items passed, 3470 s
+   PASS  record       18 of 18 items passed, 0 s
+   figures: ... power_mw=81.635 period_ns=7.692 setup_slack_ns=0.38283 hold_slack_ns=0.075904 ...
+   SIGNOFF PASS seaboard_gmp_130: 32 passed; not applicable: levels, faults
+
+Its DRC ran the kit's 590 main rules with no marker; the extra rules are left out at a release of
+this size. The drop was 0.086% on VDD and 0.082% on VSS. Mutants caught were 29 of 30 and 18 of 20,
+with the survivors of release 1.3 (``drain_last`` never reset, ``upd_valid[2]`` stuck at 1 into
+``read_issue``), since the RTL and the draw are the same. The ``record`` check compared the run's
+figures with the grade's row of ``signoff.csv``, which run ``g130_record`` wrote on the layout of
+62c6e95: the final layout's slack, power and area lie within 2% of it.
+
+The step of the sign-off runs passed in 112 minutes. The run then
+went on to the project's own checks (``worst-paths`` first), and the session ended before they did,
+so ``make signoff`` has not passed as a whole for release 2.0. On the same layouts byte for byte
+the project's checks of releases 1.0 to 1.3 passed in run ``release-1.3c``, and those of release
+2.0 in the working build (``grade_130.rst``). The floorplan and scan check and the views have
+changed since ``release-1.3c``; the new floorplan check passed on the four layouts (71 of 71 each)
+and the new views' checks passed, each run by hand on the working build.
+
+The hand-off views of release 2.0 are in ``views_2v0/``, held by ``[[rebuilt]]``. The built-only
+views of the clean clone have these digests:
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - SHA-256
+   * - ``seaboard_gmp.gds`` (filled)
+     - ``050e768e98ed447d642352055181706d5042eb5697ec464b831f08aa73223ecb``
+   * - ``seaboard_gmp.v``
+     - ``b4b6430f8aa74fd7826a2f7cb5b60ac4d0c96efe8b049ae80ef4594cd0dd8d0f``
+   * - ``seaboard_gmp_slow_1p08V_125C.spef``
+     - ``14e48c3c768d1d696d7f8e42b29823b239ed109041c336c47fc67bc9fe7a521b``
+   * - ``seaboard_gmp_typ_1p20V_25C.spef``
+     - ``6a0565564092a7bc1e2d4f4446c19f82d17285ca665ed7c4658548a938d375b2``
+   * - ``seaboard_gmp_fast_1p32V_m40C.spef``
+     - ``9db8aac3f81f63b017e1bd09d79862b21a33bf86fe8e225f551b7aa41191af6c``

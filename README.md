@@ -11,11 +11,13 @@ and eight SRAMs, fine-grained clock gating, operand isolation and eight scan cha
 adds a map saturation event, EVENTS[8] MAP_SATURATED, as a functional ECO on the routed database of
 release 1.0. Release 1.2 adds 75 clusters of spare cells to release 1.1's base layers, and release
 1.3 adds STATUS[3] DRAIN_BUSY by rewiring some of them, a change of metal and via masks alone.
+Release 2.0 is a 130 MHz grade of release 1.3, laid out again from synthesis in the same outline,
+with the same pins and SRAMs, for a chip that runs `proc_clk` faster.
 
 ![Routed layout](doc/layout.png)
 
 The picture shows release 1.0. Release 1.1 places 52 more cells in the same outline, and release
-1.2 another 1,800 spare and tie cells.
+1.2 another 1,800 spare and tie cells. Release 2.0's layout is pictured in `runs/grade_130.rst`.
 
 The layout is 3,466.56 x 1,152.90 um: dwell banks along the south edge, map banks along the north
 edge, and the logic in the band between them, placed along the data flow. Each bank's logic sits in
@@ -30,6 +32,7 @@ a strip beside its macro, and the east end of the band holds only bank 3's strip
 | 1.1 | 7162dcb | EVENTS[8] MAP_SATURATED, as an ECO on the database of release 1.0 | SIGNOFF PASS in the release run and in run `eco_full` |
 | 1.2 | c0f4f4c | 75 clusters of spare cells in the database of release 1.1, and the hand-off analyses | SIGNOFF PASS in the release run; run `spare_full` passed every check but `record` |
 | 1.3 | 0be3c5f | STATUS[3] DRAIN_BUSY, as a metal-only ECO on the spare cells of release 1.2 | SIGNOFF PASS in the release run and in run `eco13_full2` |
+| 2.0 | f2ddcd5 | the 130 MHz grade of release 1.3, laid out again in the same outline and pins | SIGNOFF PASS with `--release` in the release run `release-2.0`; the run's own checks and the whole run did not finish |
 
 Release 1.0 is signed off. `make signoff` in a clean clone of 10b8c17, with an empty build folder,
 rebuilt the layout to the filled GDS, wrote and checked the views, and ran the sign-off command with
@@ -82,36 +85,56 @@ with all 63 steps passing in 144 minutes (`runs/release.rst`). The whole run
 flops joining the tree, and the goals hold 0 cells added, removed or moved and 134 nets rerouted
 against the bound of 387 (`runs/eco_drain_busy.rst`).
 
+Release 2.0 is the block's 130 MHz grade: release 1.3's function, with `proc_clk` at 7.692 ns and
+every other target of the specification unchanged, in the same outline, pins, pin order, supply
+straps and SRAMs, so that it drops into the same place in the chip. `make g130-fill` synthesizes
+release 1.3's patched copy at the grade's period and runs the layout stages of the other releases
+in `build/g130/`, with settings of its own in `flow/seaboard_gmp/grade_130.tcl`. Release 1.3's
+layout had missed the new period by 0.135 ns on 16 endpoints, all SRAM reads and the map banks' sum
+(`runs/grade_130_start.rst`). The grade plans the skew around each SRAM: the read clock pins stay
+early and the read captures, with the map banks' write launches and write clocks, are clocked at
+least 0.30 ns later (specification, The 130 MHz grade). Its wire estimates use layer values fitted
+to the kit's extraction (`runs/layer_rc.rst`), and its pins are copied from release 1.3's abstract.
+It closed on its first layout with no RTL change, and its sign-off configuration holds ports, pins,
+pin order and outline to release 1.3 in a `[frozen]` table (`runs/grade_130.rst`). It carries
+release 1.2's spare-cell stage with the same mix, bounds and check. Release 1.3's bench passes at
+7.692 ns but for one run, `drain_busy_resets`, whose two reset times are given in ns and bracket the
+next drain only at 8.695 ns; the grade's patch set `eco/grade_130/` scales them with the period in
+a copy of that bench.
+
 The interface gives each new bit with the release that has it.
 
 ## Targets and results
 
 Figures for release 1.0 are from the sign-off run `closure3` (commit 10b8c17), for release 1.1 from
 `eco_full` (commit 2ff45b5, the layout of 7162dcb), for release 1.2 from `spare_full` (the layout
-of 4ab45f2 and c0f4f4c) and for release 1.3 from `eco13_record` and `eco13_full2` (the layout of 8c26dd1 and 0be3c5f), unless
-the row says otherwise (slow corner 1.08 V 125 C, hold also at the fast corner 1.32 V -40 C).
+of 4ab45f2 and c0f4f4c), for release 1.3 from `eco13_record` and `eco13_full2` (the layout of 8c26dd1 and 0be3c5f),
+and for release 2.0 from its sign-off run in `release-2.0` and the project's checks of
+`runs/grade_130.rst` (commit f2ddcd5), unless the row says otherwise (slow corner 1.08 V 125 C,
+hold also at the fast corner 1.32 V -40 C).
 
-| Target | Limit | Release 1.0 | Release 1.1 | Release 1.2 | Release 1.3 | Status |
-|---|---|---|---|---|---|---|
-| Setup, both clocks, both modes | slack >= 0 | +0.870 ns | +0.868 ns | +0.868 ns | +0.868 ns | met |
-| Hold, both modes, all corners | slack >= 0 | +0.074 ns | +0.072 ns | +0.072 ns | +0.071 ns | met |
-| Static IR drop per rail | 3% (the block's share 1%) | 0.095% | 0.095% | 0.095% | 0.095% (`eco13_full2`) | met |
-| Idle standard-cell power against full load, slow corner | 15% | 6.2% | 6.2% | 6.2% | 6.2% | met |
-| Partial-load power against full load, slow corner | 55% | 38.4% | 38.4% | 38.4% | 38.5% | met |
-| Dwell interval, back to back (`dwell_cycles`) | 2,048 cycles | 2,048 | 2,048 | 2,048 | 2,048 | met |
-| Last sample to first drain beat (`drain_cycles`) | 2,150 cycles | 2,102 | 2,102 | 2,102 | 2,102 | met |
-| DRC (main and extra rules) and LVS, on the filled GDS | no marker | 0 markers, LVS clean | 0 markers, LVS clean | 0 markers, LVS clean | 0 markers, LVS clean (`eco13_full2`) | met |
-| Line and branch coverage | 90% | 99.8%, 98.5% | 99.8%, 98.5% | 99.8%, 98.5% | 99.8%, 98.6% | met |
-| Mutants caught, by the design file's runs | 85% and 70% | 93.3%, 95.0% | 93.3%, 85.0% | 96.7%, 90.0% | changed code: 27 to 29 of 30, 17 to 20 of 20 | met |
-| Die area and aspect | 3,996,600 um2, 2.95 to 3.05 | 3,996,597 um2, 3.007 | the same outline | the same outline | the same outline | met |
-| Scan chains balanced | within 10% | 8 chains, 1,011 to 1,025 flops | 1,012 to 1,026 | 1,012 to 1,026 | 1,012 to 1,027 | met |
-| Flops on ungated clocks | 10% | 4.7% | 4.8% | 4.8% | 4.8% | met |
-| ECO: cells moved, added, removed; nets rerouted | the release's bounds | n/a | 0, 52, 4; 148 (bounds 0, 78, -; 234) | 0, 1,650, 0; 636 (bounds 0, 1,800, -; 1,125) | 0, 0, 0; 134 (bounds 0, 0, 0; 387) | met |
-| Masks changed against the previous release | metal and vias only (1.3) | n/a | n/a | n/a | Via1 to Metal5 | met |
-| Spare cells: area, reach | 1% to 3%, 200 um | n/a | n/a | 2.77%, 194.6 um | 53 of 1,800 used | met |
-| Current density, supply grid, fast corner | kit's DC limits | n/a | n/a | 15.4% of the limit at worst (Metal1) | 15.4% (Metal1) | met |
-| Static drop in scan shift, 25 MHz | the block's 1% | n/a | n/a | 0.048% slow, 0.049% fast | 0.048% slow, 0.049% fast | met |
-| Slack with fill coupling | >= 0 | n/a | n/a | +0.730 ns setup, +0.070 ns hold | +0.732 ns setup, +0.070 ns hold | met |
+| Target | Limit | Release 1.0 | Release 1.1 | Release 1.2 | Release 1.3 | Release 2.0 | Status |
+|---|---|---|---|---|---|---|---|
+| `proc_clk` period | 8.695 ns (1.0 to 1.3), 7.692 ns (2.0) | 8.695 ns | 8.695 ns | 8.695 ns | 8.695 ns | 7.692 ns | met |
+| Setup, both clocks, both modes | slack >= 0 | +0.870 ns | +0.868 ns | +0.868 ns | +0.868 ns | +0.383 ns at 7.692 ns | met |
+| Hold, both modes, all corners | slack >= 0 | +0.074 ns | +0.072 ns | +0.072 ns | +0.071 ns | +0.076 ns | met |
+| Static IR drop per rail | 3% (the block's share 1%) | 0.095% | 0.095% | 0.095% | 0.095% (`eco13_full2`) | 0.086% | met |
+| Idle standard-cell power against full load, slow corner | 15% | 6.2% | 6.2% | 6.2% | 6.2% | 6.2% | met |
+| Partial-load power against full load, slow corner | 55% | 38.4% | 38.4% | 38.4% | 38.5% | 38.7% | met |
+| Dwell interval, back to back (`dwell_cycles`) | 2,048 cycles | 2,048 | 2,048 | 2,048 | 2,048 | 2,048 | met |
+| Last sample to first drain beat (`drain_cycles`) | 2,150 cycles | 2,102 | 2,102 | 2,102 | 2,102 | 2,102 | met |
+| DRC (main and extra rules) and LVS, on the filled GDS | no marker | 0 markers, LVS clean | 0 markers, LVS clean | 0 markers, LVS clean | 0 markers, LVS clean (`eco13_full2`) | 0 markers (main rules only), LVS clean | met; the extra rules not yet run on 2.0 |
+| Line and branch coverage | 90% | 99.8%, 98.5% | 99.8%, 98.5% | 99.8%, 98.5% | 99.8%, 98.6% | 99.8%, 98.5% | met |
+| Mutants caught, by the design file's runs | 85% and 70% | 93.3%, 95.0% | 93.3%, 85.0% | 96.7%, 90.0% | changed code: 27 to 29 of 30, 17 to 20 of 20 | 96.7%, 90.0% | met |
+| Die area and aspect | 3,996,600 um2, 2.95 to 3.05 | 3,996,597 um2, 3.007 | the same outline | the same outline | the same outline | the same outline | met |
+| Scan chains balanced | within 10% | 8 chains, 1,011 to 1,025 flops | 1,012 to 1,026 | 1,012 to 1,026 | 1,012 to 1,027 | 1,013 to 1,024 | met |
+| Flops on ungated clocks | 10% | 4.7% | 4.8% | 4.8% | 4.8% | 4.8% | met |
+| ECO: cells moved, added, removed; nets rerouted | the release's bounds | n/a | 0, 52, 4; 148 (bounds 0, 78, -; 234) | 0, 1,650, 0; 636 (bounds 0, 1,800, -; 1,125) | 0, 0, 0; 134 (bounds 0, 0, 0; 387) | n/a (laid out anew) | met |
+| Masks changed against the previous release | metal and vias only (1.3) | n/a | n/a | n/a | Via1 to Metal5 | all (laid out anew) | met |
+| Spare cells: area, reach | 1% to 3%, 200 um | n/a | n/a | 2.77%, 194.6 um | 53 of 1,800 used | 2.95%, 198.1 um | met |
+| Current density, supply grid, fast corner | kit's DC limits | n/a | n/a | 15.4% of the limit at worst (Metal1) | 15.4% (Metal1) | 21.7% (Metal1) | met |
+| Static drop in scan shift, 25 MHz | the block's 1% | n/a | n/a | 0.048% slow, 0.049% fast | 0.048% slow, 0.049% fast | 0.047% slow, 0.047% fast | met |
+| Slack with fill coupling | >= 0 | n/a | n/a | +0.730 ns setup, +0.070 ns hold | +0.732 ns setup, +0.070 ns hold | +0.169 ns setup, +0.082 ns hold | met |
 
 Power at the three loads comes from `make power-loads` (release 1.0) and its runs on each later
 release's layout (`make eco-power-loads`, `spare-power-loads`, `eco13-power-loads`), with activity
@@ -137,6 +160,20 @@ configurations add a `[frozen]` table with the previous release's layout as the 
 stage's goals. Release 1.2 adds the spare-cell check and the three hand-off analyses, and release
 1.3 the XOR of its GDS with release 1.2's, each with a target that is seen to fail on a planted
 fault. Nothing stands in `signoff/pending`.
+
+Release 2.0 is commit f2ddcd5 and is not yet signed off as a release. In its release run
+(`release-2.0`, a clean clone of f2ddcd5 beside the locked limits) the sign-off command gave SIGNOFF
+PASS with `--release` for all five releases, 2.0 and 1.0 to 1.3, with the lock check passing for
+releases 1.0 and 2.0, and releases 1.0 to 1.3 rebuilt byte for byte. The run's later steps, the
+project's own checks on the five layouts, had not ended when the session closed, so `make signoff`
+has not passed as a whole. The project's checks on release 2.0 passed on the same layout, byte for
+byte, in the working build: equivalence with release 1.3's patched RTL, four-state, scan shift,
+floorplan and scan (71 of 71), clocks (34 of 34), spare clusters, power at three loads, shift power,
+fill coupling and current density (`runs/grade_130.rst`). No whole run with the kit's extra DRC
+rules has finished on the final layout: the one started on it was stopped after LVS to keep memory
+for the release run, and every check that it reached passed. The grade's row of
+`runs/signoff.csv` comes from run `g130_record` on the layout before the last two fixes, and the
+release run's `record` check found the final layout within 2% of it.
 
 The bench of the sign-off command takes twelve runs from the design file, and release 1.0 has
 eleven. The design file of release 1.1 adds `saturation`, and its other three runs (`unsaturated`,
@@ -167,11 +204,22 @@ Not run or not judged: glitch power, the fill's coupling in the shift mode and a
 corner, and RMS or peak current limits.
 Shift power and drop come from the project's own analysis, since the sign-off command's power
 workload is a run of the design's bench, which has no shift run and no room for one. The flow's own
-extraction, from which the timing views are written, takes its wire resistance from the platform's
-estimates rather than the kit's; on release 1.1 that read the worst hold 22 ps better than sign-off's
-extraction, and the effect on the views' port arcs was not measured (`runs/fill_coupling.rst`). The
-project's chain-end check knows a synchronizer's first stage by its name, so it cannot see a spare
-flop used as one; sign-off's crossings check found such a chain end in release 1.3's second layout.
+extraction, on which releases 1.0 to 1.3 were closed, takes its wire resistance from the platform
+rather than the kit; on release 1.1 that read the worst hold 22 ps better than sign-off's extraction
+(`runs/fill_coupling.rst`). The timing views written from it had arcs up to 0.41 ns away from the
+kit's extraction, so the views of all four releases are now written from the kit's extraction
+(`runs/views.rst`), and a chip that took the earlier files must take them again. The chain-end check
+now also finds a synchronizer's first stage from the netlist, and a planted chain that ends on a
+spare flop used as one fails it. Its rule that a first stage drives only its second stage still
+knows first stages by name: in release 1.3 the spare first stage `spare_c37_flop_1` also drives the
+scan input of `u_regs.events[8]`, which scan_en at 0 deselects in functional mode and sign-off's
+crossings check passes, but which that rule does not see. The grade's layer values were fitted and
+checked on release 1.3's layout alone, and on global routes they read setup 0.19 ns further from the
+kit's extraction than the platform's values (`runs/layer_rc.rst`). Fill takes 0.16 ns of the grade's
+setup slack, against 0.08 ns in release 1.3, and leaves +0.169 ns (`runs/grade_130.rst`). The spare
+stage does not check that each tie net's wires are joined: in two of the grade's layouts sign-off's
+extraction left one tie net in two pieces, though LVS found it connected, and the final plan moves
+the clusters off that site.
 A `proc_rst_n` up to three `proc_clk` cycles after a tile's last beat may set TILE_LOST although
 every beat was taken, and one four or five cycles after it neither event (release 1.0 behaviour,
 seen in `drain_busy_resets`, now in the interface). The block is one level, so its own timing is
@@ -196,20 +244,23 @@ um.
 models of the functional mode at the slow, typical and fast corners and of the shift mode at slow
 and fast, and both SDCs, written from the routed layout as plain SDC. `views_1v1/` keeps those of
 release 1.1, written by `make eco-views` from the ECO's layout, `views_1v2/` those of release 1.2,
-written by `make spare-views`, and `views_1v3/` those of release 1.3, written by `make eco13-views`.
-Sign-off holds each equal to the view just built. The filled GDS, the netlist and the SPEF are
-built only; the release record lists their SHA-256 sums. `doc/integration.rst` says how to use them.
+written by `make spare-views`, `views_1v3/` those of release 1.3, written by `make eco13-views`, and
+`views_2v0/` those of release 2.0, written by `make g130-views`. The timing models, the SDCs and the
+SPEFs are written from the kit's extraction of each routed layout, one SPEF a corner. Sign-off holds
+each text view equal to the view just built. The filled GDS, the netlist and the SPEFs are built
+only; the release record lists their SHA-256 sums. `doc/integration.rst` says how to use them.
 
 ## Building and testing
 
 The test command is `make ci`. It runs the testbench with coverage and mutants under the sign-off
 command, the flow through placement with the floorplan and scan check, equivalence of the placed
 netlist with the RTL, the early sign-off run, the scan shift and four-state checks with their
-failing cases, and the model's unit tests, and ends with a line `N passed, M failed`.
+failing cases, the model's unit tests, and the 130 MHz grade's synthesis and placement with its
+early sign-off run, and ends with a line `N passed, M failed`.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the checks above, about 5 minutes |
+| `make ci` | the checks above, about 8 minutes |
 | `make fill` | synthesis, floorplan, grid, scan, placement, clock trees, routing, the post-route ECO stage, GDS and fill in `build/flow/` |
 | `make views` | hand-off views and their checks |
 | `make eco-layout`, `make eco-fill` | release 1.1: the patched copy, its synthesis, the ECO on release 1.0's database, GDS and fill in `build/eco/` |
@@ -218,9 +269,19 @@ failing cases, and the model's unit tests, and ends with a line `N passed, M fai
 | `make spare-check` | the mix and reach of the spare clusters on the layout |
 | `make spare-current-density`, `make spare-shift-power`, `make spare-fill-coupling` | the hand-off analyses on release 1.2's layout |
 | `make eco13-estimate`, `make eco13-fill`, `make eco13-masks`, `make eco13-views` | release 1.3: the patched copy, its mapping onto spares, the metal-only layout, GDS, fill, mask XOR and views in `build/eco13/` |
+| `make g130-fill`, `make g130-views` | release 2.0: synthesis at 7.692 ns, layout, spare clusters, GDS, fill and views in `build/g130/` |
+| `make g130-check-clocks`, `make g130-power-loads` and the other `g130-*` checks | the project's checks on release 2.0's layout (`flow/grade_130_checks.mk`) |
 | `make signoff` | rebuilds every release through the filled GDS, runs the sign-off command with `--release` on each and the project's own checks |
 | `make worst-paths` | the worst setup and hold paths of the signed-off layout |
 | `make model` | the write-queue study and the two Murphi models (needs the `rumur` package) |
+
+`make signoff` runs the sign-off runs of the five releases side by side once their layouts are
+built. One run of this size peaks near 11 GB, so the runs take as many slots as the machine's memory
+holds (`SIGNOFF_RUN_GB`, four in 48 GB), and each further run starts when one ends. With four runs
+side by side, 4.6 GB of 48 GB stayed free at their peak (run `release-1.3c`). A sign-off run beside
+them, or a whole run with the kit's extra DRC rules, needs a slot of its own: set `SIGNOFF_SLOTS`
+one lower. The layouts, views and project checks use up to eight cores, and the build folder takes
+about 20 GB.
 
 The project needs the sign-off command `signoff`, the synthesis, place-and-route, simulation and
 equivalence tools listed with their versions in `tools/README.rst`, OpenROAD, Yosys, Verilator,
@@ -234,10 +295,10 @@ the checks use.
 | `rtl/` | the Verilog, one module per file; `gmp_sine_rom.v` and `gmp_twiddle_rom.v` come from `model/gen_tables.py` |
 | `model/` | the bit-exact reference model, its unit tests, the write-queue study and the Murphi models |
 | `tb/`, `tests/` | the testbench, its cases from `tests/gen_cases.py`, and the own checks (four-state, scan, clocks, power, paths, shift power, fill coupling, current density) |
-| `constraints/` | functional and shift-mode SDC for the flow |
+| `constraints/` | functional and shift-mode SDC for the flow, and the 130 MHz grade's functional SDC |
 | `flow/` | the layout flow: setup, floorplan, grid, placement and scan, clock trees, routing, ECO, views, GDS and fill |
 | `eco/` | the patches of the later releases and the rules that apply them and lay them out |
-| `views/`, `views_1v1/` to `views_1v3/` | the text views for the chip of releases 1.0 to 1.3, generated by `make views`, `make eco-views`, `make spare-views` and `make eco13-views` |
+| `views/`, `views_1v1/` to `views_1v3/`, `views_2v0/` | the text views for the chip of releases 1.0 to 1.3 and 2.0, generated by `make views`, `make eco-views`, `make spare-views`, `make eco13-views` and `make g130-views` |
 | `tools/` | synthesis, equivalence and simulator rules, and the tools' notes |
 | `signoff/` | the sign-off configurations, the specification's limits and the feed points |
 | `scripts/` | the floorplan, unit placement, clock, power, path, feed-point, spare-cell, current-density and ECO netlist scripts |
