@@ -194,6 +194,197 @@ Synthesis at 7.692 ns mapped the logic classes for the shorter period, with 37,8
 same period. The RMW sum, which synthesis at 8.695 ns had left as a ripple of ``a21o`` cells, came
 out with 24 levels.
 
+The same script was run again on the final layout (run ``classes-final``), on the database and the
+slow and fast SPEFs of the whole run ``g130_full`` (third start, below), with the Liberty files that
+sign-off used there, at 7.692 ns: setup at the slow corner and hold at the fast one, each in about
+a minute with 4 threads. The table sets each class beside release 1.3's layout at the same period
+(``grade_130_start.rst``). No class fails, and 19,607 setup and 19,576 hold endpoints were timed.
+
+.. list-table:: Path classes at 7.692 ns: release 1.3's layout and the grade's final layout (ns)
+   :header-rows: 1
+   :widths: 22 10 10 12 10 10 10
+
+   * - Class
+     - Setup, release 1.3
+     - Setup, final
+     - Levels, final (logic + buffers)
+     - Endpoints, final
+     - Hold, release 1.3
+     - Hold, final
+   * - map SRAM read
+     - -0.135
+     - +0.383
+     - 0 + 0
+     - 255
+     - +0.114
+     - +0.119
+   * - dwell SRAM read
+     - -0.019
+     - +0.427
+     - 0 + 1
+     - 384
+     - +0.134
+     - +0.112
+   * - read capture clock gates
+     - +4.378
+     - +4.777
+     - 0 + 1
+     - 40
+     - +0.318
+     - +0.275
+   * - SRAM clock gates
+     - +2.216
+     - +2.624
+     - 3 + 4
+     - 12
+     - +0.191
+     - +0.131
+   * - map RMW registers
+     - -0.078
+     - +0.744
+     - 28 + 0
+     - 1,668
+     - +0.112
+     - +0.107
+   * - map SRAM read port
+     - +2.083
+     - +2.230
+     - 5 + 3
+     - 40
+     - +0.177
+     - +0.168
+   * - map SRAM write port
+     - +5.248
+     - +4.903
+     - 2 + 5
+     - 168
+     - +0.154
+     - +0.202
+   * - dwell SRAM ports
+     - +4.845
+     - +5.080
+     - 0 + 2
+     - 240
+     - +0.186
+     - +0.190
+   * - FFT
+     - +0.100
+     - +0.803
+     - 32 + 0
+     - 1,336
+     - +0.093
+     - +0.119
+   * - divider
+     - +0.409
+     - +0.770
+     - 31 + 0
+     - 1,741
+     - +0.114
+     - +0.103
+   * - angle
+     - +0.206
+     - +0.456
+     - 37 + 1
+     - 189
+     - +0.114
+     - +0.126
+   * - scatter swizzle
+     - +0.169
+     - +0.535
+     - 31 + 1
+     - 814
+     - +0.106
+     - +0.107
+   * - scatter coordinates
+     - +0.099
+     - +0.448
+     - 28 + 1
+     - 1,217
+     - +0.109
+     - +0.109
+   * - derotation
+     - +0.086
+     - +0.461
+     - 24 + 4
+     - 489
+     - +0.113
+     - +0.108
+   * - monopulse
+     - +0.287
+     - +0.557
+     - 33 + 1
+     - 529
+     - +0.110
+     - +0.121
+   * - clutter lock
+     - +0.063
+     - +0.767
+     - 35 + 0
+     - 811
+     - +0.126
+     - +0.125
+   * - dwell buffer logic
+     - +0.955
+     - +2.055
+     - 8 + 7
+     - 2,478
+     - +0.102
+     - +0.091
+   * - tile drain
+     - +1.551
+     - +1.643
+     - 24 + 0
+     - 1,063
+     - +0.097
+     - +0.126
+   * - ports in
+     - +0.309
+     - +0.824
+     - 8 + 1
+     - 559
+     - +0.071
+     - +0.082
+   * - ports out
+     - +2.002
+     - +2.031
+     - 0 + 3
+     - 174
+     - +0.162
+     - +0.136
+   * - crossings and bounds
+     - +1.730
+     - +1.543
+     - 0 + 1
+     - 228
+     - none
+     - none
+   * - resets
+     - +3.581
+     - +3.740
+     - 1 + 16
+     - 1,677
+     - +0.153
+     - +0.089
+   * - other
+     - +0.568
+     - +1.030
+     - 31 + 1
+     - 3,692
+     - +0.103
+     - +0.101
+
+The worst setup path is still the map read, now in bank 2 (``A_DOUT[28]`` to ``read_data_q[28]``,
++0.383 ns, the slack that sign-off reports for the design). Against release 1.3's worst read it
+gains 0.518 ns: the capture's clock arrives 0.135 ns after the macro's under the 5% derates where it
+came 0.191 ns before it, the capture flop sits at the pin with no cell between (0.187 ns of buffers
+before), and the setup check is 0.033 ns smaller. The logic classes keep 0.45 to 0.80 ns, and the
+tile drain's worst path now runs through 24 logic levels from ``tile_count[0]`` to
+``slot_ready[1]``, with +1.643 ns. Hold is at least +0.082 ns in the functional mode, on
+``ahb_hwdata[29]`` into ``u_regs.origin_y[13]``. Sign-off's +0.076 ns (run ``release-2.0``) is a
+shift-mode path (``scan_in[2]`` into ``u_regs.dwell_count[6]``), which this script, reading the
+functional constraints alone, does not time. The crossings and bounds class has no hold check, as
+the constraints cut hold between the two clocks.
+
 Spare clusters
 --------------
 
@@ -284,18 +475,56 @@ run could go on. By then these checks had passed::
    PASS  grid         7 of 7 items passed, 1930 s
    PASS  lvs          11 of 11 items passed, 3171 s
 
-with design, size, structure, placement and corners too. DRC with the extra rules, IR, power,
-gatesim, mutants, coverage, RTL, the goals and ``record`` were not reached, so the committed row of
-``signoff.csv`` for the grade is still that of run ``g130_record`` on the layout of 62c6e95. Run
-``g130_bench`` (``--only design,bench,coverage``) then ran every run of the design file and of the
-extra bench at 7.692 ns with the grade's bench patch. All passed, ``drain_busy_resets`` among them,
-and coverage was 99.8% of lines and 98.6% of branches.
+with design, size, structure, placement and corners too. Run ``g130_bench`` (``--only
+design,bench,coverage``) then ran every run of the design file and of the extra bench at 7.692 ns
+with the grade's bench patch. All passed, ``drain_busy_resets`` among them, and coverage was 99.8%
+of lines and 98.6% of branches.
+
+The third start, in the next session, ran beside the release run ``release-2.0b`` and was stopped
+by a memory guard (a loop that stops the whole run when the machine has under 1.5 GB available)
+after 54 minutes, with every check up to ``sdc`` passed and DRC under way. The fourth start
+(``g130_full``, commit a583dda, the layout of f2ddcd5 byte for byte, ``--record`` and the kit's
+extra DRC rules, ``-j 4``) began once two of that run's five sign-off runs were left, and passed in
+108 minutes::
+
+   PASS  rebuilt      8 of 8 items passed, 4 s
+   PASS  lock         3 of 3 items passed, 4 s
+   PASS  frozen       4 of 4 items passed, 540 s
+   PASS  parasitics   3 of 3 items passed, 890 s
+   PASS  slack        36 of 36 items passed, 893 s
+   PASS  rtl          7 of 7 items passed, 1571 s
+           note: not a full proof: 486 of 26943 compare points rest on 20000 random cycles ...
+   PASS  clocks       16 of 16 items passed, 1627 s
+   PASS  lvs          11 of 11 items passed, 1673 s
+   PASS  bench        16 of 16 items passed, 1897 s
+   PASS  power        4 of 4 items passed, 2088 s
+   PASS  coverage     3 of 3 items passed, 3762 s
+   PASS  ir           2 of 2 items passed, 5328 s
+   PASS  gatesim      24 of 24 items passed, 5999 s
+   PASS  mutants      2 of 2 items passed, 6374 s
+   PASS  drc          3 of 3 items passed, 6468 s
+   PASS  goals        5 of 5 items passed, 0 s
+   N/A   record       16 figures were written to runs/signoff.csv, not compared
+   figures: ... power_mw=81.635 period_ns=7.692 setup_slack_ns=0.38283 hold_slack_ns=0.075904 ...
+   SIGNOFF PASS seaboard_gmp_130: 31 passed; not applicable: levels, faults, record
+
+with design, size, structure, crossings, equiv, antenna, grid, placement, electrical, corners,
+routing, constrained, exceptions, sdc and macros passed too. DRC ran the kit's 590 main rules and
+its 272 extra rules, 862 in all, with no marker; the density deck is not part of the block's
+sign-off, as for the other releases. With the extra bench, the mutant draw caught 29 of 30 and 19
+of 20 (96.7% and 90.0% by the design file's runs alone). The two survivors are release 1.3's,
+``drain_last`` never reset and ``upd_valid[2]`` stuck at 1 into ``read_issue``, both explained in the
+testbench's notes, and the third survivor of the release run, the inverted ``data_index ==
+REG_COMMAND`` in ``command_phase``, is caught by the extra bench's COMMIT sweep
+(``eco_saturation.rst``). The run wrote the grade's 16 figures to ``runs/signoff.csv`` in place of
+those of ``g130_record``: setup +0.383 ns, hold +0.076 ns, 81.635 mW and 970,715 um2 of cells, the
+figures of the release run on the same files.
 
 What was not run
 ----------------
 
-The class table was not repeated on ``g130_try4`` or the final layout. The kit's extra DRC rules
-have not been run on the final layout, and no whole run of it has finished. The early sign-off runs and the slack checks of
-``g130_try1`` to ``g130_try4`` judged only frozen pins, electrical rules and slack; the whole run of
-the grade is ``g130_full`` (``release.rst``). No pipeline stage was added, so the dwell and drain
-cycle counts are release 1.3's.
+The class table was not repeated on ``g130_try4``; it was on the final layout (run
+``classes-final``, above). The early sign-off runs and the slack checks of ``g130_try1`` to
+``g130_try4`` judged only frozen pins, electrical rules and slack; the whole run of the grade is
+``g130_full``, fourth start. No pipeline stage was added, so the dwell and drain cycle counts are
+release 1.3's.

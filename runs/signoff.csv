@@ -17,20 +17,20 @@ seaboard_gmp,timed_endpoints,37461
 seaboard_gmp,wire_length_um,2.6772e+06
 seaboard_gmp_130,bench_drain_cycles,2102
 seaboard_gmp_130,bench_dwell_cycles,2048
-seaboard_gmp_130,cell_area_um2,969127
+seaboard_gmp_130,cell_area_um2,970715
 seaboard_gmp_130,core_area_um2,3.85728e+06
 seaboard_gmp_130,die_area_um2,3.9966e+06
 seaboard_gmp_130,die_aspect,3.00682
 seaboard_gmp_130,excepted_endpoints,458
 seaboard_gmp_130,exceptions,10
-seaboard_gmp_130,hold_slack_ns,0.07408
+seaboard_gmp_130,hold_slack_ns,0.075904
 seaboard_gmp_130,max_delays_ns,25.384
 seaboard_gmp_130,period_ns,7.692
-seaboard_gmp_130,power_mw,81.1881
-seaboard_gmp_130,setup_slack_ns,0.383118
+seaboard_gmp_130,power_mw,81.6353
+seaboard_gmp_130,setup_slack_ns,0.38283
 seaboard_gmp_130,synth_cells,37855
 seaboard_gmp_130,timed_endpoints,37527
-seaboard_gmp_130,wire_length_um,2.76182e+06
+seaboard_gmp_130,wire_length_um,2.76208e+06
 seaboard_gmp_eco,bench_drain_cycles,2102
 seaboard_gmp_eco,bench_dwell_cycles,2048
 seaboard_gmp_eco,cell_area_um2,927403
