@@ -433,3 +433,39 @@ folder.
      - 0
      - 0
      - SIGNOFF PASS for all five; 1.0 to 1.3 rebuilt byte for byte; the project's checks after the sign-off runs did not finish (``release.rst``)
+   * - ``classes-final``
+     - a583dda
+     - path classes of release 2.0's final layout at 7.692 ns, sign-off's parasitics
+     - +0.383
+     - 0
+     - +0.082 (functional mode)
+     - 0
+     - n/a
+     - no class fails; the map read binds at +0.383 ns, 0.518 ns better than on release 1.3's layout (``grade_130.rst``)
+   * - ``g130_full`` (third)
+     - a583dda
+     - release 2.0 as a whole with ``--record``, stopped by the memory guard in DRC beside ``release-2.0b``
+     - +0.383
+     - 0
+     - +0.076
+     - 0
+     - not reached
+     - every check up to ``sdc`` passes (``grade_130.rst``)
+   * - ``g130_full`` (fourth)
+     - a583dda
+     - release 2.0 as a whole with ``--record`` and the kit's extra DRC rules
+     - +0.383
+     - 0
+     - +0.076
+     - 0
+     - 0 (862 rules)
+     - SIGNOFF PASS, 31 passed; mutants 29 of 30 and 19 of 20; 16 figures written to ``signoff.csv`` (``grade_130.rst``)
+   * - ``release-2.0b``
+     - a583dda
+     - ``make signoff``: sign-off ``--release`` of releases 1.0 to 1.3 and 2.0 and the project's checks, clean checkout beside the locked limits
+     - +0.383
+     - 0
+     - +0.076
+     - 0
+     - 0
+     - 88 of 88 steps passed in 3 h 50 min; SIGNOFF PASS for all five; the five layouts byte for byte those of ``release-2.0`` (``release.rst``)

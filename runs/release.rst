@@ -493,11 +493,61 @@ figures with the grade's row of ``signoff.csv``, which run ``g130_record`` wrote
 
 The step of the sign-off runs passed in 112 minutes. The run then
 went on to the project's own checks (``worst-paths`` first), and the session ended before they did,
-so ``make signoff`` has not passed as a whole for release 2.0. On the same layouts byte for byte
-the project's checks of releases 1.0 to 1.3 passed in run ``release-1.3c``, and those of release
-2.0 in the working build (``grade_130.rst``). The floorplan and scan check and the views have
-changed since ``release-1.3c``; the new floorplan check passed on the four layouts (71 of 71 each)
-and the new views' checks passed, each run by hand on the working build.
+so ``make signoff`` did not pass as a whole in ``release-2.0``.
+
+The release run was made again in the next session (run ``release-2.0b``): ``make signoff
+SIGNOFF_SLOTS=3 SIGNOFF_SIDE_CORES=4`` in a clean clone of a583dda, which has the files of f2ddcd5
+and later records only, beside the locked limits, with an empty build folder and an empty
+``HOME``. It passed every one of its 88 steps in 3 hours 50 minutes (13,804 s), exit status 0:
+
+.. code-block:: text
+
+   == signoff-runs passed, 5998 s
+   ...
+   == g130-worst-paths passed, 663 s
+   == g130-worst-paths-bad passed, 32 s
+   88 passed, 0 failed
+
+The layouts of the five releases took 30 minutes, the five sign-off runs 100 minutes in three
+slots (each gave SIGNOFF PASS with ``--release``, as in ``release-2.0``, with the lock check passing
+for releases 1.0 and 2.0 and ``record`` 18 of 18 for both), and the project's checks 100 minutes.
+The DEF, netlist and filled GDS of each of the five releases are byte for byte those of
+``release-2.0``. The grade's whole run ``g130_full`` ran beside it (``grade_130.rst``); a memory
+guard stopped its first start there at 1.3 GB available, and the second start waited until two
+sign-off runs were left. Release 2.0's project checks in this run:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Result
+   * - ``g130-spare-check``, ``g130-spare-check-bad``
+     - 81 clusters, all complete, 2.95% of the logic area; the planted case fails
+   * - ``g130-equivalence``
+     - EQUIVALENT to release 1.3's patched RTL, with ``scan_en`` held at 0
+   * - ``g130-fourstate``, ``g130-fourstate-netlist``
+     - passed
+   * - ``g130-scan-sim``, ``g130-scan-sim-bad``
+     - 8 chains of 1,013 to 1,024 flops shift through; a chain cut at flop 500 fails
+   * - ``g130-check-floorplan``
+     - 71 of 71
+   * - ``g130-check-clocks``, ``g130-check-clocks-bad``
+     - 34 of 34, 4.8% of flops ungated; tight bounds fail all 34
+   * - ``g130-power-loads``, ``g130-power-loads-bad``
+     - slow corner: full load 74.55 mW, partial 38.7%, idle 6.2%; the planted case fails
+   * - ``g130-shift-power``, ``g130-shift-power-bad``
+     - 26.79 mW at slow; drop 0.047% at both corners; tight bounds fail
+   * - ``g130-fill-coupling``, ``g130-fill-coupling-bad``
+     - setup +0.169 ns, hold +0.082 ns with the fill; the planted bound fails
+   * - ``g130-current-ir``, ``g130-current-density``, ``g130-current-wires``, ``g130-current-density-bad``
+     - 21.65% of the kit's DC limit at worst (Metal1 pin of a clock buffer); the planted case fails
+   * - ``g130-worst-paths``, ``g130-worst-paths-bad``
+     - excerpt written; the placed netlist without parasitics is refused
+
+The checks of releases 1.0 to 1.3 passed as in ``release-1.3c``, on the floorplan check and views of
+this commit: equivalence, four-state, scan shift, floorplan and scan, clocks, power at three loads,
+the extra bench, the internal checks and their planted fault, release 1.3's mask comparison with its
+planted case, and release 1.2's and 1.3's spare, shift-power, fill and current-density checks.
 
 The hand-off views of release 2.0 are in ``views_2v0/``, held by ``[[rebuilt]]``. The built-only
 views of the clean clone have these digests:

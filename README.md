@@ -32,7 +32,7 @@ a strip beside its macro, and the east end of the band holds only bank 3's strip
 | 1.1 | 7162dcb | EVENTS[8] MAP_SATURATED, as an ECO on the database of release 1.0 | SIGNOFF PASS in the release run and in run `eco_full` |
 | 1.2 | c0f4f4c | 75 clusters of spare cells in the database of release 1.1, and the hand-off analyses | SIGNOFF PASS in the release run; run `spare_full` passed every check but `record` |
 | 1.3 | 0be3c5f | STATUS[3] DRAIN_BUSY, as a metal-only ECO on the spare cells of release 1.2 | SIGNOFF PASS in the release run and in run `eco13_full2` |
-| 2.0 | f2ddcd5 | the 130 MHz grade of release 1.3, laid out again in the same outline and pins | SIGNOFF PASS with `--release` in the release run `release-2.0`; the run's own checks and the whole run did not finish |
+| 2.0 | f2ddcd5 | the 130 MHz grade of release 1.3, laid out again in the same outline and pins | SIGNOFF PASS in the release run `release-2.0b` and in the whole run `g130_full` |
 
 Release 1.0 is signed off. `make signoff` in a clean clone of 10b8c17, with an empty build folder,
 rebuilt the layout to the filled GDS, wrote and checked the views, and ran the sign-off command with
@@ -109,8 +109,8 @@ The interface gives each new bit with the release that has it.
 Figures for release 1.0 are from the sign-off run `closure3` (commit 10b8c17), for release 1.1 from
 `eco_full` (commit 2ff45b5, the layout of 7162dcb), for release 1.2 from `spare_full` (the layout
 of 4ab45f2 and c0f4f4c), for release 1.3 from `eco13_record` and `eco13_full2` (the layout of 8c26dd1 and 0be3c5f),
-and for release 2.0 from its sign-off run in `release-2.0` and the project's checks of
-`runs/grade_130.rst` (commit f2ddcd5), unless the row says otherwise (slow corner 1.08 V 125 C,
+and for release 2.0 from its whole run `g130_full` and its release run `release-2.0b` (commit
+a583dda, whose files are those of f2ddcd5 with later records), unless the row says otherwise (slow corner 1.08 V 125 C,
 hold also at the fast corner 1.32 V -40 C).
 
 | Target | Limit | Release 1.0 | Release 1.1 | Release 1.2 | Release 1.3 | Release 2.0 | Status |
@@ -123,7 +123,7 @@ hold also at the fast corner 1.32 V -40 C).
 | Partial-load power against full load, slow corner | 55% | 38.4% | 38.4% | 38.4% | 38.5% | 38.7% | met |
 | Dwell interval, back to back (`dwell_cycles`) | 2,048 cycles | 2,048 | 2,048 | 2,048 | 2,048 | 2,048 | met |
 | Last sample to first drain beat (`drain_cycles`) | 2,150 cycles | 2,102 | 2,102 | 2,102 | 2,102 | 2,102 | met |
-| DRC (main and extra rules) and LVS, on the filled GDS | no marker | 0 markers, LVS clean | 0 markers, LVS clean | 0 markers, LVS clean | 0 markers, LVS clean (`eco13_full2`) | 0 markers (main rules only), LVS clean | met; the extra rules not yet run on 2.0 |
+| DRC (main and extra rules) and LVS, on the filled GDS | no marker | 0 markers, LVS clean | 0 markers, LVS clean | 0 markers, LVS clean | 0 markers, LVS clean (`eco13_full2`) | 0 markers, LVS clean (`g130_full`) | met |
 | Line and branch coverage | 90% | 99.8%, 98.5% | 99.8%, 98.5% | 99.8%, 98.5% | 99.8%, 98.6% | 99.8%, 98.5% | met |
 | Mutants caught, by the design file's runs | 85% and 70% | 93.3%, 95.0% | 93.3%, 85.0% | 96.7%, 90.0% | changed code: 27 to 29 of 30, 17 to 20 of 20 | 96.7%, 90.0% | met |
 | Die area and aspect | 3,996,600 um2, 2.95 to 3.05 | 3,996,597 um2, 3.007 | the same outline | the same outline | the same outline | the same outline | met |
@@ -161,19 +161,18 @@ stage's goals. Release 1.2 adds the spare-cell check and the three hand-off anal
 1.3 the XOR of its GDS with release 1.2's, each with a target that is seen to fail on a planted
 fault. Nothing stands in `signoff/pending`.
 
-Release 2.0 is commit f2ddcd5 and is not yet signed off as a release. In its release run
-(`release-2.0`, a clean clone of f2ddcd5 beside the locked limits) the sign-off command gave SIGNOFF
-PASS with `--release` for all five releases, 2.0 and 1.0 to 1.3, with the lock check passing for
-releases 1.0 and 2.0, and releases 1.0 to 1.3 rebuilt byte for byte. The run's later steps, the
-project's own checks on the five layouts, had not ended when the session closed, so `make signoff`
-has not passed as a whole. The project's checks on release 2.0 passed on the same layout, byte for
-byte, in the working build: equivalence with release 1.3's patched RTL, four-state, scan shift,
-floorplan and scan (71 of 71), clocks (34 of 34), spare clusters, power at three loads, shift power,
-fill coupling and current density (`runs/grade_130.rst`). No whole run with the kit's extra DRC
-rules has finished on the final layout: the one started on it was stopped after LVS to keep memory
-for the release run, and every check that it reached passed. The grade's row of
-`runs/signoff.csv` comes from run `g130_record` on the layout before the last two fixes, and the
-release run's `record` check found the final layout within 2% of it.
+Release 2.0 is commit f2ddcd5 and is signed off. `make signoff` in a clean clone of a583dda (the
+files of f2ddcd5 with later records only), beside the locked limits, with an empty build folder and
+an empty `HOME`, passed all 88 steps in 3 hours 50 minutes (run `release-2.0b`, `runs/release.rst`).
+It rebuilt the five layouts, releases 1.0 to 1.3 byte for byte, and the sign-off command gave SIGNOFF
+PASS with `--release` for 2.0 and for 1.0 to 1.3, with the lock check passing for releases 1.0 and
+2.0. The project's checks passed on every layout; for release 2.0 they are equivalence with release
+1.3's patched RTL, four-state, scan shift, floorplan and scan (71 of 71), clocks (34 of 34), spare
+clusters, power at three loads, shift power, fill coupling, current density and the worst-path
+excerpt, each with its planted case. The whole run `g130_full`, with `--record` and the kit's extra
+DRC rules (862 rules, no marker), gave SIGNOFF PASS too and wrote the grade's row of
+`runs/signoff.csv` (`runs/grade_130.rst`). The release run followed an earlier one, `release-2.0`,
+whose sign-off runs passed and whose project checks the end of a session cut off.
 
 The bench of the sign-off command takes twelve runs from the design file, and release 1.0 has
 eleven. The design file of release 1.1 adds `saturation`, and its other three runs (`unsaturated`,
@@ -219,7 +218,8 @@ kit's extraction than the platform's values (`runs/layer_rc.rst`). Fill takes 0.
 setup slack, against 0.08 ns in release 1.3, and leaves +0.169 ns (`runs/grade_130.rst`). The spare
 stage does not check that each tie net's wires are joined: in two of the grade's layouts sign-off's
 extraction left one tie net in two pieces, though LVS found it connected, and the final plan moves
-the clusters off that site.
+the clusters off that site. Sign-off's parasitics check is what finds such a net, and it passes on
+all five releases.
 A `proc_rst_n` up to three `proc_clk` cycles after a tile's last beat may set TILE_LOST although
 every beat was taken, and one four or five cycles after it neither event (release 1.0 behaviour,
 seen in `drain_busy_resets`, now in the interface). The block is one level, so its own timing is
@@ -280,7 +280,9 @@ built. One run of this size peaks near 11 GB, so the runs take as many slots as 
 holds (`SIGNOFF_RUN_GB`, four in 48 GB), and each further run starts when one ends. With four runs
 side by side, 4.6 GB of 48 GB stayed free at their peak (run `release-1.3c`). A sign-off run beside
 them, or a whole run with the kit's extra DRC rules, needs a slot of its own: set `SIGNOFF_SLOTS`
-one lower. The layouts, views and project checks use up to eight cores, and the build folder takes
+one lower. With three slots and the grade's whole run beside them, the memory available fell to
+1.3 GB during the whole run's extra DRC rules (run `release-2.0b`), so such a run is best started
+once two of the release runs are left. The layouts, views and project checks use up to eight cores, and the build folder takes
 about 20 GB.
 
 The project needs the sign-off command `signoff`, the synthesis, place-and-route, simulation and
