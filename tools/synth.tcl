@@ -51,7 +51,13 @@ set_input_delay -clock proc_clk 3.1 [get_ports proc_rst_n]
 # crossing limit, so the crossings take the longer bound of that port here.
 set_max_delay -ignore_clock_latency $::env(SYNTH_HRESETN_BOUND) -from [get_clocks hclk] -to [get_clocks proc_clk]
 
-synthesize -stages $work/hints
+# A power weight prices switching and leakage against area, and lets
+# synthesis put more registers behind one gate, with a tree for layout to build
+set synthesis_options {}
+if {[info exists ::env(SYNTH_POWER_WEIGHT)] && $::env(SYNTH_POWER_WEIGHT) ne ""} {
+    lappend synthesis_options -power $::env(SYNTH_POWER_WEIGHT)
+}
+synthesize -stages $work/hints {*}$synthesis_options
 write_hints $work/hints
 
 # Reports

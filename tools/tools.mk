@@ -11,6 +11,8 @@ SYNTH_HRESETN_BOUND ?= 18.695
 PNR := laypnr -no_splash -exit
 
 SYNTH_THREADS := 4
+# Weight of power against area in synthesis, empty for none
+SYNTH_POWER_WEIGHT ?=
 EQCHECK_THREADS := 4
 EQCHECK_WALL_S := 1200
 
@@ -28,7 +30,14 @@ define content_stamp
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
-$(FLOW_DIR)/stamps/synth.sha: $(RTL_FILES) $(SYNTH_SDC) tools/synth.tcl tools/synth_finish.py FORCE
+# Settings that reach synthesis by the environment, kept in a file so that
+# the stamp sees a change of value
+$(FLOW_DIR)/stamps/synth.vars: FORCE
+	@mkdir -p $(@D)
+	@echo "SYNTH_POWER_WEIGHT=$(SYNTH_POWER_WEIGHT) SYNTH_HRESETN_BOUND=$(SYNTH_HRESETN_BOUND)" > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(FLOW_DIR)/stamps/synth.sha: $(RTL_FILES) $(SYNTH_SDC) tools/synth.tcl tools/synth_finish.py $(FLOW_DIR)/stamps/synth.vars FORCE
 	$(content_stamp)
 
 $(FLOW_DIR)/stamps/reference.sha: $(RTL_FILES) FORCE
@@ -43,7 +52,7 @@ synth: $(FLOW_DIR)/1_synth.v
 
 $(FLOW_DIR)/1_synth.v: $(FLOW_DIR)/stamps/synth.sha
 	@mkdir -p $(FLOW_DIR)/logs
-	SYNTH_THREADS=$(SYNTH_THREADS) SYNTH_SDC=$(SYNTH_SDC) SYNTH_HRESETN_BOUND=$(SYNTH_HRESETN_BOUND) gatesyn tools/synth.tcl $(FLOW_DIR) $(RTL_FILES) > $(FLOW_DIR)/logs/1_synth.log 2>&1 \
+	SYNTH_THREADS=$(SYNTH_THREADS) SYNTH_POWER_WEIGHT=$(SYNTH_POWER_WEIGHT) SYNTH_SDC=$(SYNTH_SDC) SYNTH_HRESETN_BOUND=$(SYNTH_HRESETN_BOUND) gatesyn tools/synth.tcl $(FLOW_DIR) $(RTL_FILES) > $(FLOW_DIR)/logs/1_synth.log 2>&1 \
 		|| { tail -n 20 $(FLOW_DIR)/logs/1_synth.log; exit 1; }
 	@grep -E "FLOW-040|^worst slack|^total negative" $(FLOW_DIR)/logs/1_synth.log
 	python3 tools/synth_finish.py $(FLOW_DIR)/synth/netlist.v $@ --counts $(FLOW_DIR)/synth/counts.txt
