@@ -142,6 +142,9 @@ check-floorplan-bad:
 # The 130 MHz grade
 -include flow/grade_130.mk
 
+# Release 1.4, the low-power layout at 115 MHz
+-include flow/low_power.mk
+
 .PHONY: model-test
 model-test:
 	python3 -m pytest -q model/test_model.py

@@ -62,13 +62,11 @@ proc sink_arrivals {clock scene} {
 # bound keeps the builder from spending skew on slack, which would move the
 # port registers off the mean arrival that the port budgets count from. The
 # builder spaces the repeaters itself: a fixed spacing of 300 um strung the
-# arms with repeaters and added 0.6 ns of insertion delay.
+# arms with repeaters and added 0.6 ns of insertion delay. The root cell, the
+# buffer sizes and the skew bound are layout settings.
 set clock_ports {proc_clk hclk}
 set clock_fanout 8
 set clock_max_slew 0.15
-set clock_max_skew 0.10
-set clock_root_cell sg13g2_buf_16
-set clock_buffer_cells {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 estimate_parasitics -placement
 clock_tree_synthesis -root_buf $clock_root_cell -buf_list $clock_buffer_cells \
     -sink_clustering_size $clock_fanout -max_slew $clock_max_slew -max_skew $clock_max_skew
@@ -128,6 +126,7 @@ set sram_skew_limit 8
 set sram_delays 0
 set sram_skew_delays 0
 foreach macro [get_cells -filter "ref_name =~ RM_IHPSG13_*" *] {
+    if {$sram_clock_plan eq "early_tap"} break
     set flop_times [lsearch -all -inline -not -exact [lmap pin [macro_flop_pins $macro] { clock_arrival $pin proc_clk slow }] {}]
     if {![llength $flop_times]} continue
     set flop_mean [mean $flop_times]
@@ -158,6 +157,114 @@ if {$sram_clock_plan eq "read_skew"} {
     puts "clock: $sram_skew_delays buffers ahead of SRAM read captures and write launches"
 }
 puts "clock: $sram_delays buffers ahead of SRAM clock pins"
+
+# SRAM clocks tapped early
+# Under the early-tap plan each macro's clock gate moves up its branch of the
+# tree, so that the macro is clocked about sram_early_tap ahead of the flops
+# that launch into it at the slow corner. Its inputs then meet the macro's
+# 0.85 to 1.05 ns of hold with few or no hold cells, and pay for it from
+# their 3 ns or more of setup slack. The read data are launched earlier and
+# reach captures that stay where they are. The gate never moves above another
+# clock gate or a net that already drives the kit's fanout limit.
+proc clock_driver {net} {
+    foreach iterm [$net getITerms] {
+        if {[[$iterm getMTerm] getIoType] eq "OUTPUT"} {
+            return $iterm
+        }
+    }
+    return ""
+}
+
+proc clock_input {inst} {
+    foreach iterm [$inst getITerms] {
+        set mterm [$iterm getMTerm]
+        if {[$mterm getIoType] eq "INPUT" && [$mterm getSigType] eq "CLOCK"} {
+            return $iterm
+        }
+        if {[$mterm getIoType] eq "INPUT" && [$mterm getName] in [list A $::clock_gate_clock_pin]} {
+            set found $iterm
+        }
+    }
+    return $found
+}
+
+proc net_arrival {net scene} {
+    foreach iterm [$net getITerms] {
+        if {[[$iterm getMTerm] getIoType] eq "INPUT"} {
+            return [clock_arrival [get_pins [$iterm getName /]] proc_clk $scene]
+        }
+    }
+    return ""
+}
+
+proc input_count {net} {
+    llength [lsearch -all [lmap iterm [$net getITerms] { [$iterm getMTerm] getIoType }] INPUT]
+}
+
+# Buffers left without loads go, and any buffer above them that this empties
+proc remove_idle_buffers {net} {
+    while {[input_count $net] == 0} {
+        set driver [clock_driver $net]
+        if {$driver eq ""} return
+        set inst [$driver getInst]
+        if {![regexp {_(buf|inv)_[0-9]+$} [[$inst getMaster] getName]]} return
+        set above [[clock_input $inst] getNet]
+        odb::dbInst_destroy $inst
+        odb::dbNet_destroy $net
+        set net $above
+    }
+}
+
+set sram_taps 0
+if {$sram_clock_plan eq "early_tap"} {
+    # Macro clock pins by the cell that drives them, so that the two ports
+    # of a map bank on one gate move together
+    set movers {}
+    foreach pin [get_pins -of_objects [get_cells -filter "ref_name =~ RM_IHPSG13_*" *] -filter "is_register_clock"] {
+        set driver [clock_driver [$block findNet [get_full_name [get_nets -of_objects $pin]]]]
+        dict lappend movers [[$driver getInst] getName] $pin
+    }
+    dict for {mover pins} $movers {
+        set launches {}
+        foreach pin $pins {
+            lappend launches {*}[port_flop_pins $pin launch]
+        }
+        set launch_times [lsearch -all -inline -not -exact [lmap flop $launches { clock_arrival $flop proc_clk slow }] {}]
+        if {![llength $launch_times]} continue
+        set target [expr {[mean $launch_times] - $sram_early_tap}]
+        set input [clock_input [$block findInst $mover]]
+
+        # Each round moves the driver to the net up its branch whose own
+        # arrival comes closest to what the tap still lacks.
+        for {set round 0} {$round < 3} {incr round} {
+            set gap [expr {[clock_arrival [lindex $pins 0] proc_clk slow] - $target}]
+            if {$gap <= $sram_tap_tolerance / 2} break
+            set here [$input getNet]
+            set here_time [net_arrival $here slow]
+            set best ""
+            set best_miss ""
+            set net $here
+            while {[set driver [clock_driver $net]] ne ""} {
+                set inst [$driver getInst]
+                if {![regexp {_(buf|inv)_[0-9]+$} [[$inst getMaster] getName]]} break
+                set net [[clock_input $inst] getNet]
+                if {[input_count $net] >= $clock_fanout} continue
+                set miss [expr {abs($here_time - [net_arrival $net slow] - $gap)}]
+                if {$best eq "" || $miss < $best_miss} {
+                    set best $net
+                    set best_miss $miss
+                }
+            }
+            if {$best eq ""} break
+            $input disconnect
+            $input connect $best
+            remove_idle_buffers $here
+            estimate_parasitics -placement
+            incr sram_taps
+        }
+    }
+}
+puts "clock: $sram_taps moves of SRAM clock drivers up the tree"
 
 # Fanout within the kit's limit
 # Idle power is mostly the part of the tree above the clock gates, so its
@@ -282,10 +389,20 @@ foreach macro [get_cells -filter "ref_name =~ RM_IHPSG13_*" *] {
                 }
                 continue
             }
-            if {$sram_clock_plan eq "read_skew"} {
+            if {$sram_clock_plan ne "balanced"} {
                 set flop_mean [mean [lmap launch [port_flop_pins $pin launch] { clock_arrival $launch proc_clk $scene }]]
             }
             set offset [expr {$time - $flop_mean}]
+            if {$sram_clock_plan eq "early_tap"} {
+                set line [format "%-28s %-6s %-5s macro %6.3f ns  launches %6.3f ns  tapped %+6.3f ns" \
+                    $name [get_property $pin lib_pin_name] $scene $time $flop_mean $offset]
+                puts "clock: $line"
+                puts $clock_report $line
+                if {$scene eq "slow" && abs($offset + $sram_early_tap) > $sram_tap_tolerance} {
+                    flow_stop "[get_full_name $pin] is clocked [format %+.3f $offset] ns from its launches at $scene"
+                }
+                continue
+            }
             set line [format "%-28s %-6s %-5s macro %6.3f ns  flops %6.3f ns (%4d)  offset %+6.3f ns" \
                 $name [get_property $pin lib_pin_name] $scene $time $flop_mean [llength $flop_times] $offset]
             puts "clock: $line"

@@ -40,7 +40,7 @@ foreach macro [get_cells -filter "ref_name =~ RM_IHPSG13_*" *] {
     if {![llength $flop_times]} continue
     set flop_mean [mean $flop_times]
     foreach pin [get_pins -of_objects $macro -filter "is_register_clock"] {
-        if {$sram_clock_plan eq "read_skew"} continue
+        if {$sram_clock_plan ne "balanced"} continue
         set time [clock_arrival $pin proc_clk slow]
         if {$time eq "" || $flop_mean - $time <= $sram_routed_early} continue
         set name [string map {/ _ . _} [get_full_name $pin]]_routed

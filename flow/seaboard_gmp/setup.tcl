@@ -88,6 +88,13 @@ set sync_first_stage {(^|[./])stage1([^A-Za-z0-9_]|_reg|$)}
 set place_density 0.60
 set dont_use_cells {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2}
 
+# Clock trees
+# The builder puts the root cell at the root of every tree, the branch behind
+# each clock gate included.
+set clock_root_cell sg13g2_buf_16
+set clock_buffer_cells {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set clock_max_skew 0.10
+
 # Hold repair
 # The SRAM inputs need 0.85 to 1.05 ns of hold and get twice the general
 # margin, as more hold uncertainty on the macros' clock pins while hold is
@@ -104,9 +111,13 @@ set sram_delay_cell sg13g2_buf_1
 # balanced: each macro clock pin is delayed toward the mean of its flops.
 # read_skew: read clock pins stay early and the flops that capture the read
 # data are clocked sram_read_skew later; write-only clock pins stay balanced.
+# early_tap: each macro clock is tapped higher in the tree, sram_early_tap
+# ahead of the flops that launch into it, within sram_tap_tolerance.
 set sram_clock_plan balanced
 set sram_read_skew 0.0
 set sram_skew_cell $sram_delay_cell
+set sram_early_tap 0.0
+set sram_tap_tolerance 0.0
 
 # A grade reads its own settings last
 foreach file [flow_setting FLOW_SETTINGS ""] {
