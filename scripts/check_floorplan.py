@@ -434,45 +434,129 @@ def check_chains(report, design, masters, settings):
         return clock_root(pin_net.get((component, pin)))
 
     # Synchronizer first stages
-    # A flop whose D comes from a flop of the other clock, directly or through
-    # buffers and inverters, is a first stage whatever its name, since a spare
-    # flop keeps its own name when a fix makes it one. The name rule stays for
-    # the first stages whose crossing enters through a reset pin: those of the
-    # reset synchronizers, whose D is tied, and those that sample a reset of
-    # their own clock (hreset_clear, proc_down).
+    # They are found from the netlist, since a spare flop keeps its own name
+    # when a fix makes it part of a synchronizer. A flop's D is followed back
+    # through buffers, inverters and multiplexers whose select comes straight
+    # from an input (the test-mode bypass of a synchronized reset), and the flop
+    # is a first stage when that reaches
+    #   - a flop of the other clock,
+    #   - an input asynchronous to the flop's own clock,
+    #   - a flop of its own clock that such an input alone resets, while the
+    #     flop itself has another reset (hreset_clear, proc_down), or
+    #   - a tie cell alone, on a flop whose clock is not gated and whose reset
+    #     comes straight from an input: the first stage of a reset synchronizer,
+    #     which changes only when that reset is released.
+    # An input is asynchronous to a clock when a reset synchronizer of that
+    # clock takes it at its reset pin. A flop that the settings name as a first
+    # stage counts too, so that a gap in these rules cannot drop one.
     flop_masters = scan_masters | set(tcl_list(settings["scan_twins"])[0::2])
+    ties = set(tcl_list(settings["tie_cells"]))
     driver = {}
     for net, connections in design["nets"].items():
         for component, pin in connections:
             if component != "PIN" and direction(component, pin) == "OUTPUT":
                 driver[net] = component
+    inputs_of_design = {name for name, pin in design["pins"].items() if pin["direction"] == "INPUT"}
 
-    def launching_flop(net):
+    def single(component):
+        master = components[component]["master"]
+        return master != lockup and master not in gates and len(signal_pins(component, "INPUT")) == 1 \
+            and len(signal_pins(component, "OUTPUT")) == 1
+
+    def from_input(net):
         seen = set()
         while net is not None and net not in seen:
             seen.add(net)
+            if any(c == "PIN" and p in inputs_of_design for c, p in design["nets"].get(net, [])):
+                return True
             component = driver.get(net)
-            if component is None:
-                return None
-            master = components[component]["master"]
-            if master in flop_masters:
-                return component
-            inputs = signal_pins(component, "INPUT")
-            if master == lockup or master in gates or len(inputs) != 1 or len(signal_pins(component, "OUTPUT")) != 1:
-                return None
-            net = pin_net.get((component, inputs[0]))
-        return None
+            if component is None or not single(component):
+                return False
+            net = pin_net.get((component, signal_pins(component, "INPUT")[0]))
+        return False
 
-    first_stages = set()
+    def sources(net, seen):
+        if net is None or net in seen:
+            return set()
+        seen.add(net)
+        ports = [p for c, p in design["nets"].get(net, []) if c == "PIN" and p in inputs_of_design]
+        if ports:
+            return {("input", ports[0])}
+        component = driver.get(net)
+        if component is None:
+            return {("open", net)}
+        master = components[component]["master"]
+        if master in flop_masters:
+            return {("flop", component)}
+        if master in ties:
+            return {("tie", component)}
+        if single(component):
+            return sources(pin_net.get((component, signal_pins(component, "INPUT")[0])), seen)
+        pins = signal_pins(component, "INPUT")
+        selects = [p for p in pins if re.fullmatch(r"S\d?", p)]
+        if master not in gates and len(signal_pins(component, "OUTPUT")) == 1 and selects \
+                and all(from_input(pin_net.get((component, p))) for p in selects):
+            found = set()
+            for pin in pins:
+                if pin not in selects:
+                    found |= sources(pin_net.get((component, pin)), seen)
+            return found
+        return {("logic", component)}
+
+    def gated(component):
+        net = pin_net.get((component, "CLK"))
+        seen = set()
+        while net is not None and net not in seen:
+            seen.add(net)
+            source = driver.get(net)
+            if source is None:
+                return False
+            if components[source]["master"] in gates or not single(source):
+                return True
+            net = pin_net.get((source, signal_pins(source, "INPUT")[0]))
+        return True
+
+    clocked = [name for name, c in components.items() if c["master"] in flop_masters and domain(name) is not None]
+    data = {name: sources(pin_net.get((name, "D")), set()) for name in clocked}
+    resets = {name: sources(pin_net.get((name, "RESET_B")), set()) for name in clocked}
+    reset_synchronizers = [name for name in clocked
+                           if data[name] and all(kind == "tie" for kind, _ in data[name])
+                           and resets[name] and all(kind == "input" for kind, _ in resets[name]) and not gated(name)]
+    asynchronous = defaultdict(set)
+    for name in reset_synchronizers:
+        asynchronous[domain(name)] |= {source for kind, source in resets[name] if kind == "input"}
+
+    def asynchronous_reset(source, clock, own):
+        return resets[source] and resets[source] != own \
+            and all(kind == "input" and name in asynchronous[clock] for kind, name in resets[source])
+
+    first_stages = {}
+    kinds = defaultdict(int)
+    for name in clocked:
+        clock = domain(name)
+        found = None
+        if name in reset_synchronizers:
+            found = ("reset synchronizers with a tied D", "reset synchronizer")
+        for kind, source in sorted(data[name]):
+            if found:
+                break
+            if kind == "flop" and domain(source) not in (None, clock):
+                found = ("with D from the other clock", f"D from {domain(source)} flop {source}")
+            elif kind == "input" and source in asynchronous[clock]:
+                found = ("with D from an asynchronous reset", f"D from input {source}")
+            elif kind == "flop" and domain(source) == clock and asynchronous_reset(source, clock, resets[name]):
+                found = ("with D from an asynchronous reset",
+                         f"D from {source}, reset by {', '.join(sorted(s for _, s in resets[source]))}")
+        if found:
+            kinds[found[0]] += 1
+            first_stages[name] = found[1]
     for name, component in components.items():
-        if component["master"] not in flop_masters:
-            continue
-        if sync.search(name):
-            first_stages.add(name)
-            continue
-        source = launching_flop(pin_net.get((name, "D")))
-        if source is not None and None not in (domain(name), domain(source)) and domain(name) != domain(source):
-            first_stages.add(name)
+        if component["master"] in flop_masters and sync.search(name) and name not in first_stages:
+            kinds["by name alone"] += 1
+            first_stages[name] = "by name alone"
+    order = ("with D from the other clock", "with D from an asynchronous reset", "reset synchronizers with a tied D",
+             "by name alone")
+    found_by = ", ".join(f"{kinds[kind]} {kind}" for kind in order if kinds[kind])
 
     # Follows a chain from its scan input to its scan output, through buffers that repairs may add.
     def next_cells(net, seen):
@@ -552,13 +636,12 @@ def check_chains(report, design, masters, settings):
     ends = [cells[-1] for cells in flops if cells]
     on_sync = [end for end in ends if end in first_stages]
     report.check("chain-ends", len(ends) == SCAN_CHAINS and not on_sync,
-                 f"no chain ends on any of {len(first_stages)} synchronizer first stages" if not on_sync
-                 else f"chains end on synchronizer first stages {on_sync}")
+                 f"no chain ends on any of {len(first_stages)} synchronizer first stages ({found_by})" if not on_sync
+                 else "chains end on synchronizer first stages "
+                 + ", ".join(f"{end} ({first_stages[end]})" for end in on_sync))
 
     # A chain's last flop drives scan_out in functional mode, so its reset must
     # come from a reset net and not from a tie cell.
-    ties = set(tcl_list(settings["tie_cells"]))
-
     def reset_driven(component):
         net = pin_net.get((component, "RESET_B"))
         seen = set()
@@ -582,24 +665,30 @@ def check_chains(report, design, masters, settings):
                  else f"chains end on flops with a tied or open reset: {unreset[:3]}")
 
     # Every synchronizer first stage on a chain is followed by its own second
-    # stage, and its Q reaches only that flop's D and SCD pins.
+    # stage, and its Q reaches only that flop's D and SCD pins. Any other load
+    # sees the metastable node and adds delay to the resolution path.
     loads = defaultdict(set)
     for net, connections in design["nets"].items():
         for component, pin in connections:
             if component == "PIN" or direction(component, pin) != "OUTPUT":
                 loads[net].add((component, pin))
-    stray = []
+    following = {}
     for cells in chains:
-        for position, cell in enumerate(cells):
-            if components[cell]["master"] not in scan_masters or not sync.search(cell):
-                continue
-            following = cells[position + 1] if position + 1 < len(cells) else None
-            net = pin_net.get((cell, "Q"))
-            if following is None or loads.get(net) != {(following, "D"), (following, "SCD")}:
-                stray.append(cell)
+        stage_flops = [c for c in cells if components[c]["master"] in scan_masters]
+        following.update(zip(stage_flops, stage_flops[1:] + [None]))
+    stray = []
+    for cell in sorted(first_stages):
+        found = loads.get(pin_net.get((cell, "Q")), set())
+        if cell not in following:
+            stray.append(f"{cell} ({first_stages[cell]}) is on no chain")
+        elif following[cell] is None or found != {(following[cell], "D"), (following[cell], "SCD")}:
+            stray.append(f"{cell} ({first_stages[cell]}) -> "
+                         + ", ".join(f"{pin} port" if c == "PIN" else f"{c} {pin}" for c, pin in sorted(found)))
     report.check("sync-stages", not stray,
-                 "every synchronizer first stage feeds its second stage alone" if not stray
-                 else f"first stages that feed more than their second stage: {stray[:3]}")
+                 f"each of {len(first_stages)} synchronizer first stages drives only the D and scan input "
+                 "of its second stage, the next flop on its chain" if not stray
+                 else "first stages that drive more than the D and scan input of the next flop on their chain: "
+                 + "; ".join(stray[:3]))
 
     crossings = []
     latches = 0
