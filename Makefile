@@ -127,6 +127,7 @@ check-floorplan-bad:
 -include tests/scan/scan.mk
 -include tests/clocks/clocks.mk
 -include tests/power/power.mk
+-include tests/power/classes.mk
 -include tests/paths/paths.mk
 -include tests/shift/shift.mk
 -include tests/fill/fill.mk
