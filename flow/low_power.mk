@@ -108,6 +108,41 @@ runs/low_power.png: $(LP_DIR)/stamps/picture.sha
 .PHONY: lp-picture
 lp-picture: runs/low_power.png
 
+# Power recovery against release 1.3
+# Both releases are measured in this one target: the same bench runs,
+# simulator, power analysis, Liberty files and extraction, at the same
+# period. Release 1.3 is measured again here rather than quoted. The layouts
+# are read, never rebuilt from here.
+LP_RECOVERY := $(LP_DIR)/power_recovery
+LP_RECOVERY_LAYOUTS := 1v3:$(ECO13_DIR) 1v4:$(LP_FINAL)
+POWER_COMPARE = python3 scripts/power_compare.py --base-name 1.3 --new-name 1.4
+
+.PHONY: lp-power-recovery lp-power-recovery-bad
+lp-power-recovery:
+	@for layout in $(LP_RECOVERY_LAYOUTS); do \
+		folder=$${layout#*:}; for file in 6_final.v 6_final.def; do \
+			test -f $$folder/$$file || { echo "$$folder/$$file is missing"; exit 1; }; done; \
+	done
+	@rm -rf $(LP_RECOVERY)
+	@mkdir -p $(LP_RECOVERY)
+	@for layout in $(LP_RECOVERY_LAYOUTS); do \
+		name=$${layout%%:*}; folder=$${layout#*:}; \
+		$(MAKE) --no-print-directory power-loads POWER_NETLIST=$$folder/6_final.v POWER_DEF=$$folder/6_final.def \
+			POWER_DIR=$(LP_RECOVERY)/$$name > $(LP_RECOVERY)/$$name.log 2>&1 \
+			|| { tail -n 20 $(LP_RECOVERY)/$$name.log; exit 1; }; \
+	done
+	$(POWER_COMPARE) --base $(LP_RECOVERY)/1v3 --new $(LP_RECOVERY)/1v4 --output $(LP_RECOVERY)/recovery.json
+
+# With the two releases swapped the comparison must fail on the cells
+lp-power-recovery-bad:
+	@test -f $(LP_RECOVERY)/recovery.json || { echo "make lp-power-recovery first"; exit 1; }
+	@if $(POWER_COMPARE) --base $(LP_RECOVERY)/1v4 --new $(LP_RECOVERY)/1v3 > $(LP_RECOVERY)/swapped.txt 2>&1; then \
+		cat $(LP_RECOVERY)/swapped.txt; echo "the comparison passed with the releases swapped"; exit 1; fi
+	@grep -q "^FAIL full-load cells" $(LP_RECOVERY)/swapped.txt \
+		|| { cat $(LP_RECOVERY)/swapped.txt; echo "the comparison failed, but not on the cells"; exit 1; }
+	@echo "the comparison failed with the releases swapped, as it must:"
+	@grep "^FAIL" $(LP_RECOVERY)/swapped.txt
+
 # Early sign-off run on the placement, for continuous integration
 .PHONY: lp-early
 lp-early: lp-place $(LP_DIR)/design.json
