@@ -207,7 +207,7 @@ endef
 # sign-off command and the project's own checks then judge the final views.
 # The sign-off configuration reads its views from build/flow.
 .PHONY: signoff signoff-run signoff-fourstate-netlist signoff-scan-sim signoff-check-floorplan
-SIGNOFF_CHECKS := views $(ECO_LAYOUT_STEPS) $(SPARE_LAYOUT_STEPS) $(ECO13_LAYOUT_STEPS) $(G130_LAYOUT_STEPS) signoff-runs \
+SIGNOFF_CHECKS := views $(ECO_LAYOUT_STEPS) $(SPARE_LAYOUT_STEPS) $(ECO13_LAYOUT_STEPS) $(G130_LAYOUT_STEPS) $(LP_LAYOUT_STEPS) signoff-runs \
 	worst-paths equivalence-final signoff-fourstate-netlist signoff-scan-sim \
 	signoff-check-floorplan check-clocks power-loads feed-points-bad worst-paths-bad fill-bad
 # A release run holds every bar; set SIGNOFF_FLAGS=--record to renew runs/signoff.csv instead.
@@ -217,7 +217,7 @@ SIGNOFF_FLAGS ?= --release
 # laid out from its own synthesis; each is judged the same way.
 signoff:
 	@test "$(FLOW_DIR)" = build/flow || { echo "the sign-off configuration reads build/flow, not $(FLOW_DIR)"; exit 1; }
-	$(call run_steps,fill,$(SIGNOFF_CHECKS),fourstate $(ECO_SIGNOFF_STEPS) $(ECO13_SIGNOFF_STEPS) $(SPARE_SIGNOFF_STEPS) $(G130_SIGNOFF_STEPS))
+	$(call run_steps,fill,$(SIGNOFF_CHECKS),fourstate $(ECO_SIGNOFF_STEPS) $(ECO13_SIGNOFF_STEPS) $(SPARE_SIGNOFF_STEPS) $(G130_SIGNOFF_STEPS) $(LP_SIGNOFF_STEPS))
 
 signoff-run: $(FLOW_DIR)/6_final_filled.gds
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/full
@@ -227,7 +227,7 @@ signoff-run: $(FLOW_DIR)/6_final_filled.gds
 # remake the same build stamp at once. One run of this size peaks near 11 GB,
 # so the runs take as many slots as the machine's memory holds (four in
 # 48 GB), and each further run starts when one of them ends.
-SIGNOFF_RUNS := g130:$(G130_CONFIG) full:$(SIGNOFF_CONFIG) eco:$(ECO_SIGNOFF_CONFIG) spare:$(SPARE_SIGNOFF_CONFIG) \
+SIGNOFF_RUNS := lp:$(LP_CONFIG) g130:$(G130_CONFIG) full:$(SIGNOFF_CONFIG) eco:$(ECO_SIGNOFF_CONFIG) spare:$(SPARE_SIGNOFF_CONFIG) \
 	eco13:$(ECO13_SIGNOFF_CONFIG)
 SIGNOFF_SIDE_CORES ?= 4
 SIGNOFF_RUN_GB ?= 11
@@ -260,10 +260,10 @@ signoff-check-floorplan: $(FLOW_DIR)/2_1_floorplan.def $(FLOW_DIR)/6_final.def
 	python3 scripts/check_floorplan.py --floorplan $(FLOW_DIR)/2_1_floorplan.def --placed $(FLOW_DIR)/6_final.def
 
 # Continuous integration
-# The synthesis is part of the layout steps. The 130 MHz grade is laid out
-# through global placement and judged by the early sign-off run.
+# The synthesis is part of the layout steps. The 130 MHz grade and release
+# 1.4 are laid out through global placement and judged by early sign-off runs.
 CI_CHECKS := check-floorplan equivalence early scan-sim scan-sim-bad feed-points-bad
-CI_STEPS := bench check-floorplan-bad fourstate fourstate-bad model-test g130-early
+CI_STEPS := bench check-floorplan-bad fourstate fourstate-bad model-test g130-early lp-early
 
 .PHONY: ci
 ci:

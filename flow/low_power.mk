@@ -148,4 +148,8 @@ lp-power-recovery-bad:
 lp-early: lp-place $(LP_DIR)/design.json
 	signoff run $(LP_CONFIG) -j $(SIGNOFF_CORES) --early $(LP_FLOW)/3_place.def --out $(SIGNOFF_OUT)/lp_early
 
+
+# The project's own checks on the release
+-include flow/low_power_checks.mk
+
 endif

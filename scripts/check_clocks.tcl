@@ -18,6 +18,10 @@ set sram_early_limit [flow_setting CLOCKS_SRAM_EARLY_LIMIT 0.20]
 # The SRAM clock plan and its read skew come from the layout's settings
 set sram_plan [flow_setting CLOCKS_SRAM_PLAN $sram_clock_plan]
 set read_skew_least [flow_setting CLOCKS_SRAM_READ_SKEW $sram_read_skew]
+set early_tap [flow_setting CLOCKS_SRAM_EARLY_TAP $sram_early_tap]
+set tap_tolerance [flow_setting CLOCKS_SRAM_TAP_TOLERANCE $sram_tap_tolerance]
+# Least lead of an early-tapped macro over its launch flops at the fast corner
+set tap_lead [flow_setting CLOCKS_SRAM_TAP_LEAD 0.0]
 set port_percent [flow_setting CLOCKS_PORT_PERCENT 3.0]
 set port_limit [flow_setting CLOCKS_PORT_LIMIT 0.50]
 set ungated_percent [flow_setting CLOCKS_UNGATED_PERCENT 10.0]
@@ -46,8 +50,8 @@ proc finish {} {
     exit [expr {$::failed > 0}]
 }
 
-if {$sram_plan ni {balanced read_skew}} {
-    verdict 0 sram "no SRAM clock plan $sram_plan, only balanced and read_skew"
+if {$sram_plan ni {balanced read_skew early_tap}} {
+    verdict 0 sram "no SRAM clock plan $sram_plan, only balanced, read_skew and early_tap"
     finish
 }
 
@@ -313,10 +317,47 @@ foreach inst [$block getInsts] {
 # slow corner, and no earlier than it at the others, on late arrivals as the
 # layout plans them. None may lie further after the mean than the port bound.
 # A write-only pin is held to the flops that launch into its port.
+# Under the early-tap plan every pin is clocked ahead of the flops that launch
+# into its port, by the planned tap within its tolerance at the slow corner
+# and by more than the lead at the others, on late arrivals. Its read-data
+# captures are ordinary flops of the tree and are not judged against it.
 foreach label [lsort [dict keys $sram_pins]] {
     lassign [dict get $sram_pins $label] pin clock
     set macro [get_cells -of_objects $pin]
     foreach scene $scenes {
+        if {$sram_plan eq "early_tap"} {
+            figure "sram-tap $label $scene" {
+                set macro_time [clock_arrival $pin $clock late]
+                if {![dict exists $macro_time $scene]} {
+                    error "no arrival at the macro"
+                }
+                set times {}
+                foreach flop [port_flops $pin launch] {
+                    lassign $flop name flop_pin
+                    if {![dict exists $flop_arrivals $clock $name]} continue
+                    set time [clock_arrival $flop_pin $clock late]
+                    if {![dict exists $time $scene]} {
+                        error "launch flop $name has no arrival"
+                    }
+                    lappend times [dict get $time $scene]
+                }
+                if {![llength $times]} {
+                    error "no $clock flop launches into the port"
+                }
+                set offset [expr {[dict get $macro_time $scene] - [mean $times]}]
+                if {$scene eq "slow"} {
+                    set ok [expr {abs($offset + $early_tap) <= $tap_tolerance}]
+                    set bound [format "tap %+.3f +/- %.3f" [expr {0.0 - $early_tap}] $tap_tolerance]
+                } else {
+                    set ok [expr {$offset < -$tap_lead}]
+                    set bound [format "limit %+.3f" [expr {0.0 - $tap_lead}]]
+                }
+                verdict $ok "sram-tap $label $scene" \
+                    [format "late arrival at the macro %.3f ns, %d launch flops %.3f ns, offset %+.3f ns (%s)" \
+                        [dict get $macro_time $scene] [llength $times] [mean $times] $offset $bound]
+            }
+            continue
+        }
         if {[dict exists $late_groups $label]} {
             figure "sram-read $label $scene" {
                 set macro_time [clock_arrival $pin $clock late]
