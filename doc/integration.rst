@@ -228,8 +228,9 @@ Scan
 Scan has eight chains, ``scan_in[k]`` to ``scan_out[k]``, of 1,011 to 1,025 flops each. Shift with
 ``test_mode`` and ``scan_en`` high and both clocks at 25 MHz from one source. ``test_mode`` bypasses the
 reset synchronizers, so the reset pins control every flop's reset during test. Four lockup latches sit
-where chains pass between hclk and proc_clk flops. In functional operation ``scan_out`` carries the last
-flop of each chain, which is reset.
+where chains pass between hclk and proc_clk flops. While ``scan_en`` is low, ``scan_out`` carries the
+last flop of each chain, so it follows that flop in functional operation and reads its reset value
+only during reset. On release 1.3 ``scan_out[0]`` follows ``u_map_bank3.clipped``, for example.
 
 In release 1.2, 150 spare flops sit on no chain, with their clock, reset and scan pins tied low.
 Release 1.3 uses four of them and leaves 146 so. Shifting at 25 MHz through all eight chains with

@@ -108,7 +108,8 @@ Ports
      - in, out
      - 8
      - both
-     - Eight scan chains. ``scan_out`` reads 0 in functional operation.
+     - Eight scan chains. While ``scan_en`` is low, ``scan_out[k]`` carries the last flop of chain
+       k, so it has no fixed value in functional operation. Each release stitches its own chains.
 
 Samples
 -------
