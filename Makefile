@@ -145,6 +145,8 @@ check-floorplan-bad:
 
 # Release 1.4, the low-power layout at 115 MHz
 -include flow/low_power.mk
+# Glitch power of releases 1.3 and 1.4, after the includes that name their folders
+-include tests/power/glitch.mk
 
 .PHONY: model-test
 model-test:
