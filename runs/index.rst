@@ -469,3 +469,30 @@ folder.
      - 0
      - 0
      - 88 of 88 steps passed in 3 h 50 min; SIGNOFF PASS for all five; the five layouts byte for byte those of ``release-2.0`` (``release.rst``)
+   * - ``power-classes-1.3``
+     - 871226c
+     - power by class on release 1.3's layout, the project's analysis and sign-off's
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - cells 40.16 mW at slow, full load; sign-off 72.47 mW; flop clock pins 8.21 mW, 2,938 idle clocked edges a cycle (``power_plan.rst``)
+   * - ``glitch-1.3``
+     - bf8232a
+     - timed and zero-delay runs of cycles 4,352 to 6,143 of ``workload`` on release 1.3
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - cells 58.35 mW timed against 49.65 mW with zero delay, glitch share 14.9% (``glitch_power.rst``)
+   * - ``lp1``
+     - 2315a15
+     - release 1.4 routed, filled; whole sign-off run with ``--record`` and the kit's extra DRC rules
+     - +1.499
+     - 0
+     - +0.063
+     - 0
+     - 0
+     - SIGNOFF PASS, 31 passed; ``power_mw`` 66.71 mW; cells 35.09 mW against release 1.3's 40.16 mW (87.4%) (``low_power.rst``)

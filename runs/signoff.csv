@@ -63,6 +63,22 @@ seaboard_gmp_eco13,setup_slack_ns,0.867924
 seaboard_gmp_eco13,synth_cells,37050
 seaboard_gmp_eco13,timed_endpoints,37524
 seaboard_gmp_eco13,wire_length_um,2.73486e+06
+seaboard_gmp_lp,bench_drain_cycles,2102
+seaboard_gmp_lp,bench_dwell_cycles,2048
+seaboard_gmp_lp,cell_area_um2,914953
+seaboard_gmp_lp,core_area_um2,3.85728e+06
+seaboard_gmp_lp,die_area_um2,3.9966e+06
+seaboard_gmp_lp,die_aspect,3.00682
+seaboard_gmp_lp,excepted_endpoints,452
+seaboard_gmp_lp,exceptions,10
+seaboard_gmp_lp,hold_slack_ns,0.062986
+seaboard_gmp_lp,max_delays_ns,27.39
+seaboard_gmp_lp,period_ns,8.695
+seaboard_gmp_lp,power_mw,66.7116
+seaboard_gmp_lp,setup_slack_ns,1.49871
+seaboard_gmp_lp,synth_cells,37175
+seaboard_gmp_lp,timed_endpoints,35887
+seaboard_gmp_lp,wire_length_um,2.76381e+06
 seaboard_gmp_spare,bench_drain_cycles,2102
 seaboard_gmp_spare,bench_dwell_cycles,2048
 seaboard_gmp_spare,cell_area_um2,953122
