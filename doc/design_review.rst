@@ -344,3 +344,73 @@ of every release were written again, and the checks and records below were added
      - Minor
      - ``runs/spare_cells.png`` marks the 75 clusters of release 1.2.
      - ``make spare-picture``, which fails on a layout without spares.
+
+Release 1.4 plan
+----------------
+
+The plan of release 1.4, power recovery at 115 MHz, was read against the requirements and the run
+records on power, sizing and placement before its first layout. Each finding has its case, its fix
+and the run that covers it. P5 to P7 are lesser findings.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Finding
+     - Severity
+     - Fix
+     - Covered by
+   * - P1
+     - The sign-off power goal did not follow from the cell target: release 1.3 reads 72.47 mW in
+       sign-off and 64.67 mW in the project's analysis, and 88% of the cells saves only 4.81 mW,
+       which would leave sign-off above a goal of 67.4 mW.
+     - Serious
+     - The goal is 68.1 mW, the gap kept plus 0.4 mW for its movement, and the table by class
+       gives the bound of each lever in both analyses.
+     - ``runs/power_plan.rst``; ``make lp-power-recovery``; sign-off's ``power_mw`` in run ``lp1``
+       (66.71 mW).
+   * - P2
+     - A change of power tool alone would meet the target: two analyses of the same activity read
+       release 1.0 at 73.28 and 64.64 mW.
+     - Serious
+     - Both releases are measured by one make target in one run, with the same tool, Liberty
+       files, bench runs and extraction, and release 1.3 is measured again.
+     - ``make lp-power-recovery`` and its planted case ``lp-power-recovery-bad``.
+   * - P3
+     - The plan's split of cell power was wrong, and layout levers alone were bounded well below
+       the saving needed.
+     - Serious
+     - The table splits flop clock pins, flop data, the clock tree above, between and below the
+       gates, the gates, the logic by unit, hold and repair cells and the SRAMs, with a bound for
+       each lever and the count of flops clocked while D equals Q by unit.
+     - ``runs/power_plan.rst`` (``make eco13-power-classes``). The layout levers reached 87.4%;
+       the RTL gating that the plan budgets was tried in one layout and not released.
+   * - P4
+     - The glitch measurement could pass on a window with no glitch sources.
+     - Serious
+     - One fixed window in steady state, cycles 4,352 to 6,143 of ``workload``, timed and zero
+       delay, every transition that the simulator makes, the same delays and pulse handling.
+     - ``make glitch-power`` on release 1.3 (``runs/glitch_power.rst``). Release 1.4's run is
+       open.
+   * - P5
+     - ``scan_out`` carries each chain's last flop while ``scan_en`` is low; the interface said
+       that it reads 0.
+     - Minor
+     - The interface and the integration notes are corrected for every release, and the notes
+       say that each release stitches its own chains.
+     - The scan shift run through release 1.4's chains (``make lp-scan-sim``).
+   * - P6
+     - SRAM power follows the activity at the macro pins, so "not above release 1.3's" is a
+       target to measure.
+     - Minor
+     - Measured in the same run as the cells.
+     - ``make lp-power-recovery``: 24.51 against 24.52 mW.
+   * - P7
+     - Tapping the macro clocks about 1 ns ahead of their launching flops is five to seven tree
+       levels at the slow corner, and delaying the launching flops only moves the hold cells.
+     - Minor
+     - The clock tree script taps the SRAM clock pins high in the tree by query, 1.0 ns ahead of
+       the mean of their launching flops with 0.4 ns tolerance (specification, Clocking).
+     - The clock report of ``make lp-fill`` and ``make lp-check-clocks``; hold cells on SRAM
+       inputs fell from 1,044 to 300.
