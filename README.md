@@ -33,6 +33,7 @@ a strip beside its macro, and the east end of the band holds only bank 3's strip
 | 1.2 | c0f4f4c | 75 clusters of spare cells in the database of release 1.1, and the hand-off analyses | SIGNOFF PASS in the release run; run `spare_full` passed every check but `record` |
 | 1.3 | 0be3c5f | STATUS[3] DRAIN_BUSY, as a metal-only ECO on the spare cells of release 1.2 | SIGNOFF PASS in the release run and in run `eco13_full2` |
 | 2.0 | f2ddcd5 | the 130 MHz grade of release 1.3, laid out again in the same outline and pins | SIGNOFF PASS in the release run `release-2.0b` and in the whole run `g130_full` |
+| 1.4 | 2315a15 | release 1.3's function at 115 MHz, laid out again from synthesis for lower power in the same outline and pins | SIGNOFF PASS in the whole run `lp1`; no release run yet |
 
 Release 1.0 is signed off. `make signoff` in a clean clone of 10b8c17, with an empty build folder,
 rebuilt the layout to the filled GDS, wrote and checked the views, and ran the sign-off command with
@@ -104,6 +105,27 @@ a copy of that bench.
 
 The interface gives each new bit with the release that has it.
 
+Release 1.4 is release 1.3's RTL laid out again from synthesis at 8.695 ns in `build/lp/`, with
+release 1.3's outline, ports, pins and pin order, to draw less power at the same clock. The settings
+in `flow/seaboard_gmp/low_power.tcl` take the clock tree's root buffer down to buf_4, bound the skew
+at 0.25 ns, synthesize with a power weight and tap the SRAM clock pins about 1 ns early, each chosen
+from the power table by class of release 1.3 (`runs/power_plan.rst`, `runs/low_power.rst`). The
+RTL is unchanged. Its layout picture is in `runs/low_power.rst`.
+
+| Release 1.4 against release 1.3, full load | Target | Release 1.3 | Release 1.4 | Status |
+|---|---|---|---|---|
+| Standard cells, slow corner, project's analysis (`make lp-power-recovery`) | at most 88% of release 1.3 | 40.16 mW | 35.09 mW (87.4%) | met |
+| SRAMs, slow corner, project's analysis | not above release 1.3 | 24.52 mW | 24.51 mW | met |
+| Sign-off's `power_mw`, typical corner | at most 68.1 mW | 72.47 mW | 66.71 mW | met |
+| Idle against full-load cells; partial against full | 15%; 55% | 6.2%; 38.5% | 5.6%; 36.7% | met |
+| Cell power in a timed run of one window (`make glitch-power`) | lower than release 1.3 | 58.35 mW (14.9% glitches) | not run | open |
+| Setup and hold, slow and fast | slack >= 0 | +0.868, +0.071 ns | +1.499, +0.063 ns | met |
+
+Release 1.4's figures are from run `lp1` on commit 2315a15's settings, whose layout later commits
+rebuild byte for byte (its views in `views_1v4/`): a whole sign-off run with `--record` and the
+kit's extra DRC rules gave SIGNOFF PASS, and the project's checks passed on the layout once each.
+
+
 ## Targets and results
 
 Figures for release 1.0 are from the sign-off run `closure3` (commit 10b8c17), for release 1.1 from
@@ -159,7 +181,7 @@ netlists equal to their patched RTL with the project's equivalence job, and thei
 configurations add a `[frozen]` table with the previous release's layout as the start and the
 stage's goals. Release 1.2 adds the spare-cell check and the three hand-off analyses, and release
 1.3 the XOR of its GDS with release 1.2's, each with a target that is seen to fail on a planted
-fault. Nothing stands in `signoff/pending`.
+fault. The one row in `signoff/pending` is release 1.3's chain-end fault, below.
 
 Release 2.0 is commit f2ddcd5 and is signed off. `make signoff` in a clean clone of a583dda (the
 files of f2ddcd5 with later records only), beside the locked limits, with an empty build folder and
@@ -199,7 +221,16 @@ Sign-off's own `rtl` check leaves compare points on 20,000 random cycles, as its
 26,943 for release 1.3 (run `eco13_full2`), and 483 to 492 of 26,904 in the runs on release 1.0's
 RTL that `runs/signoff.rst` quotes.
 
-Not run or not judged: glitch power, the fill's coupling in the shift mode and at the typical
+Release 1.4 is open in these points: the release run of `make signoff` with all six releases has
+not been run; its glitch run and the comparison against release 1.3 have not been run (release
+1.3's figures are in `runs/glitch_power.rst`); the RTL clock gating that its plan budgets was tried
+in one layout (33.90 mW of cells) but its review was not completed and it is not applied; and the
+sign-off reports of run `lp1` were not kept beyond the figures in `runs/signoff.csv` and
+`runs/low_power.rst`. The rule that a synchronizer's first stage drives only its second stage now
+finds first stages from the netlist; it fails on release 1.3's layout (`spare_c37_flop_1` drives the
+scan input of `u_regs.events[8]`), which stays listed in `signoff/pending`.
+
+Not run or not judged: glitch power of releases 1.0 to 1.2, 2.0 and 1.4, the fill's coupling in the shift mode and at the typical
 corner, and RMS or peak current limits.
 Shift power and drop come from the project's own analysis, since the sign-off command's power
 workload is a run of the design's bench, which has no shift run and no room for one. The flow's own
