@@ -104,11 +104,13 @@ lp-worst-paths lp-worst-paths-bad: lp-%:
 
 # Steps of make signoff
 # The worst paths need the parasitics of the release's sign-off run, so they
-# follow it.
+# follow it. The glitch run times releases 1.3 and 1.4 on one window of the
+# workload run (tests/power/glitch.mk).
 LP_LAYOUT_STEPS := lp-fill lp-design lp-views
 LP_SIGNOFF_STEPS := lp-spare-check lp-spare-check-bad lp-equivalence \
 	lp-fourstate lp-fourstate-netlist lp-scan-sim lp-scan-sim-bad lp-check-floorplan \
 	lp-check-clocks lp-check-clocks-bad lp-power-loads lp-power-loads-bad \
 	lp-shift-power lp-shift-power-bad lp-fill-coupling lp-fill-coupling-bad \
 	lp-current-ir lp-current-density lp-current-wires lp-current-density-bad \
-	lp-worst-paths lp-worst-paths-bad lp-power-recovery lp-power-recovery-bad
+	lp-worst-paths lp-worst-paths-bad lp-power-recovery lp-power-recovery-bad \
+	glitch-power glitch-power-bad

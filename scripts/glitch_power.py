@@ -42,6 +42,9 @@ PROBE = ROOT / "tests" / "power" / "glitch_window.sv"
 SCOPE = "power_tb/bench/dut"
 RUN_LIMIT_S = {"window": 900, "zero": 900, "timed": 3600, "drain": 5400}
 RUNS = ("zero", "timed")
+# A timed run clocks the block ahead of the bench by the latency of the
+# registers that the port budgets count from (tests/power/glitch_window.sv)
+CLOCKS = ("proc_clk", "hclk")
 LABELS = {"zero": "zero-delay", "timed": "timed"}
 
 
@@ -59,6 +62,7 @@ class Layout:
         self.copy = None
         self.activity = {}
         self.window = {}
+        self.latency = {}
         self.seconds = {}
 
 
@@ -113,6 +117,17 @@ DELAYS = """\
 {parasitics}
 
 write_sdf {sdf}
+
+# Latency of the port budgets' reference registers, without derates as in the SDF file
+unset_timing_derate
+foreach clock {{proc_clk hclk}} {{
+    set pin [lindex [at_mean_arrival $clock] 3]
+    with_output_to_variable text {{report_arrival -digits 4 $pin}}
+    set pattern [format {{\\(%s \\^\\) r [0-9.-]+:([0-9.-]+)}} $clock]
+    if {{[regexp $pattern $text - late]}} {{
+        puts "delays: latency $clock [get_full_name $pin] $late"
+    }}
+}}
 puts "delays: done"
 """
 
@@ -172,6 +187,12 @@ def write_delays(kit, args, layout):
                    folder, "delays")
     if not layout.sdf.is_file():
         raise StepFailed(f"{layout.name}: no SDF file was written; see {folder / 'delays.log'}")
+    text = (folder / "delays.log").read_text(errors="replace")
+    for clock in CLOCKS:
+        found = re.search(rf"^delays: latency {clock} (\S+) (-?[0-9.]+)$", text, re.M)
+        if not found:
+            raise StepFailed(f"{layout.name}: no latency of {clock}'s reference register; see {folder / 'delays.log'}")
+        layout.latency[clock] = (found.group(1), float(found.group(2)))
     layout.seconds["delays"] = time.time() - start
 
 
@@ -199,6 +220,11 @@ def simulate(args, kit, layout, kind, from_ps=None):
     log = layout.folder / f"{kind}.log"
     activity = layout.folder / f"{kind}.saif" if kind in RUNS else None
     plusargs = []
+    if kind in ("timed", "drain"):
+        leads = {clock: round(layout.latency[clock][1] * 1000) for clock in CLOCKS}
+        plusargs += [f"+{clock}_lead_ps={lead}" for clock, lead in leads.items()]
+        if from_ps is not None:
+            from_ps -= leads["proc_clk"]
     if from_ps is not None:
         plusargs.append(f"+window_from_ps={from_ps}")
     if kind == "timed":
@@ -231,9 +257,9 @@ def simulate(args, kit, layout, kind, from_ps=None):
         layout.window = {"from_ps": int(start_line.group(1)), "start": start_line.group(0),
                          "verdict": finished.group(0),
                          "dwells": re.findall(r"^WINDOW dwell .*$", text, re.M)}
-    elif int(start_line.group(1)) != layout.window["from_ps"]:
+    elif int(start_line.group(1)) != from_ps:
         raise StepFailed(f"{layout.name}, {kind} run: window start {start_line.group(1)} ps differs from "
-                         f"{layout.window['from_ps']} ps")
+                         f"{from_ps} ps")
     if kind == "drain":
         layout.window["drained"] = drained.group(0)
     if activity:
@@ -427,6 +453,9 @@ def report_layout(layout, result, toggles):
         for line in layout.window["dwells"]:
             print(f"  {line}")
         print(f"  {layout.window['start']}\n  {layout.window['verdict']}\n  {layout.window['drained']}")
+    if layout.latency:
+        print("  timed runs clock the block ahead of the bench by "
+              + ", ".join(f"{clock} {time:.3f} ns ({pin})" for clock, (pin, time) in layout.latency.items()))
     else:
         print(f"  activity taken from {layout.activity['timed']} and {layout.activity['zero']}")
     zero, timed = result["zero"], result["timed"]
@@ -594,6 +623,7 @@ def main():
     print(f"took {time.time() - started:.0f} s, largest process {largest:.1f} GB")
     summary = {layout.name: {"netlist": str(layout.netlist), "period_ns": layout.period_ns, "window": layout.window,
                              "toggles": toggles[layout.name], "seconds": layout.seconds,
+                             "clock_lead_ns": {clock: time for clock, (pin, time) in layout.latency.items()},
                              "glitch_share": glitch_share(results[layout.name]), **results[layout.name]}
                for layout in layouts}
     summary["window"] = {"first_cycle": args.first_cycle, "cycles": args.cycles, "lead_ps": LEAD_PS,

@@ -10,6 +10,7 @@ module activity_probe (
     // leaves, so the back end is full this many cycles after that sample.
     localparam int FILL_CYCLES = 128;
     localparam int DWELL_SAMPLES = 2048;
+    localparam real HCLK_PERIOD_NS = 20.0;
 
     longint unsigned cycle = 0;
     longint unsigned edge_ps = 0;
@@ -17,6 +18,30 @@ module activity_probe (
     longint unsigned dwell_cycle [0:63];
     int dwells = 0;
     bit failed = 1'b0;
+
+    // Clocks of a timed run
+    // The bench drives and samples the ports at fixed points after its own
+    // clock edges, as if the block had no clock latency, while the port
+    // budgets count from the clock at the port registers. A timed run
+    // therefore clocks the block ahead of the bench by that latency
+    // (+proc_clk_lead_ps, +hclk_lead_ps), and its window moves as much earlier.
+    longint unsigned proc_clk_lead_ps = 0;
+    longint unsigned hclk_lead_ps = 0;
+    logic proc_clk_early = 1'b0;
+    logic hclk_early = 1'b0;
+
+    initial begin
+        if ($value$plusargs("proc_clk_lead_ps=%d", proc_clk_lead_ps) && proc_clk_lead_ps > 0)
+            force power_tb.bench.dut.proc_clk = proc_clk_early;
+        if ($value$plusargs("hclk_lead_ps=%d", hclk_lead_ps) && hclk_lead_ps > 0)
+            force power_tb.bench.dut.hclk = hclk_early;
+    end
+
+    always @(power_tb.bench.proc_clk)
+        proc_clk_early <= #(power_tb.bench.period_ns - real'(proc_clk_lead_ps) / 1000.0) power_tb.bench.proc_clk;
+
+    always @(power_tb.bench.hclk)
+        hclk_early <= #(HCLK_PERIOD_NS - real'(hclk_lead_ps) / 1000.0) power_tb.bench.hclk;
 
     // Cycle count as the bench keeps it, and the period as simulated
     always @(posedge clock) begin
@@ -46,7 +71,7 @@ module activity_probe (
     // A timed run counts on for tail_ps, so that the transitions launched
     // late in that cycle are counted too.
     task automatic end_window(input longint unsigned lead_ps, input longint unsigned tail_ps, input bit run_on);
-        #((real'(period_ps) - real'(lead_ps) + real'(tail_ps)) / 1000.0);
+        #((real'(period_ps) - real'(lead_ps) - real'(proc_clk_lead_ps) + real'(tail_ps)) / 1000.0);
         $display("WINDOW end at %0d ps", longint'($realtime * 1000.0 + 0.5));
         if (!run_on)
             $finish;
@@ -70,9 +95,11 @@ module activity_probe (
         run_on = $test$plusargs("window_run_on");
 
         wait (cycle == first_cycle);
-        start_ps = edge_ps - lead_ps;
+        start_ps = edge_ps - lead_ps - proc_clk_lead_ps;
         if ($value$plusargs("window_from_ps=%d", from_ps) && from_ps != start_ps)
             fail($sformatf("the window starts at %0d ps, not at %0d ps as counted", start_ps, from_ps));
+        if (2 * proc_clk_lead_ps > period_ps)
+            fail($sformatf("a clock lead of %0d ps is over half a period", proc_clk_lead_ps));
         if (lead_ps == 0 || 4 * lead_ps > period_ps)
             fail($sformatf("a lead of %0d ps does not place the start in the last quarter before the edge", lead_ps));
         dwell = dwells - 1;
