@@ -244,7 +244,7 @@ fault below in a copy of the patched RTL and passes only if the first assertion 
    [148973300] %Error: seaboard_gmp_checks.sv:16: Assertion failed in seaboard_gmp_tb.dut.u_regs.u_checks:
    set_wanted and proc_in_reset high together
 
-The second assertion was seen to fire by hand, on a fresh copy with the reset of ``live``
+The second assertion was seen to fire once, outside the make targets, on a fresh copy with the reset of ``live``
 removed from ``rtl/gmp_tile_drain.v``:
 
 .. code-block:: text

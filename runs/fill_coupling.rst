@@ -83,7 +83,7 @@ layer. It is a bound within the kit's extraction model for these reasons:
 - Every signal and clock wire of the layout is of minimum width (the clock rule widens spacing
   only), and Metal5 gets TopMetal1 fill above.
 
-The structures were also extracted once by hand with the open extractor that sign-off uses. The
+The structures were also extracted once, outside the make targets, with the open extractor that sign-off uses. The
 single additions agreed within 2.4%, and their sum came out up to 1.5% higher than the bound above.
 
 ``tests/fill/fill_timing.tcl`` loads each net of the 50 worst setup paths (slow corner) and the 50

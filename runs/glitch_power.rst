@@ -267,7 +267,7 @@ own reason. With release 2.0 and release 1.3 it took 1.5 to 2 minutes:
 With the two releases' activity swapped, the check fails because the activity of one netlist does
 not fit the other, whose nets have other names. Release 1.4 is synthesized afresh, so the same will
 hold there. The reversed order shows the comparison itself failing. We also gave a timed run release
-2.0's SDF file on release 1.3's netlist once by hand. Only 17,651 of its 47,741 cells were found
+2.0's SDF file on release 1.3's netlist once, outside the make targets. Only 17,651 of its 47,741 cells were found
 with the right cell type, and the check of the annotation failed on that log, while it passes on
 the log of the run above.
 

@@ -157,7 +157,7 @@ whatever enables the chains happen to hold. The drop stays about twenty times un
 both corners. ``make spare-shift-power`` took 26 s with the compiled simulation reused, of which the
 2,400 cycles took 15 s and each corner's analysis 7 to 8 s.
 
-We ran the same analysis once by hand on release 1.1's full-load activity at the typical corner
+We ran the same analysis once, outside the make targets, on release 1.1's full-load activity at the typical corner
 with the nominal SPEF. It gave 1.62 mV on VDD and 1.77 mV on VSS at 78.4 mW, where sign-off's drop
 check gave 0.96 and 1.14 mV at 72.4 mW. Our drop per milliwatt is 1.4 to 1.6 times sign-off's, and
 we have not found the cause. The shift figures are therefore likely on the high side, and at twice

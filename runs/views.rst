@@ -81,7 +81,7 @@ the check refuses it on the sourced file. It found 28 faults:
    views sdc: constraints/seaboard_gmp.sdc line 36: invalid command name "at_mean_arrival"
    views sdc: constraints/seaboard_gmp.sdc line 41: can't read "proc_outside": no such variable
 
-We also ran the check once by hand on a copy of the delivered functional SDC with the proc_clk
+We also ran the check once, outside the make targets, on a copy of the delivered functional SDC with the proc_clk
 reference moved to ``u_tile_drain.md_valid$_DFFE_PP0P_/CLK``. That file is plain, and the timing
 comparison refused it on 11 figures, such as
 ``port slow hold proc_clk input: 0.3666 ns here, 0.3153 ns in the flow``.
