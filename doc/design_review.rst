@@ -391,8 +391,10 @@ and the run that covers it. P5 to P7 are lesser findings.
      - Serious
      - One fixed window in steady state, cycles 4,352 to 6,143 of ``workload``, timed and zero
        delay, every transition that the simulator makes, the same delays and pulse handling.
-     - ``make glitch-power`` on release 1.3 (``runs/glitch_power.rst``). Release 1.4's run is
-       open.
+     - ``make glitch-power`` and ``make glitch-power-bad`` on releases 1.3 and 1.4, run
+       ``glitch-1.4`` (``runs/glitch_power.rst``), in ``make signoff``. The timed runs clock the
+       block ahead of the bench by its port registers' latency, since the bench's fixed drive
+       point broke release 1.4's timed run.
    * - P5
      - ``scan_out`` carries each chain's last flop while ``scan_en`` is low; the interface said
        that it reads 0.

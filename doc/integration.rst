@@ -45,6 +45,15 @@ changes every mask to take it, and its spare clusters are its own. ``make g130-v
 views under ``build/g130/final/views/``, and its text views are kept under ``views_2v0/``. A chip
 that runs ``proc_clk`` at 115 MHz can take either grade.
 
+Release 1.4 is release 1.3's function at 115 MHz, laid out again from synthesis to draw less power.
+Like release 2.0 it keeps release 1.3's outline, pins shape for shape, pin order, supply straps and
+SRAM places, and it has new base layers and spare clusters of its own, so a chip changes every mask
+to take it. Its scan chains are stitched anew, eight of 1,013 to 1,025 flops, so the scan patterns
+of release 1.3 do not apply and the chip's test program takes release 1.4's netlist. Its clock tree
+is deeper, and a chip must time its ports with release 1.4's views (see "Timing at the ports").
+``make lp-views`` writes its views under ``build/lp/final/views/``, and its text views are kept
+under ``views_1v4/``.
+
 .. list-table::
    :header-rows: 1
 
@@ -180,6 +189,14 @@ The port budgets count from the mean clock arrival at the block's port registers
 1.7 ns after the clock pin at the slow corner and 0.75 ns at the fast one. The timing views carry
 these latencies. In release 2.0 the mean is about 1.97 ns and 0.87 ns, and the budgets in ns are
 the same as at 115 MHz, so they take a larger share of the shorter period.
+
+Release 1.4's tree is deeper. Its reference register for proc_clk is clocked 2.24 ns after the pin
+at the slow corner without derates, against 1.86 ns in release 1.3, and its timing model asks the
+inputs to hold for up to 2.40 ns after the clock pin at the slow corner (``pc_data[21]``), against
+1.76 ns for release 1.3 (``md_ready``). A chip that drives the south port 1.739 ns after the clock
+pin, as the testbench does, misses that hold by up to 0.66 ns, and the block then takes those
+inputs a cycle early without any timing check seeing it in simulation. The chip's timing with
+release 1.4's views shows the miss, and its tree or hold repair must be balanced to them.
 
 .. list-table::
    :header-rows: 1

@@ -405,6 +405,52 @@ hold buffers to the grade against 1,499 in release 1.0, about 220 of them for th
 The late leaves are driven by ``sg13g2_buf_4``, which keeps their slew within sign-off's 150 ps.
 The macros' inputs gain, since the macros are clocked earlier than the flops that feed them.
 
+Release 1.4
+~~~~~~~~~~~
+
+Release 1.4 runs at 115 MHz like release 1.3 and spends the setup slack that release 1.3 had left
+on power. Its tree is built for it (``flow/seaboard_gmp/low_power.tcl``). The root cell of every
+branch, behind each clock gate too, is sg13g2_buf_4 instead of sg13g2_buf_16, and the skew bound is
+0.25 ns, which lets the builder leave out balancing buffers. The tree is deeper as a result. The
+port budgets' reference registers are clocked 2.24 ns after the clock pin at the slow corner,
+against 1.86 ns in release 1.3, and the inputs must hold for up to 2.40 ns after the pin instead of
+1.76 ns (integration notes, "Timing at the ports").
+
+Each SRAM is clocked about 1 ns ahead of the flops that launch into it, so that its inputs meet the
+macro's 0.85 to 1.05 ns of hold without delay cells. The clock stage finds those flops by tracing
+back from each macro clock pin's inputs, takes the mean of their slow-corner arrivals, and moves the
+pin's clock driver up its branch to the net whose arrival comes closest to 1.0 ns ahead of that
+mean, in at most three steps. It never moves a driver above another clock gate or onto a net that
+is at the kit's fanout limit of eight, and it stops the flow if a pin ends more than 0.4 ns from the
+target at the slow corner. The read data are launched earlier with the macro and reach captures
+that stay where they are. After the tree (run ``lp1``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock pins
+     - Target, slow corner
+     - After the tree, slow corner
+     - After the tree, fast corner
+   * - ``A_CLK`` of the dwell banks
+     - 1.0 ns ahead of their launching flops, within 0.4 ns
+     - 0.78 to 0.95 ns ahead
+     - 0.27 to 0.39 ns ahead
+   * - ``A_CLK`` and ``B_CLK`` of the map banks
+     - as above
+     - 0.83 to 1.31 ns ahead
+     - 0.34 to 0.56 ns ahead
+   * - All other flops
+     - the builder's skew bound, 0.25 ns
+     - mean 2.39 ns, latest 2.59 ns
+     - mean 1.06 ns, latest 1.19 ns
+
+The cost is setup time on the macros' address, enable and write-data inputs, which lose the same
+1 ns from the 3 ns or more that they had, and 14 moves of clock drivers. The gain is hold cells. On
+the SRAM inputs they fell from 1,044 in release 1.3 to 300, and release 1.4 has 1,604 in all,
+since the tighter skew bound adds them on flop data and scan inputs. Routed, release 1.4's worst
+setup slack at the slow corner is +1.499 ns and its worst hold slack +0.063 ns (run ``lp1``).
+
 Clock gating and isolation
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -567,6 +613,56 @@ Spare cells carry the names ``spare_cNN_KIND_K`` (cluster NN, kind as in the fir
 name, such as ``nand2``, ``flop`` or ``tielo``, and index K), and their tie nets ``spare_cNN_lo_K``.
 ``make spare-check`` measures the mix and the reach on a layout, and ``make spare-check-bad`` shows it
 failing on a layout that lacks cluster c00.
+
+Power
+-----
+
+Power is judged at the slow corner (1.08 V, 125 C) on the routed netlist, with the activity of the
+bench's runs at three loads. Full load is ``workload``, back-to-back dwells with every cell above
+threshold. Partial load is ``partial``, dwells on half the cycles and half their cells under
+threshold. Idle is ``idle``, both clocks running and no dwell. The standard cells at idle may draw at
+most 15% of their full-load power, and the whole block at partial load at most 55% of its full-load
+power. The project's analysis stops at the last drain beat of each run. Sign-off's ``power_mw``
+averages the whole ``workload`` run at the typical corner.
+
+Release 1.4 has targets against release 1.3, whose figures are measured again in the same run with
+the same tools, Liberty files, bench runs and extraction:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure, full load
+     - Target
+     - Release 1.3
+     - Release 1.4
+   * - Standard cells, slow corner
+     - at most 88% of release 1.3
+     - 40.16 mW
+     - 35.09 mW (87.4%)
+   * - SRAMs, slow corner
+     - not above release 1.3
+     - 24.52 mW
+     - 24.51 mW
+   * - Sign-off's ``power_mw``, typical corner
+     - at most 68.1 mW
+     - 72.47 mW
+     - 66.71 mW
+   * - Standard cells in a timed run of cycles 4,352 to 6,143, slow corner
+     - below release 1.3
+     - 58.35 mW
+     - 51.83 mW
+   * - Idle against full-load cells, partial against full load
+     - at most 15%, at most 55%
+     - 6.2%, 38.5%
+     - 5.6%, 36.7%
+
+The timed run counts every transition of the routed netlist with the slow corner's delays, so it
+includes the glitches that a zero-delay run leaves out (14.9% of release 1.3's cell power in that
+window, 15.8% of release 1.4's). Release 1.4 saves in the clock tree. The root buffer of every
+branch, the skew bound, synthesis with a power weight and the early SRAM clocks (section "Release
+1.4" above) were chosen from release 1.3's power split by class, in which the flops' clock pins, the
+tree below the clock gates and the gates themselves took 44% of the cell power. The RTL is release
+1.3's.
 
 Verification
 ------------

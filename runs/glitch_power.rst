@@ -1,14 +1,14 @@
-Glitch power of release 1.3 at full load
-========================================
+Glitch power of releases 1.3 and 1.4 at full load
+==================================================
 
 Every power figure so far comes from a zero-delay run of the routed netlist, sampled once in each
 half period, so the glitches of the multipliers, the divider and the adders never reach the
 analysis. Release 1.4 has to show its saving in a timed run as well. We therefore set up a
 measurement that runs one fixed window of the full-load workload twice on each routed layout, once
 with the slow corner's delays and once with zero delay, and counts every transition that the
-simulator makes in both. This record gives release 1.3's figures. ``make glitch-power`` measures
-release 1.4 beside it in the same run once that layout exists. Until then release 2.0's layout
-stands in as the second layout, so that the comparison and its planted cases can be run.
+simulator makes in both. ``make glitch-power`` measures releases 1.3 and 1.4 in one run, and ``make
+signoff`` runs it with its planted cases. Release 1.3's figures came first, with release 2.0's
+layout standing in as the second layout until release 1.4 existed.
 
 How the figures are made
 ------------------------
@@ -43,7 +43,8 @@ Each layout goes through these steps:
 3. Three runs follow side by side. A zero-delay run and a timed run write the activity of every
    transition in the window. A second timed run goes on until tile 0 has drained, which the bench
    checks beat by beat against the model. Tile 0 holds the map updates of the window, so this shows
-   that the timed netlist computes what the zero-delay one does.
+   that the timed netlist computes what the zero-delay one does. Both timed runs clock the block
+   ahead of the bench by its port registers' latency (below).
 4. The activity of every net must fit the layout's netlist, and no net may switch less often in the
    timed run than with zero delay.
 5. The place-and-route tool reads the DEF, the same parasitics and each activity, with every cell
@@ -271,6 +272,106 @@ hold there. The reversed order shows the comparison itself failing. We also gave
 with the right cell type, and the check of the annotation failed on that log, while it passes on
 the log of the run above.
 
+Clock lead of the timed runs
+----------------------------
+
+The first run of both releases (run ``glitch-1.4a``) stopped on release 1.4's drain run:
+
+.. code-block:: text
+
+   GLITCH FAIL: 1.4, drain run: BENCH FAIL test=workload at 77049.2 ns: tile 0: 139 beats differ
+   from the model, first beat 45 expected 00008fc4000000000000000000000000 got 00007cbb000001370000000000000000
+
+The timing checks found no violation in that run. The bench drives the south port 1.739 ns after
+its own clock edge and samples at 6.956 ns, as if the block had no clock latency. The port budgets
+of the delivered constraints count from the clock at the port registers instead, with an input
+delay of at least 0 ns. Release 1.4's tree is deeper than release 1.3's, so its timing model asks
+the inputs to hold for up to 2.40 ns after the clock pin (``pc_data[21]``), against 1.76 ns in
+release 1.3 (``md_ready``). The inputs whose hold exceeded the drive point were taken a cycle early
+and cleanly, which no timing check can see, and the samples lost their alignment.
+
+Each timed run now clocks the block ahead of the bench by the latency of the registers that the
+port budgets count from, so that the bench drives and samples as a chip that meets the budgets
+does. The delay session reads that latency at the slow corner without derates, as in the SDF file,
+and ``glitch_window.sv`` forces each clock pin to a copy of the bench's clock advanced by it. The
+window opens and closes as much earlier, so it holds the same cycles of the block as the zero-delay
+run, which needs no lead.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Release
+     - proc_clk lead
+     - hclk lead
+   * - 1.3
+     - 1.855 ns (``u_map_bank3.p4_sum[2]``)
+     - 1.847 ns (``u_regs.ahb_hrdata[16]``)
+   * - 1.4
+     - 2.235 ns (``u_monopulse.cross_q[0]``)
+     - 2.169 ns (``u_regs.committed_set[151]``)
+
+Release 1.3's figures moved by less than 0.01 mW and 65 of its 36.2 million timed transitions. Of
+the four nets excused above, only ``net4002`` still pulses with zero delay and not when timed.
+
+Release 1.4 beside release 1.3
+------------------------------
+
+Run ``glitch-1.4``, ``make glitch-power`` on commit 495e66c with the two layouts of the release run
+(the same files as run ``lp1``), passed in 428 s:
+
+.. code-block:: text
+
+   1.4: 6_final.v, proc_clk 8.695 ns
+     WINDOW start at 37840635 ps, 151 cycles after dwell 2's first sample, period 8696 ps
+     WINDOW PASS: cycles 4352 to 6143 in dwell 2, a sample in each, no drain beat and no host transfer
+     WINDOW tile 0 drained in cycle 8861
+     timed runs clock the block ahead of the bench by proc_clk 2.235 ns, hclk 2.169 ns
+     transitions: 22,707,921 with zero delay, 33,180,315 timed (+46.1%); nets unknown for part of the window: 0 with zero delay, 0 timed
+     run           total mW  cells mW  macros mW  annotated
+     zero-delay       74.84     43.64      31.19    100.0%
+     timed            83.07     51.83      31.24    100.0%
+     glitch share of cell power: 15.8% (8.19 of 51.83 mW)
+
+   INFO 1.3: 1 nets switch less in the timed run, each in pulses of 1739 ps with zero delay, from a clock edge to the bench's input drive point: net4002 (14 to 0)
+   PASS 1.3: no net switches less often in the timed run than with zero delay, but for the 1 above
+   PASS 1.4: no net switches less often in the timed run than with zero delay
+   PASS timed cell power of 1.4 below 1.3's: 51.83 against 58.35 mW, saving 6.52 mW (11.2%)
+   PASS zero-delay cell power of 1.4 below 1.3's: 43.64 against 49.65 mW, saving 6.00 mW (12.1%)
+   INFO timed SRAM power of 1.4: 31.24 against 31.31 mW
+   GLITCH PASS
+
+.. list-table::
+   :header-rows: 1
+
+   * - Window of 1,792 cycles, slow corner
+     - Release 1.3, timed
+     - Release 1.4, timed
+     - Saving
+   * - Standard cells
+     - 58.35 mW
+     - 51.83 mW
+     - 6.52 mW (11.2%)
+   * - of which glitches
+     - 8.70 mW
+     - 8.19 mW
+     - 0.51 mW
+   * - SRAMs
+     - 31.31 mW
+     - 31.24 mW
+     - 0.07 mW
+
+The timed saving is larger than the zero-delay one (6.52 against 6.00 mW) but smaller in share
+(11.2% against 12.1%), because release 1.4 changed the clock tree and left the arithmetic as it
+was. Its clock tree drew 10.20 mW against 15.86 mW, and the units with the most glitch power moved by
+less than 0.4 mW each: the scatter 8.66 against 8.99 mW, the divider 5.28 against 5.23, the
+derotation 4.38 against 4.39. Synthesis at power weight 1 made the monopulse products a little
+quieter (3.04 against 3.23 mW).
+
+``make glitch-power-bad`` failed all four planted cases for their own reasons in 58 s: the swapped
+activity files do not fit the other netlist (4,043 and 3,554 nets), the reversed order fails both
+comparisons, exchanged timed and zero-delay runs leave 20,827 nets switching less when timed, and a
+window in the first dwell is refused.
+
 What was not checked
 --------------------
 
@@ -282,5 +383,5 @@ What was not checked
 - Transitions of the hclk domain that come more than 3 ns after the window's end. The host bus is
   idle in the window, so only the hclk tree and the synchronizers switch there.
 - The delays of the 174 wires into the output ports.
-- Release 1.4, which does not exist yet. The window's steady state and the per-net check will be
-  checked on its layout in the same run.
+- The bench's own port timing. The clock lead puts the bench's drive and sample points where the
+  port budgets allow, and no run drives the inputs at the budgets' limits.

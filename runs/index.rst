@@ -496,3 +496,21 @@ folder.
      - 0
      - 0
      - SIGNOFF PASS, 31 passed; ``power_mw`` 66.71 mW; cells 35.09 mW against release 1.3's 40.16 mW (87.4%) (``low_power.rst``)
+   * - ``glitch-1.4a``
+     - 26422e9
+     - timed and zero-delay runs of releases 1.3 and 1.4 in one run
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - failed: release 1.4's timed drain run drained 139 wrong beats, because the bench drives the inputs before the port registers' clock (``glitch_power.rst``)
+   * - ``glitch-1.4``
+     - 495e66c
+     - the same with the block clocked ahead of the bench by its port registers' latency
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - GLITCH PASS; timed cells 51.83 mW against release 1.3's 58.35 mW, a saving of 6.52 mW (11.2%); planted cases fail (``glitch_power.rst``)

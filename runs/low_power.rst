@@ -69,6 +69,11 @@ floorplan and scan 71 of 71 with chains of 1,013 to 1,025 flops, equivalence of 
 with release 1.3's patched RTL, four-state, scan shift, shift power with a drop of 0.041%, the
 fill's coupling (+1.30 ns setup and +0.064 ns hold), current density and the worst paths.
 
+In a timed run of cycles 4,352 to 6,143 of ``workload`` with the slow corner's delays (run
+``glitch-1.4``, record "Glitch power of releases 1.3 and 1.4 at full load"), release 1.4's cells
+draw 51.83 mW against release 1.3's 58.35 mW, a saving of 6.52 mW (11.2%), with 8.19 mW of glitch
+power against 8.70 mW.
+
 Hold cells: 1,604, against 1,492 in release 1.3. Early SRAM clocks cut those on SRAM inputs from
 1,044 to 300, and the tighter skew bound adds them on flop data and scan inputs. No margin beyond
 the flow's hold margin for the SRAMs is kept on setup or hold.
@@ -91,13 +96,19 @@ of run ``lp1`` in ``views_1v4/``. SHA-256 of the files that are built only:
    :alt: Routed layout of release 1.4
 
 The picture (``make lp-picture``) shows the routed layout with the dwell banks along the south
-edge and the map banks along the north edge.
+edge and the map banks along the north edge. As in releases 1.0 to 1.3, the band east of about
+2,800 um holds only the strips of the banks 3, since the compact placement of the specification's
+floorplan section needs less than the whole band.
 
 What is open
 ------------
 
-- The glitch run of ``make glitch-power`` was run on release 1.3 only (record "Glitch power of
-  release 1.3 at full load"); release 1.4's timed figure is not measured.
+- Release 1.4's clock tree is deeper than release 1.3's. Its port registers are clocked 2.24 ns
+  after the clock pin at the slow corner instead of 1.86 ns, and its inputs must hold for up to
+  2.40 ns instead of 1.76 ns. The bench's timed run failed on it until the glitch runs clocked the
+  block ahead by that latency, and a chip must balance its port timing to release 1.4's views (the
+  integration notes). The weaker root cell of the tree's branches, the largest single saving, is
+  the likely cause. No layout tried to hold the latency.
 - The RTL clock gates are not applied: their review was not completed, and a layout with them
   failed the spare stage's plan (no site within reach of four output buffers and one hold cell).
 - The release run of ``make signoff`` with release 1.4 among the six releases has not been run.
