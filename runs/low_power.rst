@@ -97,7 +97,7 @@ of run ``lp1`` in ``views_1v4/``. SHA-256 of the files that are built only:
 
 The picture (``make lp-picture``) shows the routed layout with the dwell banks along the south
 edge and the map banks along the north edge. As in releases 1.0 to 1.3, the band east of about
-2,800 um holds only the strips of the banks 3, since the compact placement of the specification's
+2,800 um holds only the strips of dwell bank 3 and map bank 3, since the compact placement of the specification's
 floorplan section needs less than the whole band.
 
 What is open

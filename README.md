@@ -118,12 +118,16 @@ RTL is unchanged. Its layout picture is in `runs/low_power.rst`.
 | SRAMs, slow corner, project's analysis | not above release 1.3 | 24.52 mW | 24.51 mW | met |
 | Sign-off's `power_mw`, typical corner | at most 68.1 mW | 72.47 mW | 66.71 mW | met |
 | Idle against full-load cells; partial against full | 15%; 55% | 6.2%; 38.5% | 5.6%; 36.7% | met |
-| Cell power in a timed run of one window (`make glitch-power`) | lower than release 1.3 | 58.35 mW (14.9% glitches) | not run | open |
+| Cell power in a timed run of one window (`make glitch-power`, run `glitch-1.4`) | lower than release 1.3 | 58.35 mW (14.9% glitches) | 51.83 mW (15.8% glitches), 6.52 mW saved | met |
 | Setup and hold, slow and fast | slack >= 0 | +0.868, +0.071 ns | +1.499, +0.063 ns | met |
 
 Release 1.4's figures are from run `lp1` on commit 2315a15's settings, whose layout later commits
 rebuild byte for byte (its views in `views_1v4/`): a whole sign-off run with `--record` and the
 kit's extra DRC rules gave SIGNOFF PASS, and the project's checks passed on the layout once each.
+The timed-run row is from run `glitch-1.4` (`runs/glitch_power.rst`). Release 1.4's clock tree is
+deeper than release 1.3's: its port registers are clocked 2.24 ns after the clock pin at the slow
+corner instead of 1.86 ns, and its inputs must hold for up to 2.40 ns instead of 1.76 ns, so a chip
+times its ports with release 1.4's views (integration notes, "Timing at the ports").
 
 
 ## Targets and results
@@ -230,7 +234,7 @@ sign-off reports of run `lp1` were not kept beyond the figures in `runs/signoff.
 finds first stages from the netlist; it fails on release 1.3's layout (`spare_c37_flop_1` drives the
 scan input of `u_regs.events[8]`), which stays listed in `signoff/pending`.
 
-Not run or not judged: glitch power of releases 1.0 to 1.2, 2.0 and 1.4, the fill's coupling in the shift mode and at the typical
+Not run or not judged: glitch power of releases 1.0 to 1.2 and 2.0, the fill's coupling in the shift mode and at the typical
 corner, and RMS or peak current limits.
 Shift power and drop come from the project's own analysis, since the sign-off command's power
 workload is a run of the design's bench, which has no shift run and no room for one. The flow's own
