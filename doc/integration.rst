@@ -257,6 +257,11 @@ at most 0.52 mV (0.048%) and 0.64 mV (0.049%) on VSS, within the block's 1% shar
 sit on three of the chains, and its shift figures are the same to 0.02 mW and 1 uV (run
 ``shift-1v3``).
 
+Release 1.4 (and release 2.0) stitch their own chains, so the patterns of release 1.3 do not apply.
+Release 1.4 has eight chains of 1,013 to 1,025 flops, three lockup latches and 154 spare flops off
+the chains. In shift it draws 24.5 mW at the slow corner and 36.5 mW at the fast one, and drops at
+most 0.041% and 0.040% (run ``release-1.4``).
+
 Spare cells
 -----------
 
@@ -289,6 +294,12 @@ Release 2.0 at 130 MHz draws more for its faster clock. On the same bench its fu
 release 1.3 at 115 MHz, and idle takes 2.98 and 3.62 mW. Its static drop at the typical corner is
 0.086%, and at the fast corner the worst supply segment carries 21.7% of the kit's DC limit
 (``runs/grade_130.rst``).
+
+Release 1.4 draws less at 115 MHz. On the same bench its full load takes 59.59 mW at the slow corner
+(35.09 mW in the standard cells) and 71.84 mW at the typical one, against 64.67 and 78.39 mW for
+release 1.3, and idle takes 2.03 and 2.42 mW. Sign-off's whole-run figure at the typical corner is
+66.71 mW. Its static drop is 0.092%, and the worst supply segment carries 13.6% of the kit's DC
+limit at the fast corner (run ``release-1.4``, ``runs/release.rst``).
 
 At the fast corner (1.32 V, -40 C), where the block draws the most current, the full-load run takes
 90.2 mW and drops 0.098% (1.29 mV) on release 1.2. We held every segment and via of that analysis

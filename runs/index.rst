@@ -514,3 +514,21 @@ folder.
      - n/a
      - n/a
      - GLITCH PASS; timed cells 51.83 mW against release 1.3's 58.35 mW, a saving of 6.52 mW (11.2%); planted cases fail (``glitch_power.rst``)
+   * - ``release-1.4a``
+     - 26422e9
+     - ``make signoff`` of the six releases in a clean clone; stopped during the sign-off runs
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - stopped to start again with the glitch steps; releases 1.4, 2.0 and 1.0 had given SIGNOFF PASS (``release.rst``)
+   * - ``release-1.4``
+     - 6083a17
+     - ``make signoff`` of the six releases in a clean clone beside the lock, empty build and ``HOME``
+     - +1.499
+     - 0
+     - +0.063
+     - 0
+     - 0
+     - 117 of 117 steps passed in 2 h 11 min; SIGNOFF PASS for all six; release 1.4 byte for byte run ``lp1`` (``release.rst``)

@@ -567,3 +567,98 @@ views of the clean clone have these digests:
      - ``6a0565564092a7bc1e2d4f4446c19f82d17285ca665ed7c4658548a938d375b2``
    * - ``seaboard_gmp_fast_1p32V_m40C.spef``
      - ``9db8aac3f81f63b017e1bd09d79862b21a33bf86fe8e225f551b7aa41191af6c``
+
+Release 1.4
+-----------
+
+Release 1.4 is commit 6083a17. ``make signoff SIGNOFF_SLOTS=3 SIGNOFF_SIDE_CORES=5`` ran in a clean
+clone of it beside the locked limits, with an empty build folder and an empty ``HOME`` (run
+``release-1.4``). It passed every one of its 117 steps in 2 hours 11 minutes (7,856 s), exit status
+0, on a machine of 15 cores and 47 GB:
+
+.. code-block:: text
+
+   == lp-fill passed, 152 s
+   == lp-views passed, 42 s
+   == signoff-runs passed, 2598 s
+   ...
+   == lp-power-recovery passed, 105 s
+   == glitch-power passed, 394 s
+   == glitch-power-bad passed, 44 s
+   117 passed, 0 failed
+
+The six layouts took 17 minutes one after the other, the six sign-off runs 43 minutes in three
+slots of five cores, and the project's checks 71 minutes. Every run gave SIGNOFF PASS with
+``--release``, and the lock check passed for releases 1.0, 2.0 and 1.4:
+
+.. code-block:: text
+
+   lp: SIGNOFF PASS seaboard_gmp_lp: 32 passed; not applicable: levels, faults
+   g130: SIGNOFF PASS seaboard_gmp_130: 32 passed; not applicable: levels, faults
+   full: SIGNOFF PASS seaboard_gmp: 31 passed; not applicable: frozen, levels, faults
+   eco: SIGNOFF PASS seaboard_gmp_eco: 32 passed; not applicable: levels, faults
+   spare: SIGNOFF PASS seaboard_gmp_spare: 32 passed; not applicable: levels, faults
+   eco13: SIGNOFF PASS seaboard_gmp_eco13: 32 passed; not applicable: levels, faults
+
+Release 1.4's run, in part:
+
+.. code-block:: text
+
+   PASS  lock         3 of 3 items passed, 2 s
+   PASS  frozen       4 of 4 items passed, 158 s
+   PASS  slack        36 of 36 items passed, 315 s
+   PASS  clocks       16 of 16 items passed, 371 s
+   PASS  lvs          11 of 11 items passed, 620 s
+   PASS  power        4 of 4 items passed, 634 s
+   PASS  ir           2 of 2 items passed, 883 s
+   PASS  drc          3 of 3 items passed, 909 s
+           note: the kit's extra rules were not run: this is a release of over 10,000 cells
+   PASS  mutants      2 of 2 items passed, 1073 s
+   PASS  goals        6 of 6 items passed, 0 s
+   PASS  record       18 of 18 items passed, 0 s
+   figures: ... power_mw=66.712 period_ns=8.695 setup_slack_ns=1.4987 hold_slack_ns=0.062986 ...
+   SIGNOFF PASS seaboard_gmp_lp: 32 passed; not applicable: levels, faults
+
+The extra DRC rules are left out at a release of this size; run ``lp1`` ran them on the same
+layout. The DEF, netlist, filled GDS and SPEFs of release 1.4 are byte for byte those of run
+``lp1`` (the digests in ``low_power.rst``), and those of releases 1.0 and 2.0 that were compared
+(release 1.0's filled GDS, release 2.0's netlist and GDS) are those of the records above. Release
+1.4's project checks in this run:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Result
+   * - ``lp-spare-check``, ``lp-spare-check-bad``
+     - 77 clusters, all complete, 2.97% of the logic area, worst reach 194.6 um; a layout without cluster c00 fails
+   * - ``lp-equivalence``
+     - EQUIVALENT to release 1.3's patched RTL, with ``scan_en`` held at 0
+   * - ``lp-fourstate``, ``lp-fourstate-netlist``
+     - passed
+   * - ``lp-scan-sim``, ``lp-scan-sim-bad``
+     - 8 chains of 1,013 to 1,025 flops shift through; a chain cut at flop 500 fails
+   * - ``lp-check-floorplan``
+     - 71 of 71, with no chain ending on any of 20 synchronizer first stages
+   * - ``lp-check-clocks``, ``lp-check-clocks-bad``
+     - 34 of 34, 4.9% of flops ungated, the SRAM taps within 1.0 +/- 0.4 ns at the slow corner; tight bounds fail
+   * - ``lp-power-loads``, ``lp-power-loads-bad``
+     - slow corner: full load 59.59 mW, cells 35.09 mW, partial 36.7%, idle 5.6%; the planted case fails
+   * - ``lp-power-recovery``, ``lp-power-recovery-bad``
+     - cells 87.4% of release 1.3's 40.16 mW, SRAMs 24.51 against 24.52 mW; the planted case fails
+   * - ``glitch-power``, ``glitch-power-bad``
+     - timed cells 51.83 against 58.35 mW, saving 6.52 mW; the four planted cases fail
+   * - ``lp-shift-power``, ``lp-shift-power-bad``
+     - 24.48 mW at slow, 36.53 mW at fast; drop 0.041% and 0.040%; tight bounds fail
+   * - ``lp-fill-coupling``, ``lp-fill-coupling-bad``
+     - setup +1.301 ns, hold +0.064 ns with the fill; the planted bound fails
+   * - ``lp-current-ir``, ``lp-current-density``, ``lp-current-wires``, ``lp-current-density-bad``
+     - 13.63% of the kit's DC limit at worst (Metal1 pin of a cell); the planted case fails
+   * - ``lp-worst-paths``, ``lp-worst-paths-bad``
+     - excerpt written; the placed netlist without parasitics is refused
+
+The checks of releases 1.0 to 1.3 and 2.0 passed as in ``release-2.0b``, and release 1.3's
+chain-end check failed only on its listed fault, as ``signoff/pending`` holds.
+
+An earlier start on commit 26422e9 (run ``release-1.4a``) was stopped during its sign-off runs,
+after those of releases 1.4, 2.0 and 1.0 had passed, once the glitch steps joined ``make signoff``.

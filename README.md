@@ -33,7 +33,7 @@ a strip beside its macro, and the east end of the band holds only bank 3's strip
 | 1.2 | c0f4f4c | 75 clusters of spare cells in the database of release 1.1, and the hand-off analyses | SIGNOFF PASS in the release run; run `spare_full` passed every check but `record` |
 | 1.3 | 0be3c5f | STATUS[3] DRAIN_BUSY, as a metal-only ECO on the spare cells of release 1.2 | SIGNOFF PASS in the release run and in run `eco13_full2` |
 | 2.0 | f2ddcd5 | the 130 MHz grade of release 1.3, laid out again in the same outline and pins | SIGNOFF PASS in the release run `release-2.0b` and in the whole run `g130_full` |
-| 1.4 | 2315a15 | release 1.3's function at 115 MHz, laid out again from synthesis for lower power in the same outline and pins | SIGNOFF PASS in the whole run `lp1`; no release run yet |
+| 1.4 | 6083a17 | release 1.3's function at 115 MHz, laid out again from synthesis for lower power in the same outline and pins | SIGNOFF PASS in the release run `release-1.4` and in the whole run `lp1` |
 
 Release 1.0 is signed off. `make signoff` in a clean clone of 10b8c17, with an empty build folder,
 rebuilt the layout to the filled GDS, wrote and checked the views, and ran the sign-off command with
@@ -136,31 +136,32 @@ Figures for release 1.0 are from the sign-off run `closure3` (commit 10b8c17), f
 `eco_full` (commit 2ff45b5, the layout of 7162dcb), for release 1.2 from `spare_full` (the layout
 of 4ab45f2 and c0f4f4c), for release 1.3 from `eco13_record` and `eco13_full2` (the layout of 8c26dd1 and 0be3c5f),
 and for release 2.0 from its whole run `g130_full` and its release run `release-2.0b` (commit
-a583dda, whose files are those of f2ddcd5 with later records), unless the row says otherwise (slow corner 1.08 V 125 C,
+a583dda, whose files are those of f2ddcd5 with later records), and for release 1.4 from its release
+run `release-1.4` (commit 6083a17, the layout of run `lp1`), unless the row says otherwise (slow corner 1.08 V 125 C,
 hold also at the fast corner 1.32 V -40 C).
 
-| Target | Limit | Release 1.0 | Release 1.1 | Release 1.2 | Release 1.3 | Release 2.0 | Status |
-|---|---|---|---|---|---|---|---|
-| `proc_clk` period | 8.695 ns (1.0 to 1.3), 7.692 ns (2.0) | 8.695 ns | 8.695 ns | 8.695 ns | 8.695 ns | 7.692 ns | met |
-| Setup, both clocks, both modes | slack >= 0 | +0.870 ns | +0.868 ns | +0.868 ns | +0.868 ns | +0.383 ns at 7.692 ns | met |
-| Hold, both modes, all corners | slack >= 0 | +0.074 ns | +0.072 ns | +0.072 ns | +0.071 ns | +0.076 ns | met |
-| Static IR drop per rail | 3% (the block's share 1%) | 0.095% | 0.095% | 0.095% | 0.095% (`eco13_full2`) | 0.086% | met |
-| Idle standard-cell power against full load, slow corner | 15% | 6.2% | 6.2% | 6.2% | 6.2% | 6.2% | met |
-| Partial-load power against full load, slow corner | 55% | 38.4% | 38.4% | 38.4% | 38.5% | 38.7% | met |
-| Dwell interval, back to back (`dwell_cycles`) | 2,048 cycles | 2,048 | 2,048 | 2,048 | 2,048 | 2,048 | met |
-| Last sample to first drain beat (`drain_cycles`) | 2,150 cycles | 2,102 | 2,102 | 2,102 | 2,102 | 2,102 | met |
-| DRC (main and extra rules) and LVS, on the filled GDS | no marker | 0 markers, LVS clean | 0 markers, LVS clean | 0 markers, LVS clean | 0 markers, LVS clean (`eco13_full2`) | 0 markers, LVS clean (`g130_full`) | met |
-| Line and branch coverage | 90% | 99.8%, 98.5% | 99.8%, 98.5% | 99.8%, 98.5% | 99.8%, 98.6% | 99.8%, 98.5% | met |
-| Mutants caught, by the design file's runs | 85% and 70% | 93.3%, 95.0% | 93.3%, 85.0% | 96.7%, 90.0% | changed code: 27 to 29 of 30, 17 to 20 of 20 | 96.7%, 90.0% | met |
-| Die area and aspect | 3,996,600 um2, 2.95 to 3.05 | 3,996,597 um2, 3.007 | the same outline | the same outline | the same outline | the same outline | met |
-| Scan chains balanced | within 10% | 8 chains, 1,011 to 1,025 flops | 1,012 to 1,026 | 1,012 to 1,026 | 1,012 to 1,027 | 1,013 to 1,024 | met |
-| Flops on ungated clocks | 10% | 4.7% | 4.8% | 4.8% | 4.8% | 4.8% | met |
-| ECO: cells moved, added, removed; nets rerouted | the release's bounds | n/a | 0, 52, 4; 148 (bounds 0, 78, -; 234) | 0, 1,650, 0; 636 (bounds 0, 1,800, -; 1,125) | 0, 0, 0; 134 (bounds 0, 0, 0; 387) | n/a (laid out anew) | met |
-| Masks changed against the previous release | metal and vias only (1.3) | n/a | n/a | n/a | Via1 to Metal5 | all (laid out anew) | met |
-| Spare cells: area, reach | 1% to 3%, 200 um | n/a | n/a | 2.77%, 194.6 um | 53 of 1,800 used | 2.95%, 198.1 um | met |
-| Current density, supply grid, fast corner | kit's DC limits | n/a | n/a | 15.4% of the limit at worst (Metal1) | 15.4% (Metal1) | 21.7% (Metal1) | met |
-| Static drop in scan shift, 25 MHz | the block's 1% | n/a | n/a | 0.048% slow, 0.049% fast | 0.048% slow, 0.049% fast | 0.047% slow, 0.047% fast | met |
-| Slack with fill coupling | >= 0 | n/a | n/a | +0.730 ns setup, +0.070 ns hold | +0.732 ns setup, +0.070 ns hold | +0.169 ns setup, +0.082 ns hold | met |
+| Target | Limit | Release 1.0 | Release 1.1 | Release 1.2 | Release 1.3 | Release 2.0 | Release 1.4 | Status |
+|---|---|---|---|---|---|---|---|---|
+| `proc_clk` period | 8.695 ns (1.0 to 1.3), 7.692 ns (2.0) | 8.695 ns | 8.695 ns | 8.695 ns | 8.695 ns | 7.692 ns | 8.695 ns | met |
+| Setup, both clocks, both modes | slack >= 0 | +0.870 ns | +0.868 ns | +0.868 ns | +0.868 ns | +0.383 ns at 7.692 ns | +1.499 ns | met |
+| Hold, both modes, all corners | slack >= 0 | +0.074 ns | +0.072 ns | +0.072 ns | +0.071 ns | +0.076 ns | +0.063 ns | met |
+| Static IR drop per rail | 3% (the block's share 1%) | 0.095% | 0.095% | 0.095% | 0.095% (`eco13_full2`) | 0.086% | 0.092% (`release-1.4`) | met |
+| Idle standard-cell power against full load, slow corner | 15% | 6.2% | 6.2% | 6.2% | 6.2% | 6.2% | 5.6% | met |
+| Partial-load power against full load, slow corner | 55% | 38.4% | 38.4% | 38.4% | 38.5% | 38.7% | 36.7% | met |
+| Dwell interval, back to back (`dwell_cycles`) | 2,048 cycles | 2,048 | 2,048 | 2,048 | 2,048 | 2,048 | 2,048 | met |
+| Last sample to first drain beat (`drain_cycles`) | 2,150 cycles | 2,102 | 2,102 | 2,102 | 2,102 | 2,102 | 2,102 | met |
+| DRC (main and extra rules) and LVS, on the filled GDS | no marker | 0 markers, LVS clean | 0 markers, LVS clean | 0 markers, LVS clean | 0 markers, LVS clean (`eco13_full2`) | 0 markers, LVS clean (`g130_full`) | 0 markers, LVS clean (`lp1`) | met |
+| Line and branch coverage | 90% | 99.8%, 98.5% | 99.8%, 98.5% | 99.8%, 98.5% | 99.8%, 98.6% | 99.8%, 98.5% | 99.8%, 98.5% | met |
+| Mutants caught, by the design file's runs | 85% and 70% | 93.3%, 95.0% | 93.3%, 85.0% | 96.7%, 90.0% | changed code: 27 to 29 of 30, 17 to 20 of 20 | 96.7%, 90.0% | 96.7%, 90.0% | met |
+| Die area and aspect | 3,996,600 um2, 2.95 to 3.05 | 3,996,597 um2, 3.007 | the same outline | the same outline | the same outline | the same outline | the same outline | met |
+| Scan chains balanced | within 10% | 8 chains, 1,011 to 1,025 flops | 1,012 to 1,026 | 1,012 to 1,026 | 1,012 to 1,027 | 1,013 to 1,024 | 1,013 to 1,025 | met |
+| Flops on ungated clocks | 10% | 4.7% | 4.8% | 4.8% | 4.8% | 4.8% | 4.9% | met |
+| ECO: cells moved, added, removed; nets rerouted | the release's bounds | n/a | 0, 52, 4; 148 (bounds 0, 78, -; 234) | 0, 1,650, 0; 636 (bounds 0, 1,800, -; 1,125) | 0, 0, 0; 134 (bounds 0, 0, 0; 387) | n/a (laid out anew) | n/a (laid out anew) | met |
+| Masks changed against the previous release | metal and vias only (1.3) | n/a | n/a | n/a | Via1 to Metal5 | all (laid out anew) | all (laid out anew) | met |
+| Spare cells: area, reach | 1% to 3%, 200 um | n/a | n/a | 2.77%, 194.6 um | 53 of 1,800 used | 2.95%, 198.1 um | 2.97%, 194.6 um | met |
+| Current density, supply grid, fast corner | kit's DC limits | n/a | n/a | 15.4% of the limit at worst (Metal1) | 15.4% (Metal1) | 21.7% (Metal1) | 13.6% (Metal1) | met |
+| Static drop in scan shift, 25 MHz | the block's 1% | n/a | n/a | 0.048% slow, 0.049% fast | 0.048% slow, 0.049% fast | 0.047% slow, 0.047% fast | 0.041% slow, 0.040% fast | met |
+| Slack with fill coupling | >= 0 | n/a | n/a | +0.730 ns setup, +0.070 ns hold | +0.732 ns setup, +0.070 ns hold | +0.169 ns setup, +0.082 ns hold | +1.301 ns setup, +0.064 ns hold | met |
 
 Power at the three loads comes from `make power-loads` (release 1.0) and its runs on each later
 release's layout (`make eco-power-loads`, `spare-power-loads`, `eco13-power-loads`), with activity
@@ -171,7 +172,8 @@ last drain beat. Ungated flops come from `make check-clocks`. The spare, current
 shift and fill rows come from `make spare-check` and the runs `current-1v2`, `shift-1v2` and
 `fill-1v2`, and for release 1.3 from the runs `current-1v3`, `shift-1v3` and `fill-1v3` of commit
 ba896fa on its layout (`runs/current_density.rst`, `runs/shift_power.rst`,
-`runs/fill_coupling.rst`), which `make signoff` repeats from that commit on.
+`runs/fill_coupling.rst`), which `make signoff` repeats from that commit on. Release 1.4's rows
+come from the `lp-*` steps of the same release run (`runs/release.rst`).
 
 ## What is closed and what is open
 
@@ -225,12 +227,21 @@ Sign-off's own `rtl` check leaves compare points on 20,000 random cycles, as its
 26,943 for release 1.3 (run `eco13_full2`), and 483 to 492 of 26,904 in the runs on release 1.0's
 RTL that `runs/signoff.rst` quotes.
 
-Release 1.4 is open in these points: the release run of `make signoff` with all six releases has
-not been run; its glitch run and the comparison against release 1.3 have not been run (release
-1.3's figures are in `runs/glitch_power.rst`); the RTL clock gating that its plan budgets was tried
-in one layout (33.90 mW of cells) but its review was not completed and it is not applied; and the
-sign-off reports of run `lp1` were not kept beyond the figures in `runs/signoff.csv` and
-`runs/low_power.rst`. The rule that a synchronizer's first stage drives only its second stage now
+Release 1.4 is commit 6083a17 and is signed off. `make signoff SIGNOFF_SLOTS=3
+SIGNOFF_SIDE_CORES=5` in a clean clone of it, beside the locked limits, with an empty build folder
+and an empty `HOME`, passed all 117 steps in 2 hours 11 minutes (run `release-1.4`,
+`runs/release.rst`). It rebuilt the six layouts, each byte for byte as in its earlier records, and
+the sign-off command gave SIGNOFF PASS with `--release` for all six, with the lock check passing for
+releases 1.0, 2.0 and 1.4. Release 1.4's project checks passed with their planted cases:
+equivalence with release 1.3's patched RTL, four-state, scan shift, floorplan and scan (71 of 71),
+clocks (34 of 34, with the SRAM taps), spare clusters, power at three loads and against release
+1.3, the glitch run of both releases, shift power, fill coupling, current density and the
+worst-path excerpt. Still open for release 1.4: the RTL clock gating that its plan budgets was
+tried in one layout (33.90 mW of cells), but its review was not completed and it is not applied;
+the sign-off reports of run `lp1`, the only run with the kit's extra DRC rules on this layout, were
+not kept beyond the figures in `runs/signoff.csv` and `runs/low_power.rst`; and its clock latency
+at the port registers is 0.38 ns longer than release 1.3's, which a chip must time with release
+1.4's views. The rule that a synchronizer's first stage drives only its second stage now
 finds first stages from the netlist; it fails on release 1.3's layout (`spare_c37_flop_1` drives the
 scan input of `u_regs.events[8]`), which stays listed in `signoff/pending`.
 
@@ -310,7 +321,7 @@ early sign-off run, and ends with a line `N passed, M failed`.
 | `make worst-paths` | the worst setup and hold paths of the signed-off layout |
 | `make model` | the write-queue study and the two Murphi models (needs the `rumur` package) |
 
-`make signoff` runs the sign-off runs of the five releases side by side once their layouts are
+`make signoff` runs the sign-off runs of the six releases side by side once their layouts are
 built. One run of this size peaks near 11 GB, so the runs take as many slots as the machine's memory
 holds (`SIGNOFF_RUN_GB`, four in 48 GB), and each further run starts when one ends. With four runs
 side by side, 4.6 GB of 48 GB stayed free at their peak (run `release-1.3c`). A sign-off run beside
@@ -318,7 +329,8 @@ them, or a whole run with the kit's extra DRC rules, needs a slot of its own: se
 one lower. With three slots and the grade's whole run beside them, the memory available fell to
 1.3 GB during the whole run's extra DRC rules (run `release-2.0b`), so such a run is best started
 once two of the release runs are left. The layouts, views and project checks use up to eight cores, and the build folder takes
-about 20 GB.
+about 30 GB. On 15 cores and 47 GB, three slots of five cores (`SIGNOFF_SLOTS=3
+SIGNOFF_SIDE_CORES=5`) took the six releases through in 2 hours 11 minutes (run `release-1.4`).
 
 The project needs the sign-off command `signoff`, the synthesis, place-and-route, simulation and
 equivalence tools listed with their versions in `tools/README.rst`, OpenROAD, Yosys, Verilator,
