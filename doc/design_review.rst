@@ -42,8 +42,9 @@ Test names are runs of the top-level testbench (``test=NAME``).
      - Holding the next dwell's read for a 512-beat drain put its last map write about 2,690
        cycles after its last sample, against 2,150.
      - Serious
-     - The next tile's first dwell is held at the south port so that its read starts when its
-       last sample arrives (about 580 cycles with md_ready high).
+     - The next tile's first dwell is held at the south port, its first sample no earlier than
+       565 + DOPPLER_BINS cycles after the previous tile's last sample (573 as built), so that
+       its read starts when its last sample arrives.
      - ``FIGURE drain_cycles`` in ``workload`` (goal 2,150), which includes a one-dwell tile
        right after a drain.
    * - R5

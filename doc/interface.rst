@@ -28,6 +28,7 @@ Ports
      - 1
      - async
      - Processing reset, active low. Asserted asynchronously, released through a synchronizer.
+       ``proc_clk`` may be stopped while it is low.
    * - ``pc_valid``
      - in
      - 1
@@ -134,13 +135,13 @@ sets an event bit.
        starts the next pulse. If the short pulse was the dwell's last, the dwell is then complete
        and the marked sample is dropped as below.
      - SHORT_PULSE
-   * - A pulse's gates are complete and the next sample has no marker
+   * - A pulse other than the dwell's last has all its gates and the next sample has no marker
      - That sample and all that follow are dropped until the next marker.
      - LONG_PULSE, once per pulse
-   * - Dwell marker before the dwell has 2,048 samples
+   * - Dwell marker before the dwell has 2,048 samples, within a pulse too
      - The rest of the dwell is filled with zeros, with ``pc_ready`` low, and the marked sample
        starts the new dwell.
-     - SHORT_DWELL
+     - SHORT_DWELL alone
    * - Samples after a dwell's 2,048th without a dwell marker
      - Dropped, pulse markers included.
      - LONG_DWELL, once per dwell
@@ -166,10 +167,12 @@ landed, the tile leaves on the north port as 512 beats of 128 bits. Beat b carri
 four map banks, and map cell (x, y) lies in bank 2·y[0] + x[0] at word 32·y[4:1] + x[5:1]. Every
 word is cleared as it is drained, so the next tile starts from zero.
 
-The first beat follows the tile's last sample by at most 2,150 cycles with ``md_ready`` high. The
-first dwell of the next tile is held at the south port until about 580 cycles after the previous
-tile's last sample, so that its own read starts as soon as its last sample arrives. When
-``md_ready`` is low the drain waits, and the next tile's read waits for the drain to end.
+With ``md_ready`` high the first beat follows the tile's last sample by at most 2,150 cycles, and
+the 512 beats leave in 512 consecutive cycles. The first dwell of the next tile is held at the
+south port, so that its first sample is taken no earlier than 565 + ``DOPPLER_BINS`` cycles after
+the previous tile's last sample (573 as built), and its own read starts as soon as its last sample
+arrives. When ``md_ready`` is low the drain waits, and the next tile's read waits for the drain to
+end.
 
 Registers
 ---------
@@ -200,8 +203,8 @@ Read-write registers reset to 0 on ``hresetn``, and unused bits read 0.
    * - 0x00C
      - LOCK
      - RW
-     - [15:0] LOCK_STEP, the NCO step of one lock decision. [23:16] LOCK_FRACTION, the imbalance
-       threshold in 1/256 of the total power.
+     - [15:0] LOCK_STEP, unsigned, the NCO step of one lock decision. [23:16] LOCK_FRACTION, the
+       imbalance threshold in 1/256 of the total power.
    * - 0x010
      - THRESHOLD
      - RW
@@ -242,7 +245,9 @@ Read-write registers reset to 0 on ``hresetn``, and unused bits read 0.
    * - 0x034
      - NCO_CURRENT
      - RO
-     - [23:0] NCO word of the newest dwell begun.
+     - [23:0] NCO word of the newest dwell begun. While ``proc_rst_n`` is low, and for up to eight
+       hclk cycles after either reset is released, it may read its previous value or 0. After
+       ``proc_rst_n`` it then reads 0 until a dwell begins.
    * - 0x038
      - DWELL_COUNT
      - RO
@@ -256,10 +261,13 @@ CTRL to TILE are staging registers. They take effect only through COMMIT, which 
 them at once into the committed set on the hclk side and then hands that set to the processing
 side. The set takes effect at the first sample of the next dwell and stays with that dwell to the
 end of its processing, so a dwell is always processed with one complete committed set.
+COMMIT_BUSY reads 1 from the data phase of a COMMIT write until the processing side has
+acknowledged the copy, and during the copy that follows a processing reset.
 
-DWELL_DONE is set when a dwell's last map write has landed. TILE_DONE is set when the beat with
-``md_last`` is taken. PROC_RESET is set when ``proc_rst_n`` is asserted, and TILE_LOST when that
-reset cut a drain short. ``dwell_irq`` is high while ``EVENTS & IRQ_ENABLE`` is not zero.
+DWELL_DONE is set for every dwell when its processing has ended, after its last map write if it
+has any. TILE_DONE is set when the beat with ``md_last`` is taken. PROC_RESET is set when
+``proc_rst_n`` is asserted, and TILE_LOST when that reset cut a drain short. ``dwell_irq`` is high
+while ``EVENTS & IRQ_ENABLE`` is not zero.
 
 MAP_SATURATED (release 1.1 on) is set in the same hclk cycle as a tile's TILE_DONE when at least
 one map write of that tile clipped, that is, when the word's sum exceeded 0xFFFF_FFFF and
@@ -315,8 +323,8 @@ Releases before 1.3 read 0 in bit 3. From release 1.3 on DRAIN_BUSY reads 1 in e
 shows FLUSH_BUSY, so a driver can tell release 1.3 by reading STATUS after a FLUSH it writes
 anyway. A driver that waits for COMMIT_BUSY or FLUSH_BUSY must test those bits alone, since
 DRAIN_BUSY stays 1 while ``md_ready`` holds a drain. DRAIN_BUSY has no meaning while ``test_mode``
-or ``scan_en`` is 1, nor after test mode until ``hresetn`` has been applied and ``proc_clk`` has run
-with ``proc_rst_n`` low.
+or ``scan_en`` is 1, nor after power-up or test mode until ``hresetn`` has been applied and
+``proc_clk`` has run with ``proc_rst_n`` low.
 
 Transfers
 ---------
@@ -344,10 +352,11 @@ Requests that meet
      - The write gets wait states until the reset has ended and, for COMMIT, until the copy that
        follows reset has been acknowledged.
    * - COMMAND write in the first two hclk cycles after ``proc_rst_n`` falls
-     - The reset reaches the hclk side through a synchronizer, so STATUS.PROC_IN_RESET reads 1
-       from the third hclk edge after ``proc_rst_n`` falls. A write completed before that counts as
-       written before the reset. A COMMIT's set arrives with the copy that follows the reset, and a
-       FLUSH is lost with the tile that the reset clears.
+     - The reset reaches the hclk side through a synchronizer, so STATUS.PROC_IN_RESET reads 1 in
+       every read whose address phase ends at the third hclk edge after ``proc_rst_n`` falls or
+       later. A write completed before that counts as written before the reset. A COMMIT's set
+       arrives with the copy that follows the reset, and a FLUSH is lost with the tile that the
+       reset clears.
    * - Staging write during a copy
      - Taken at once. The copy reads the committed set, not the staging registers, so the write
        only affects the next COMMIT.
@@ -365,6 +374,9 @@ Requests that meet
      - No effect. The newest dwell already ends a tile.
    * - FLUSH in the cycle in which a dwell's first sample is taken
      - The tile ends before that dwell.
+   * - FLUSH while the previous FLUSH is still crossing (FLUSH_BUSY 1)
+     - The write gets wait states until the previous FLUSH has been acknowledged, and then acts as
+       a FLUSH of its own.
    * - FLUSH while three closed tiles already wait behind a stalled drain
      - The flush stays pending, with FLUSH_BUSY set, until a tile has drained. A further FLUSH
        write gets wait states meanwhile. ``pc_ready`` also stays low for a new dwell while three
@@ -399,16 +411,18 @@ Requests that meet
        TILE_DONE, and MAP_SATURATED with it if it clipped. Within those four cycles the tile-done
        event may be lost, as in release 1.0, and MAP_SATURATED is then lost with it. The event
        takes one proc_clk cycle to its toggle and up to three hclk cycles through the synchronizer
-       to EVENTS, about 69 ns at the latest. A reset up to three proc_clk cycles after the last
-       beat was taken may set TILE_LOST in its place, although every beat was taken, and one four
-       or five cycles after it may set neither (seen in ``drain_busy_resets``, release 1.0
-       behaviour). At 130 MHz (release 2.0) the four hclk cycles span more proc_clk cycles, and a
-       reset six cycles after the last beat was also seen to set neither.
+       to EVENTS, about 69 ns at the latest. A reset less than two hclk cycles (40 ns) after the
+       last beat was taken may set TILE_LOST in its place, although every beat was taken, and one
+       from two to four hclk cycles after it may set neither.
    * - ``hresetn`` alone
      - The registers, the committed set and the counters return to reset. The processing side
        keeps its configuration, its NCO word, the map and the stream. A copy in progress is
        discarded and the processing side keeps the set it had. The first transfer after release
        is taken.
+   * - ``hresetn`` while the processing side fetches its set after ``proc_rst_n`` (``pc_ready``
+       still low)
+     - The processing side gets either the set committed before ``hresetn`` or the reset values,
+       whole, and keeps it until the next COMMIT.
    * - ``hresetn`` during a tile or its drain
      - EVENTS, with MAP_SATURATED, returns to 0. The processing side keeps the tile's clip record,
        so a tile that drains after the release sets TILE_DONE, and MAP_SATURATED if any of its
@@ -428,12 +442,13 @@ Requests that meet
      - A FLUSH that the processing side has not yet taken is lost with the reset, and DRAIN_BUSY
        stops counting it at once.
    * - ``hresetn`` while a tile is closed or drains (release 1.3 on)
-     - ``hresetn`` does not change the state that DRAIN_BUSY reports. DRAIN_BUSY reads 1 in the
-       first three transfers after the release, and from then on the processing side's level.
+     - ``hresetn`` does not change the state that DRAIN_BUSY reports. DRAIN_BUSY reads 1 in every
+       read whose address phase ends at one of the first three hclk edges after the release, and
+       the processing side's level in later reads.
        A ``proc_rst_n`` within two hclk cycles after the release may cut a drain without
        TILE_LOST, as in release 1.0, because ``hresetn`` also clears the hclk copy of the drain's
        busy flag.
    * - ``hresetn`` after a FLUSH write (release 1.3 on)
-     - A FLUSH completed at least 40 ns before ``hresetn`` falls has been taken, and its tile
-       drains and shows in DRAIN_BUSY after the release. One completed later may be taken or
-       dropped.
+     - A FLUSH still held behind three waiting tiles (FLUSH_BUSY 1) is discarded. Any other
+       FLUSH completed at least 40 ns before ``hresetn`` falls has been taken, and its tile drains
+       and shows in DRAIN_BUSY after the release. One completed later may be taken or dropped.

@@ -156,10 +156,10 @@ in any order.
 Tiles
 ~~~~~
 
-A tile collects dwells until one of them is the ``DWELLS_PER_TILE``-th of the tile, counted at
-each dwell's first sample with that dwell's own set, or until a FLUSH. A flush ends the tile after
-the newest dwell whose first sample has been accepted, if that dwell is still in flight. Otherwise
-the drain starts at once.
+A tile collects dwells until one of them is the ``DWELLS_PER_TILE``-th of the tile or a later
+one, counted at each dwell's first sample with that dwell's own set, or until a FLUSH. A flush ends
+the tile after the newest dwell whose first sample has been accepted, if that dwell is still in
+flight. Otherwise the drain starts at once.
 
 The drain starts once the tile's last map write has landed. It reads word b of all four banks
 for beat b, offers the beats through a skid buffer, and clears each word on port B at least one

@@ -266,10 +266,10 @@ stage does not check that each tie net's wires are joined: in two of the grade's
 extraction left one tie net in two pieces, though LVS found it connected, and the final plan moves
 the clusters off that site. Sign-off's parasitics check is what finds such a net, and it passes on
 all five releases.
-A `proc_rst_n` up to three `proc_clk` cycles after a tile's last beat may set TILE_LOST although
-every beat was taken, and one four or five cycles after it neither event (release 1.0 behaviour,
-seen in `drain_busy_resets`, now in the interface). The block is one level, so its own timing is
-the flat timing. Three mutants of release 1.0 survive because no port can see them; `tb/README.rst` gives the reason
+A `proc_rst_n` less than two hclk cycles (40 ns) after a tile's last beat was taken may set
+TILE_LOST although every beat was taken, and one from two to four hclk cycles after it neither
+event (release 1.0 behaviour, given in the interface under "Requests that meet"). The block is one
+level, so its own timing is the flat timing. Three mutants of release 1.0 survive because no port can see them; `tb/README.rst` gives the reason
 for each. A draw of mutants from the modules that release 1.1 changes caught every mutant in the
 added lines and left six survivors in release 1.0's logic, each with its reason in
 `runs/eco_saturation.rst`. One of them, in the TILE_LOST logic, differs only when two synchronizers
