@@ -28,7 +28,10 @@ set_keep_registers
 set_reset_inputs {proc_rst_n hresetn}
 
 # Fine-grained clock gates from the register enables
-set_clock_gating -cells sg13g2_slgcp_1 -max_bits 8
+# The held copy of the committed set takes its D from hclk flops, so it keeps
+# its enable multiplexer: behind a gate it would read as a synchronizer's
+# first stage, and the crossing check would lose its qualifier.
+set_clock_gating -cells sg13g2_slgcp_1 -max_bits 8 -except {u_cdc.copy_hold}
 
 # Design
 set parameters {}
