@@ -145,6 +145,10 @@ check-floorplan-bad:
 
 # Release 1.4, the low-power layout at 115 MHz
 -include flow/low_power.mk
+
+# Release 1.5, release 1.3's function with the intake and reset repairs
+-include flow/release_1v5.mk
+
 # Glitch power of releases 1.3 and 1.4, after the includes that name their folders
 -include tests/power/glitch.mk
 
@@ -205,21 +209,16 @@ define run_steps
 endef
 
 # Full sign-off
-# The layout is rebuilt through GDS, wherever its inputs changed, and the
-# sign-off command and the project's own checks then judge the final views.
-# The sign-off configuration reads its views from build/flow.
+# Release 1.5 is rebuilt through GDS and its views, wherever its inputs
+# changed, and release 1.4's layout as far as the frozen table reads it. The
+# sign-off command and the project's own checks then judge release 1.5. The
+# earlier releases keep their own targets, which this run leaves out.
 .PHONY: signoff signoff-run signoff-fourstate-netlist signoff-scan-sim signoff-check-floorplan
-SIGNOFF_CHECKS := views $(ECO_LAYOUT_STEPS) $(SPARE_LAYOUT_STEPS) $(ECO13_LAYOUT_STEPS) $(G130_LAYOUT_STEPS) $(LP_LAYOUT_STEPS) signoff-runs \
-	worst-paths equivalence-final signoff-fourstate-netlist signoff-scan-sim \
-	signoff-check-floorplan check-clocks power-loads feed-points-bad worst-paths-bad fill-bad
 # A release run holds every bar; set SIGNOFF_FLAGS=--record to renew runs/signoff.csv instead.
 SIGNOFF_FLAGS ?= --release
 
-# Releases 1.1, 1.2 and 1.3 are then made from that layout, and release 2.0 is
-# laid out from its own synthesis; each is judged the same way.
 signoff:
-	@test "$(FLOW_DIR)" = build/flow || { echo "the sign-off configuration reads build/flow, not $(FLOW_DIR)"; exit 1; }
-	$(call run_steps,fill,$(SIGNOFF_CHECKS),fourstate $(ECO_SIGNOFF_STEPS) $(ECO13_SIGNOFF_STEPS) $(SPARE_SIGNOFF_STEPS) $(G130_SIGNOFF_STEPS) $(LP_SIGNOFF_STEPS))
+	$(call run_steps,r15-fill,$(R15_LAYOUT_STEPS) r15-signoff-run $(R15_SIGNOFF_STEPS),r15-bench-extra r15-mutants)
 
 signoff-run: $(FLOW_DIR)/6_final_filled.gds
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/full
@@ -262,11 +261,11 @@ signoff-check-floorplan: $(FLOW_DIR)/2_1_floorplan.def $(FLOW_DIR)/6_final.def
 	python3 scripts/check_floorplan.py --floorplan $(FLOW_DIR)/2_1_floorplan.def --placed $(FLOW_DIR)/6_final.def
 
 # Continuous integration
-# The synthesis is part of the layout steps. The 130 MHz grade and release
-# 1.4 are laid out through global placement and judged by early sign-off runs.
-CI_CHECKS := check-floorplan equivalence early scan-sim scan-sim-bad feed-points-bad
-CI_STEPS := bench check-floorplan-bad fourstate fourstate-bad model-test g130-early lp-early
+# Release 1.5 alone: its bench, its synthesis and placement with their checks
+# and its early sign-off run.
+CI_CHECKS := $(R15_CI_CHECKS)
+CI_STEPS := $(R15_CI_STEPS)
 
 .PHONY: ci
 ci:
-	$(call run_steps,place,$(CI_CHECKS),$(CI_STEPS))
+	$(call run_steps,r15-place,$(CI_CHECKS),$(CI_STEPS))

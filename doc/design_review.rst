@@ -417,3 +417,61 @@ and the run that covers it. P5 to P7 are lesser findings.
        the mean of their launching flops with 0.4 ns tolerance (specification, Clocking).
      - The clock report of ``make lp-fill`` and ``make lp-check-clocks``; hold cells on SRAM
        inputs fell from 1,044 to 300.
+
+Release 1.5 repairs
+-------------------
+
+Four defects of the RTL, which every release from 1.0 to 1.4 and release 2.0 carry, came to light
+after release 1.4. Release 1.5 repairs all four and is laid out again. Items F3 and F4 cannot show in a zero-delay simulation,
+so the project's reset reach check lists, for each reset, the flops that it clears asynchronously
+and that feed logic which it does not clear.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - F1
+     - A dwell marker that cut the running dwell short was taken at once, but the dwell began only
+       after the fill and any hold. A COMMIT written 60 cycles after the marker gave the dwell the
+       new set, a FLUSH in the fill ended the tile before it, DRAIN_BUSY read 0 and NCO_CURRENT
+       kept the old word for up to 18 us.
+     - Serious
+     - The dwell is announced at the edge that takes its marker: the configuration sets keep a
+       copy of the pending set, the tile control marks the close for DRAIN_BUSY, the clutter lock
+       works out the word for NCO_CURRENT, and the crossing holds a FLUSH back until the dwell
+       begins inside the block.
+     - ``short_dwell_order`` and ``short_dwell_status``, which fail on the RTL of releases 1.3
+       and 1.4.
+   * - F2
+     - While three closed tiles waited behind a stalled drain, ``pc_ready`` stayed high inside a
+       dwell and a dwell marker was taken, against the documents.
+     - Minor
+     - The port stays open inside a dwell, which release 1.0's ``drain`` run relies on, and the
+       one dwell whose marker is taken then takes the fourth place from that edge (F1). The
+       documents say so.
+     - ``queue_full_intake``.
+   * - F3
+     - ``hresetn``, through its synchronizer into proc_clk, cleared ``flush_req`` asynchronously in
+       mid-cycle. Its loads in the tile control saw the fall at different times, so a FLUSH could
+       be half taken.
+     - Serious
+     - Each side's handshake flops are cleared asynchronously by their own reset alone, and
+       synchronously by the other reset once it has passed two more flops. A FLUSH near
+       ``hresetn`` is taken whole or dropped whole.
+     - ``make r15-reset-reach`` (no cross reach under ``hresetn``), its failing case on release
+       1.3's RTL, and ``drain_busy_resets``.
+   * - F4
+     - ``proc_rst_n`` cleared hclk-side handshake flops and the event synchronizers
+       asynchronously, so HREADYOUT, EVENTS and the counters could take a change in mid-cycle,
+       for example a partial increment of DWELL_COUNT.
+     - Serious
+     - As F3 on the hclk side. The event toggles are cleared by ``hresetn`` alone, and the NCO
+       toggle is masked at hclk while the reset is seen, so no change that a processing reset
+       makes reaches an hclk register in mid-cycle.
+     - ``make r15-reset-reach`` (no cross reach under ``proc_rst_n``) and the reset runs of the
+       bench.

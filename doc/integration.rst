@@ -54,6 +54,15 @@ is deeper, and a chip must time its ports with release 1.4's views (see "Timing 
 ``make lp-views`` writes its views under ``build/lp/final/views/``, and its text views are kept
 under ``views_1v4/``.
 
+Release 1.5 repairs four defects of the RTL that releases 1.0 to 1.4 and 2.0 carry, and is laid
+out again with release 1.4's settings in the same outline, pins shape for shape, pin order, supply
+straps and SRAM places. A chip changes every mask to take it, and its test program takes release
+1.5's netlist and chains. Its software sees three changes (interface, "Samples" and "Requests that
+meet"): a dwell whose marker cuts the previous dwell short takes the set and the tile of the edge
+that takes its marker, a FLUSH written while such a dwell waits behind the fill ends the tile after
+it, and an event made before a processing reset still reaches EVENTS. ``make r15-views`` writes its
+views under ``build/r15/final/views/``, and its text views are kept under ``views_1v5/``.
+
 .. list-table::
    :header-rows: 1
 
@@ -197,6 +206,12 @@ inputs to hold for up to 2.40 ns after the clock pin at the slow corner (``pc_da
 pin, as the testbench does, misses that hold by up to 0.66 ns, and the block then takes those
 inputs a cycle early without any timing check seeing it in simulation. The chip's timing with
 release 1.4's views shows the miss, and its tree or hold repair must be balanced to them.
+
+Release 1.5's proc_clk registers are clocked 2.20 ns after the pin on average at the slow corner and
+0.96 ns at the fast one (``make r15-check-clocks``). Its timing model asks the inputs to hold for up
+to 2.20 ns after ``proc_clk`` at the slow corner (``pc_data[16]``) and up to 2.38 ns after
+``hclk`` (``hresetn``, and 2.31 ns for ``ahb_hwdata[28]``), against 2.40 and 1.97 ns for release
+1.4. A chip times its ports with release 1.5's views.
 
 .. list-table::
    :header-rows: 1

@@ -131,16 +131,17 @@ sets an event bit.
      - Outcome
      - Event
    * - Pulse marker before the pulse has all its gates
-     - The rest of the pulse is filled with zeros, with ``pc_ready`` low, and the marked sample
-       starts the next pulse. If the short pulse was the dwell's last, the dwell is then complete
-       and the marked sample is dropped as below.
+     - The marked sample is taken, the rest of the pulse is filled with zeros, with ``pc_ready``
+       low, and the marked sample then starts the next pulse. If the short pulse was the dwell's
+       last, the dwell is then complete and the marked sample is dropped with LONG_DWELL.
      - SHORT_PULSE
    * - A pulse other than the dwell's last has all its gates and the next sample has no marker
      - That sample and all that follow are dropped until the next marker.
      - LONG_PULSE, once per pulse
    * - Dwell marker before the dwell has 2,048 samples, within a pulse too
-     - The rest of the dwell is filled with zeros, with ``pc_ready`` low, and the marked sample
-       starts the new dwell.
+     - The marked sample is taken and the new dwell begins at that edge (below). The rest of the
+       old dwell is then filled with zeros, with ``pc_ready`` low, and the marked sample enters
+       the new dwell after the fill.
      - SHORT_DWELL alone
    * - Samples after a dwell's 2,048th without a dwell marker
      - Dropped, pulse markers included.
@@ -149,13 +150,30 @@ sets an event bit.
      - Dropped.
      - none
 
-A dropped sample is still transferred (``pc_ready`` high) and has no effect. Zero filling takes one
-cycle per missing sample.
+A dropped sample is still transferred (``pc_ready`` high) and has no effect. The block takes the
+marked sample first and then holds ``pc_ready`` low for one cycle per missing sample, or one fewer
+where the marked sample of a short last pulse is dropped.
+
+A dwell begins at the edge that takes its first sample, also when that sample cuts the previous
+dwell short and waits behind the fill. That edge decides the dwell's set, its place in a tile, its
+order against a FLUSH, the DRAIN_BUSY close and NCO_CURRENT. A COMMIT or FLUSH that reaches the
+processing side after that edge applies to the following dwell, although the marked dwell's
+samples enter the block only after the fill and any hold.
+
+EVENTS shows each of the four bits above 49 to 69 ns after the ``proc_clk`` edge that causes it
+(one ``proc_clk`` cycle to its toggle and two to three hclk cycles through the synchronizer, one
+more when a synchronizer resolves late). The edge is the one that takes the marked sample for
+SHORT_PULSE and SHORT_DWELL, the one that takes the first dropped sample for LONG_PULSE and
+LONG_DWELL, and for a marked sample dropped after a short last pulse the one that takes the last
+zero of the fill, so that LONG_DWELL comes only after the fill.
 
 ``pc_ready`` is low while the processing side is in reset, until it holds a configuration set after
-reset, while zero filling, while the first dwell of a new tile is held (see Tile drain), while three
-closed tiles wait behind a stalled drain, and while
-sample i of a dwell waits for read i of the previous dwell. In back-to-back operation the last case
+reset, while zero filling, while the first dwell of a new tile is held (see Tile drain), for the
+first sample of a new dwell while three closed tiles wait behind a stalled drain, and while
+sample i of a dwell waits for read i of the previous dwell. Inside a dwell the port stays open
+while three tiles wait, so a dwell marker that cuts that dwell short is still taken. Its dwell
+takes the fourth place from the edge that takes the marker and waits behind the fill until a tile
+has drained. In back-to-back operation the last case
 never stalls: the first samples of consecutive dwells of one tile are exactly 2,048 cycles apart.
 
 Tile drain
@@ -245,9 +263,12 @@ Read-write registers reset to 0 on ``hresetn``, and unused bits read 0.
    * - 0x034
      - NCO_CURRENT
      - RO
-     - [23:0] NCO word of the newest dwell begun. While ``proc_rst_n`` is low, and for up to eight
-       hclk cycles after either reset is released, it may read its previous value or 0. After
-       ``proc_rst_n`` it then reads 0 until a dwell begins.
+     - [23:0] NCO word of the newest dwell begun. It shows a dwell's word 95 to 135 ns after the
+       edge that takes the dwell's first sample, up to 250 ns when the previous word is still
+       crossing, and up to 0.5 us for a dwell whose marker cuts short a dwell of fewer than 64
+       samples, while the lock decision three dwells back finishes. It reads 0 from the first read
+       that shows PROC_IN_RESET until a dwell begins. After ``hresetn`` it reads 0 for up to eight
+       hclk cycles, then the newest word.
    * - 0x038
      - DWELL_COUNT
      - RO
@@ -374,13 +395,20 @@ Requests that meet
      - No effect. The newest dwell already ends a tile.
    * - FLUSH in the cycle in which a dwell's first sample is taken
      - The tile ends before that dwell.
+   * - FLUSH or COMMIT while a dwell marker that cut the previous dwell short waits behind the
+       fill (release 1.5 on)
+     - A FLUSH that reaches the processing side from the edge that took the marker on waits,
+       with FLUSH_BUSY set, until that dwell has begun inside the block, and then ends the tile
+       after it. A COMMIT is copied as usual and applies to the next dwell, because the waiting
+       dwell keeps the set that stood at its marker's edge.
    * - FLUSH while the previous FLUSH is still crossing (FLUSH_BUSY 1)
      - The write gets wait states until the previous FLUSH has been acknowledged, and then acts as
        a FLUSH of its own.
    * - FLUSH while three closed tiles already wait behind a stalled drain
      - The flush stays pending, with FLUSH_BUSY set, until a tile has drained. A further FLUSH
-       write gets wait states meanwhile. ``pc_ready`` also stays low for a new dwell while three
-       tiles wait.
+       write gets wait states meanwhile. ``pc_ready`` also stays low for the first sample of a new
+       dwell while three tiles wait. The one dwell whose marker cuts a running dwell short takes
+       the fourth place at the edge that takes the marker.
    * - LOAD_NCO in a set while clutter-lock steps are pending
      - The loaded word takes priority at its dwell, and every step decided by an earlier dwell is
        cancelled, including steps whose sums are not finished yet.
@@ -389,8 +417,10 @@ Requests that meet
        cleared. A drain in progress ends without ``md_last`` and sets TILE_LOST. A drain counts as
        in progress from its first beat on. A reset that comes after a drain has started inside the
        block but before any hclk edge has seen it, at most about one hclk cycle before the first
-       beat, may end it without TILE_LOST. The registers
-       keep their values. On release, the processing side fetches the committed set, keeps
+       beat, may end it without TILE_LOST. The registers keep their values, and an event made at
+       least one ``proc_clk`` cycle before the reset still reaches EVENTS (release 1.5 on). A
+       request that the reset clears shows COMMIT_BUSY or FLUSH_BUSY at 0 from the first read that
+       shows PROC_IN_RESET. On release, the processing side fetches the committed set, keeps
        ``pc_ready`` low until it has it, and drops samples until the next dwell marker.
    * - MAP_SATURATED, a tile closed by FLUSH
      - The flag covers the dwells that the flushed tile holds. A tile with no dwell, which drains
@@ -407,13 +437,13 @@ Requests that meet
    * - ``proc_rst_n`` during a tile or its drain
      - The reset clears the map and the clip record of the tile in progress. A drain cut short sets
        TILE_LOST and neither TILE_DONE nor MAP_SATURATED. Clips before the reset never reach a later
-       tile. A tile whose last beat was taken at least four hclk cycles before the reset sets
-       TILE_DONE, and MAP_SATURATED with it if it clipped. Within those four cycles the tile-done
-       event may be lost, as in release 1.0, and MAP_SATURATED is then lost with it. The event
-       takes one proc_clk cycle to its toggle and up to three hclk cycles through the synchronizer
-       to EVENTS, about 69 ns at the latest. A reset less than two hclk cycles (40 ns) after the
-       last beat was taken may set TILE_LOST in its place, although every beat was taken, and one
-       from two to four hclk cycles after it may set neither.
+       tile. A tile whose last beat was taken at least one ``proc_clk`` cycle before the reset sets
+       TILE_DONE, and MAP_SATURATED with it if it clipped. A reset in the cycle after that beat may
+       lose both. A reset less than two hclk cycles (40 ns) after the last beat was taken may also
+       set TILE_LOST, although every beat was taken. Releases before 1.5 clear the event toggles
+       with the reset: there a tile-done event within four hclk cycles of the reset may be lost,
+       a reset less than two hclk cycles after the last beat may set TILE_LOST in its place, and
+       one from two to four hclk cycles after it may set neither.
    * - ``hresetn`` alone
      - The registers, the committed set and the counters return to reset. The processing side
        keeps its configuration, its NCO word, the map and the stream. A copy in progress is
@@ -440,7 +470,8 @@ Requests that meet
        discarded without an event.
    * - ``proc_rst_n`` while a FLUSH crosses (release 1.3 on)
      - A FLUSH that the processing side has not yet taken is lost with the reset, and DRAIN_BUSY
-       stops counting it at once.
+       stops counting it from the first read that shows PROC_IN_RESET (at once before release
+       1.5).
    * - ``hresetn`` while a tile is closed or drains (release 1.3 on)
      - ``hresetn`` does not change the state that DRAIN_BUSY reports. DRAIN_BUSY reads 1 in every
        read whose address phase ends at one of the first three hclk edges after the release, and

@@ -161,6 +161,16 @@ one, counted at each dwell's first sample with that dwell's own set, or until a 
 the tile after the newest dwell whose first sample has been accepted, if that dwell is still in
 flight. Otherwise the drain starts at once.
 
+A dwell marker that cuts the running dwell short is taken at once and held in the intake's capture
+register while the rest of the old dwell is filled with zeros, and the new dwell's samples enter
+the pipeline only after the fill and any hold of a new tile. The dwell still begins at the edge
+that takes its marker (release 1.5 on). The cycle after that edge the intake raises ``begin_held``:
+the configuration sets keep a copy of the pending set for the dwell, the tile control marks
+DRAIN_BUSY if the dwell closes its tile, and the clutter lock works out the dwell's NCO word for
+NCO_CURRENT once the step it applies has been decided. Until the dwell's own ``dwell_begin`` the
+crossing holds a FLUSH back, so that it ends the tile after that dwell. No other dwell can begin in
+between, so the count, the held set and the NCO word stay as they were at the marker.
+
 The drain starts once the tile's last map write has landed. It reads word b of all four banks
 for beat b, offers the beats through a skid buffer, and clears each word on port B at least one
 edge after reading it. The read of the next tile's first dwell may start once the drain has
@@ -169,8 +179,9 @@ first dwell is therefore held at the south port, for a fixed number of cycles af
 tile's last sample, so that with ``md_ready`` high its read can start as soon as its own last sample
 arrives. If ``md_ready`` falls, the drain waits, and the read of the next tile's first dwell waits
 for the drain. Closed tiles wait for the drain in a queue of four. While three wait, the intake takes
-no new dwell and a flush is held back, and the fourth place takes the one dwell that may already be
-on its way in, so no closed tile is lost. After a processing reset all four banks are cleared before
+no first sample of a new dwell and a flush is held back. The fourth place takes the one dwell that
+may already be on its way in, either taken as the third tile closed or marked while a dwell runs,
+so no closed tile is lost. After a processing reset all four banks are cleared before
 the first read or drain.
 
 Map saturation flag
@@ -192,9 +203,10 @@ beside the tile-done pulse.
 
 The tile-done pulse reaches hclk as a toggle. The held bit changes only at a tile-done pulse,
 and two of them are at least 512 cycles apart, so hclk reads it as qualified data in the cycle in
-which it sees the toggle, and sets MAP_SATURATED together with TILE_DONE. Either reset clears both
-halves of the toggle at once, as in release 1.0, so a tile-done pulse that is still crossing is
-lost, and MAP_SATURATED with it. The held bit has no reset. It is read only in the cycle in which a
+which it sees the toggle, and sets MAP_SATURATED together with TILE_DONE. ``hresetn`` clears both
+halves of the toggle, so a tile-done pulse that is still crossing is lost, and MAP_SATURATED with
+it. From release 1.5 on a processing reset leaves the toggles alone, so a pulse made before it
+still arrives (before, it cleared them too). The held bit has no reset. It is read only in the cycle in which a
 toggle arrives, and no toggle arrives without a pulse that wrote it first. A processing reset clears
 the record and the drain's flag with the map, so a drain that it cuts short raises TILE_LOST and no
 flag, and no clip from before the reset reaches a later tile.
@@ -353,8 +365,19 @@ clock instead of being cut.
 already released in step with hclk, so the hclk domain uses it directly and takes the first transfer
 after it. It is synchronized only where it enters proc_clk, and ``proc_rst_n`` likewise where it
 enters hclk. ``test_mode`` bypasses the reset synchronizers so that scan controls the resets. Either
-reset alone returns its own domain to reset and clears both halves of every handshake that crosses
-to the other. The outcomes seen from outside are listed in the interface document.
+reset alone returns its own domain to reset and clears both halves of every request and
+acknowledge handshake that crosses to the other. Each side's flops are cleared asynchronously by
+their own domain's reset only. The other domain's reset clears them synchronously, once it has
+passed the reset synchronizer and two more flops into their domain (``hreset_clear`` in proc_clk,
+``proc_down`` in hclk), so a reset of one domain never changes a flop of the other in mid-cycle,
+and a FLUSH or COMMIT near a reset is taken whole or dropped whole (release 1.5 on). The event
+toggles are cleared by ``hresetn`` alone on both sides, because their only loads are themselves and
+the synchronizers. The NCO toggle is masked at hclk from ``proc_down`` to one cycle after it and
+passes one more flop, so that its change at a processing reset arrives only under the mask, and
+NCO_CURRENT is cleared at ``proc_down``. A short reset can end before the other side has seen it,
+so the processing side takes no request for 15 cycles after its release, and hclk ignores
+acknowledges for two cycles after ``hresetn``. The outcomes seen from outside are listed in the
+interface document.
 
 The 130 MHz grade
 ~~~~~~~~~~~~~~~~~
@@ -444,6 +467,46 @@ that stay where they are. After the tree (run ``lp1``):
      - the builder's skew bound, 0.25 ns
      - mean 2.39 ns, latest 2.59 ns
      - mean 1.06 ns, latest 1.19 ns
+
+Release 1.5
+~~~~~~~~~~~
+
+Release 1.5 keeps release 1.4's tree and adds three settings of its own
+(``flow/seaboard_gmp/release_1v5.tcl``). A move of an SRAM clock driver that lands on a net above
+the driver's own branch brings a long wire to that net, and in the repaired netlist one such wire
+loaded a buf_4 of the tree with 0.53 pF, which clocked the intake's port registers 0.6 ns after the
+mean. Each move therefore puts an sg13g2_buf_8 beside the new net's driver, which alone drives the
+wire to the gate. A later move can still slow the net that an earlier one took, so the drivers are
+taken in two sweeps. No move goes past the target by more than the early tolerance, and the stage
+stops the flow if a pin ends more than 0.6 ns from the target, since the tap buffer adds about
+0.15 ns that a move's estimate leaves out. After the tree:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock pins
+     - Target, slow corner
+     - After the tree, slow corner
+     - After the tree, fast corner
+   * - ``A_CLK`` of the dwell banks
+     - 1.0 ns ahead of their launching flops, within 0.6 ns
+     - 0.71 to 0.87 ns ahead
+     - 0.28 to 0.38 ns ahead
+   * - ``A_CLK`` and ``B_CLK`` of the map banks
+     - as above
+     - 0.59 to 0.80 ns ahead
+     - 0.22 to 0.33 ns ahead
+   * - All other flops
+     - the builder's skew bound, 0.25 ns
+     - mean 2.36 ns, latest 2.46 ns
+     - mean 1.06 ns, latest 1.15 ns
+
+Placement holds each SRAM bank's own logic in a strip 120 um deep beside its macro's pin edge during
+global placement, and removes the strips once the placement is legal, because the repaired netlist
+let the placer pull map bank 0's logic past the end of its macro. In scan shift both clocks come
+from one source, so the crossings are timed for hold, which the functional constraints cut. The
+post-route stage repairs hold on them with that cut lifted. Both clocks rise at time zero, so the
+functional clocks give the same check as shift.
 
 The cost is setup time on the macros' address, enable and write-data inputs, which lose the same
 1 ns from the 3 ns or more that they had, and 14 moves of clock drivers. The gain is hold cells. On

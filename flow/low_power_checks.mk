@@ -47,7 +47,7 @@ LP_CLOCKS = CLOCKS_DEF=$(LP_FINAL)/6_final.def CLOCKS_SPEF=$(LP_FINAL)/6_final.s
 # SRAM kind is made. No macro is clocked 10 ns ahead of its launch flops,
 # which fails the rule at the fast corner, and the tight tolerance fails it
 # at the slow one.
-LP_CLOCKS_BAD = CLOCKS_TIGHT="$(CLOCKS_TIGHT) CLOCKS_SRAM_TAP_TOLERANCE=0.001 CLOCKS_SRAM_TAP_LEAD=10" \
+LP_CLOCKS_BAD = CLOCKS_TIGHT="$(CLOCKS_TIGHT) CLOCKS_SRAM_TAP_TOLERANCE=0.001 CLOCKS_SRAM_TAP_EARLY_TOLERANCE=0.001 CLOCKS_SRAM_TAP_LEAD=10" \
 	CLOCKS_KINDS="$(filter-out sram,$(CLOCKS_KINDS)) sram-tap"
 
 .PHONY: lp-check-clocks lp-check-clocks-bad

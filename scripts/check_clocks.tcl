@@ -20,6 +20,7 @@ set sram_plan [flow_setting CLOCKS_SRAM_PLAN $sram_clock_plan]
 set read_skew_least [flow_setting CLOCKS_SRAM_READ_SKEW $sram_read_skew]
 set early_tap [flow_setting CLOCKS_SRAM_EARLY_TAP $sram_early_tap]
 set tap_tolerance [flow_setting CLOCKS_SRAM_TAP_TOLERANCE $sram_tap_tolerance]
+set tap_early_tolerance [flow_setting CLOCKS_SRAM_TAP_EARLY_TOLERANCE $sram_tap_early_tolerance]
 # Least lead of an early-tapped macro over its launch flops at the fast corner
 set tap_lead [flow_setting CLOCKS_SRAM_TAP_LEAD 0.0]
 set port_percent [flow_setting CLOCKS_PORT_PERCENT 3.0]
@@ -346,8 +347,9 @@ foreach label [lsort [dict keys $sram_pins]] {
                 }
                 set offset [expr {[dict get $macro_time $scene] - [mean $times]}]
                 if {$scene eq "slow"} {
-                    set ok [expr {abs($offset + $early_tap) <= $tap_tolerance}]
-                    set bound [format "tap %+.3f +/- %.3f" [expr {0.0 - $early_tap}] $tap_tolerance]
+                    set miss [expr {$offset + $early_tap}]
+                    set ok [expr {$miss <= $tap_tolerance && -$miss <= $tap_early_tolerance}]
+                    set bound [format "tap %+.3f +%.3f/-%.3f" [expr {0.0 - $early_tap}] $tap_tolerance $tap_early_tolerance]
                 } else {
                     set ok [expr {$offset < -$tap_lead}]
                     set bound [format "limit %+.3f" [expr {0.0 - $tap_lead}]]

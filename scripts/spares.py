@@ -224,6 +224,17 @@ def plan(arguments):
             raise SystemExit("FAIL no site reaches " + ", ".join(names[i] for i in far))
         uncovered &= ~covered
         chosen.append((x, y))
+
+    # With --prune, a cluster whose cells all lie within reach of the others goes,
+    # the last chosen first, since greedy picks leave such clusters behind.
+    if arguments.prune:
+        masks = [np.abs(logic[:, 0] - x) + np.abs(logic[:, 1] - y) <= arguments.radius for x, y in chosen]
+        counts = np.sum(masks, axis=0)
+        for index in reversed(range(len(chosen))):
+            if np.all(counts[masks[index]] >= 2):
+                counts -= masks[index]
+                chosen[index] = None
+        chosen = [point for point in chosen if point is not None]
     chosen.sort(key=lambda point: (round(point[1]), point[0]))
 
     lines = ["# Spare-cell clusters, written by scripts/spares.py plan; do not edit",
@@ -404,6 +415,7 @@ def main():
     planner.add_argument("--summary", required=True)
     planner.add_argument("--radius", type=float, default=170.0)
     planner.add_argument("--bin", type=float, default=10.0)
+    planner.add_argument("--prune", action="store_true", help="drop clusters that the others cover")
     planner.add_argument("--window", type=float, default=20.0)
     planner.add_argument("--room", type=float, default=3.0)
     checker = commands.add_parser("check")

@@ -216,6 +216,7 @@ proc remove_idle_buffers {net} {
 }
 
 set sram_taps 0
+set sram_tap_buffers 0
 if {$sram_clock_plan eq "early_tap"} {
     # Macro clock pins by the cell that drives them, so that the two ports
     # of a map bank on one gate move together
@@ -224,47 +225,64 @@ if {$sram_clock_plan eq "early_tap"} {
         set driver [clock_driver [$block findNet [get_full_name [get_nets -of_objects $pin]]]]
         dict lappend movers [[$driver getInst] getName] $pin
     }
-    dict for {mover pins} $movers {
-        set launches {}
-        foreach pin $pins {
-            lappend launches {*}[port_flop_pins $pin launch]
-        }
-        set launch_times [lsearch -all -inline -not -exact [lmap flop $launches { clock_arrival $flop proc_clk slow }] {}]
-        if {![llength $launch_times]} continue
-        set target [expr {[mean $launch_times] - $sram_early_tap}]
-        set input [clock_input [$block findInst $mover]]
-
-        # Each round moves the driver to the net up its branch whose own
-        # arrival comes closest to what the tap still lacks.
-        for {set round 0} {$round < 3} {incr round} {
-            set gap [expr {[clock_arrival [lindex $pins 0] proc_clk slow] - $target}]
-            if {$gap <= $sram_tap_tolerance / 2} break
-            set here [$input getNet]
-            set here_time [net_arrival $here slow]
-            set best ""
-            set best_miss ""
-            set net $here
-            while {[set driver [clock_driver $net]] ne ""} {
-                set inst [$driver getInst]
-                if {![regexp {_(buf|inv)_[0-9]+$} [[$inst getMaster] getName]]} break
-                set net [[clock_input $inst] getNet]
-                if {[input_count $net] >= $clock_fanout} continue
-                set miss [expr {abs($here_time - [net_arrival $net slow] - $gap)}]
-                if {$best eq "" || $miss < $best_miss} {
-                    set best $net
-                    set best_miss $miss
-                }
+    # A later move can load a net that an earlier one tapped, so the movers are
+    # taken again in further sweeps where the settings ask for them.
+    for {set sweep 0} {$sweep < $sram_tap_sweeps} {incr sweep} {
+        dict for {mover pins} $movers {
+            set launches {}
+            foreach pin $pins {
+                lappend launches {*}[port_flop_pins $pin launch]
             }
-            if {$best eq ""} break
-            $input disconnect
-            $input connect $best
-            remove_idle_buffers $here
-            estimate_parasitics -placement
-            incr sram_taps
+            set launch_times [lsearch -all -inline -not -exact [lmap flop $launches { clock_arrival $flop proc_clk slow }] {}]
+            if {![llength $launch_times]} continue
+            set target [expr {[mean $launch_times] - $sram_early_tap}]
+            set input [clock_input [$block findInst $mover]]
+
+            # Each round moves the driver to the net up its branch whose own
+            # arrival comes closest to what the tap still lacks, leaving out nets
+            # that would put it further ahead than the early tolerance allows.
+            # Where the settings name a tap buffer, one goes in beside the new
+            # net's driver, so that the long wire to the gate loads only it.
+            for {set round 0} {$round < 3} {incr round} {
+                set gap [expr {[clock_arrival [lindex $pins 0] proc_clk slow] - $target}]
+                if {$gap <= $sram_tap_tolerance / 2} break
+                set here [$input getNet]
+                set here_time [net_arrival $here slow]
+                set best ""
+                set best_miss ""
+                set net $here
+                while {[set driver [clock_driver $net]] ne ""} {
+                    set inst [$driver getInst]
+                    if {![regexp {_(buf|inv)_[0-9]+$} [[$inst getMaster] getName]]} break
+                    set net [[clock_input $inst] getNet]
+                    if {[input_count $net] >= $clock_fanout} continue
+                    set lead [expr {$here_time - [net_arrival $net slow]}]
+                    if {$lead - $gap > $sram_tap_early_tolerance} continue
+                    set miss [expr {abs($lead - $gap)}]
+                    if {$best eq "" || $miss < $best_miss} {
+                        set best $net
+                        set best_miss $miss
+                    }
+                }
+                if {$best eq ""} break
+                $input disconnect
+                $input connect $best
+                remove_idle_buffers $here
+                if {$sram_tap_buffer ne ""} {
+                    set tap [[clock_driver $best] getInst]
+                    set name [string map {/ _ . _} $mover]_tap$sweep$round
+                    insert_buffer -buffer_cell $sram_tap_buffer -load_pins [list [get_pins [$input getName /]]] \
+                        -location [lmap value [$tap getLocation] { expr {double($value) / [$block getDefUnits]} }] \
+                        -buffer_name $name -net_name $name
+                    incr sram_tap_buffers
+                }
+                estimate_parasitics -placement
+                incr sram_taps
+            }
         }
     }
 }
-puts "clock: $sram_taps moves of SRAM clock drivers up the tree"
+puts "clock: $sram_taps moves of SRAM clock drivers up the tree, $sram_tap_buffers tap buffers"
 
 # Fanout within the kit's limit
 # Idle power is mostly the part of the tree above the clock gates, so its
@@ -398,7 +416,8 @@ foreach macro [get_cells -filter "ref_name =~ RM_IHPSG13_*" *] {
                     $name [get_property $pin lib_pin_name] $scene $time $flop_mean $offset]
                 puts "clock: $line"
                 puts $clock_report $line
-                if {$scene eq "slow" && abs($offset + $sram_early_tap) > $sram_tap_tolerance} {
+                set miss [expr {$offset + $sram_early_tap}]
+                if {$scene eq "slow" && ($miss > $sram_tap_tolerance || -$miss > $sram_tap_early_tolerance)} {
                     flow_stop "[get_full_name $pin] is clocked [format %+.3f $offset] ns from its launches at $scene"
                 }
                 continue

@@ -81,6 +81,19 @@ if {$sram_clock_plan eq "read_skew"} {
 # slack can fall below what the earlier repairs left.
 repair_hold
 
+# Crossings in scan shift
+# The functional constraints cut hold between the two clocks, but scan shift
+# runs both from one source and times the crossings, so their hold is repaired
+# here with the cut lifted. Both clocks rise at time zero, so the functional
+# clocks give the same hold check as shift.
+foreach {from to} {hclk proc_clk proc_clk hclk} {
+    unset_path_exceptions -hold -from [get_clocks $from] -to [get_clocks $to]
+}
+repair_hold
+foreach {from to} {hclk proc_clk proc_clk hclk} {
+    set_false_path -hold -from [get_clocks $from] -to [get_clocks $to]
+}
+
 # Incremental routing of the changed nets
 detailed_placement
 global_route -end_incremental

@@ -129,6 +129,59 @@ foreach inst [$block getInsts] {
     $enable connect $scan_en
 }
 
+# Bank strips
+# Where the settings ask for it, each SRAM bank's own logic is held in a strip
+# beside the macro's pin edge, as wide as the macro and bank_strip_depth deep
+# but no further than the middle of the band, so that the placer cannot pull
+# it along the band toward the scatter.
+if {$bank_strip_depth > 0} {
+    set strips 0
+    foreach macro [$block getInsts] {
+        set master [[$macro getMaster] getName]
+        if {![string match RM_IHPSG13_* $master]} continue
+        set name [$macro getName]
+        # A dwell bank's logic lies in the buffer's generate block of that bank,
+        # whose brackets the netlist keeps escaped.
+        if {[regexp {^u_map_bank(\d)\.} $name -> bank]} {
+            set prefixes [list "u_map_bank$bank."]
+        } elseif {[regexp {^u_dwell_buffer\.u_dwell_bank(\d)\.} $name -> bank]} {
+            set prefixes [list "u_dwell_buffer.u_dwell_bank$bank." "u_dwell_buffer.g_bank\\\[$bank\\\]." \
+                "u_dwell_buffer.g_bank\[$bank\]."]
+        } else {
+            continue
+        }
+        set prefix [lindex $prefixes 0]
+        set box [$macro getBBox]
+        set depth [expr {round($bank_strip_depth * [$block getDbUnitsPerMicron])}]
+        set core [$block getCoreArea]
+        set middle [expr {([$core yMin] + [$core yMax]) / 2}]
+        if {[$box yMin] - [$core yMin] > [$core yMax] - [$box yMax]} {
+            set y0 [expr {max([$box yMin] - $depth, $middle)}]
+            set y1 [$box yMin]
+        } else {
+            set y0 [$box yMax]
+            set y1 [expr {min([$box yMax] + $depth, $middle)}]
+        }
+        set region [odb::dbRegion_create $block "strip_[string map {. _} $prefix]"]
+        odb::dbBox_create $region [$box xMin] $y0 [$box xMax] $y1
+        set group [odb::dbGroup_create $region "group_[string map {. _} $prefix]"]
+        set members 0
+        foreach inst [$block getInsts] {
+            if {$inst eq $macro} continue
+            foreach start $prefixes {
+                if {[string first $start [$inst getName]] == 0} {
+                    $group addInst $inst
+                    incr members
+                    break
+                }
+            }
+        }
+        puts "place: strip of $members cells beside [$macro getName]"
+        incr strips
+    }
+    puts "place: $strips bank strips, $bank_strip_depth um deep"
+}
+
 # First placement
 global_placement -density $place_density
 
@@ -437,6 +490,15 @@ estimate_parasitics -placement
 repair_design
 detailed_placement
 check_placement -verbose
+
+# The strips have served placement. They go now, so that the later stages,
+# the spare clusters among them, may place cells in them.
+foreach group [$block getGroups] {
+    odb::dbGroup_destroy $group
+}
+foreach region [$block getRegions] {
+    odb::dbRegion_destroy $region
+}
 
 # Checks
 global_connect

@@ -86,6 +86,8 @@ set sync_first_stage {(^|[./])stage1([^A-Za-z0-9_]|_reg|$)}
 
 # Placement
 set place_density 0.60
+# Depth of the strip that holds each SRAM bank's logic beside its macro, 0 for none
+set bank_strip_depth 0
 set dont_use_cells {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2}
 
 # Clock trees
@@ -118,8 +120,15 @@ set sram_read_skew 0.0
 set sram_skew_cell $sram_delay_cell
 set sram_early_tap 0.0
 set sram_tap_tolerance 0.0
+set sram_tap_sweeps 1
+set sram_tap_buffer ""
 
 # A grade reads its own settings last
 foreach file [flow_setting FLOW_SETTINGS ""] {
     source $file
+}
+
+# An early tap may land further ahead than behind unless the settings say so
+if {![info exists sram_tap_early_tolerance]} {
+    set sram_tap_early_tolerance $sram_tap_tolerance
 }

@@ -48,13 +48,15 @@ fourstate-netlist: $(FOURSTATE_NETLIST)
 
 # Each patch under faults/ plants a reset bug in a copy of the RTL. The target
 # passes only if the check fails on every copy and names an unknown output.
+# The copy holds the files flat in rtl/, where the patches expect them, even
+# when FOURSTATE_RTL names a patched copy under build/.
 fourstate-bad:
 	@for fault in $(FOURSTATE_FAULTS); do \
 		name=$$(basename $$fault .patch); \
 		copy=$(FOURSTATE_DIR)/faults/$$name; \
 		rm -rf $$copy && mkdir -p $$copy/rtl && cp $(FOURSTATE_RTL) $$copy/rtl/ || exit 1; \
 		patch -s -p1 -d $$copy < $$fault || { echo "$$fault does not apply"; exit 1; }; \
-		$(call SIMULATE,fourstate_tb,$(FOURSTATE_MODELS) $(addprefix $$copy/,$(FOURSTATE_RTL)) $(FOURSTATE_BENCH)) \
+		$(call SIMULATE,fourstate_tb,$(FOURSTATE_MODELS) $(addprefix $$copy/rtl/,$(notdir $(FOURSTATE_RTL))) $(FOURSTATE_BENCH)) \
 			> $$copy/run.log 2>&1; \
 		status=$$?; \
 		if [ $$status -ne 0 ] && grep -q "^FOURSTATE FAIL" $$copy/run.log && grep -q "unknown control output" $$copy/run.log; then \
