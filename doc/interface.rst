@@ -155,7 +155,8 @@ marked sample first and then holds ``pc_ready`` low for one cycle per missing sa
 where the marked sample of a short last pulse is dropped.
 
 A dwell begins at the edge that takes its first sample, also when that sample cuts the previous
-dwell short and waits behind the fill. That edge decides the dwell's set, its place in a tile, its
+dwell short and waits behind the fill (release 1.5 on; earlier releases begin such a dwell only
+after the fill and any hold). That edge decides the dwell's set, its place in a tile, its
 order against a FLUSH, the DRAIN_BUSY close and NCO_CURRENT. A COMMIT or FLUSH that reaches the
 processing side after that edge applies to the following dwell, although the marked dwell's
 samples enter the block only after the fill and any hold.
@@ -263,12 +264,13 @@ Read-write registers reset to 0 on ``hresetn``, and unused bits read 0.
    * - 0x034
      - NCO_CURRENT
      - RO
-     - [23:0] NCO word of the newest dwell begun. It shows a dwell's word 95 to 135 ns after the
-       edge that takes the dwell's first sample, up to 250 ns when the previous word is still
-       crossing, and up to 0.5 us for a dwell whose marker cuts short a dwell of fewer than 64
-       samples, while the lock decision three dwells back finishes. It reads 0 from the first read
-       that shows PROC_IN_RESET until a dwell begins. After ``hresetn`` it reads 0 for up to eight
-       hclk cycles, then the newest word.
+     - [23:0] NCO word of the newest dwell begun. A read whose address phase ends less than 114 ns
+       after the edge that takes a dwell's first sample shows the previous word, and one that ends
+       155 ns or more after it shows the dwell's word. That is up to 250 ns when the previous word
+       is still crossing, and up to 0.5 us for a dwell whose marker cuts short a dwell of fewer
+       than 64 samples, while the lock decision three dwells back finishes. It reads 0 from the
+       first read that shows PROC_IN_RESET until a dwell begins. After ``hresetn`` it reads 0 for up
+       to eight hclk cycles, then the newest word.
    * - 0x038
      - DWELL_COUNT
      - RO

@@ -479,27 +479,27 @@ mean. Each move therefore puts an sg13g2_buf_8 beside the new net's driver, whic
 wire to the gate. A later move can still slow the net that an earlier one took, so the drivers are
 taken in two sweeps. No move goes past the target by more than the early tolerance, and the stage
 stops the flow if a pin ends more than 0.6 ns from the target, since the tap buffer adds about
-0.15 ns that a move's estimate leaves out. After the tree:
+0.15 ns that a move's estimate leaves out. On the routed layout (``make r15-check-clocks``):
 
 .. list-table::
    :header-rows: 1
 
    * - Clock pins
      - Target, slow corner
-     - After the tree, slow corner
-     - After the tree, fast corner
+     - Routed, slow corner
+     - Routed, fast corner
    * - ``A_CLK`` of the dwell banks
      - 1.0 ns ahead of their launching flops, within 0.6 ns
-     - 0.71 to 0.87 ns ahead
-     - 0.28 to 0.38 ns ahead
+     - 0.65 to 0.91 ns ahead
+     - 0.25 to 0.38 ns ahead
    * - ``A_CLK`` and ``B_CLK`` of the map banks
      - as above
-     - 0.59 to 0.80 ns ahead
-     - 0.22 to 0.33 ns ahead
+     - 0.63 to 0.81 ns ahead
+     - 0.24 to 0.33 ns ahead
    * - All other flops
      - the builder's skew bound, 0.25 ns
-     - mean 2.36 ns, latest 2.46 ns
-     - mean 1.06 ns, latest 1.15 ns
+     - mean 2.20 ns, latest 2.34 ns
+     - mean 0.96 ns, latest 1.05 ns
 
 Placement holds each SRAM bank's own logic in a strip 120 um deep beside its macro's pin edge during
 global placement, and removes the strips once the placement is legal, because the repaired netlist

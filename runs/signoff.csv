@@ -31,6 +31,22 @@ seaboard_gmp_130,setup_slack_ns,0.38283
 seaboard_gmp_130,synth_cells,37855
 seaboard_gmp_130,timed_endpoints,37527
 seaboard_gmp_130,wire_length_um,2.76208e+06
+seaboard_gmp_1v5,bench_drain_cycles,2102
+seaboard_gmp_1v5,bench_dwell_cycles,2048
+seaboard_gmp_1v5,cell_area_um2,937762
+seaboard_gmp_1v5,core_area_um2,3.85728e+06
+seaboard_gmp_1v5,die_area_um2,3.9966e+06
+seaboard_gmp_1v5,die_aspect,3.00682
+seaboard_gmp_1v5,excepted_endpoints,454
+seaboard_gmp_1v5,exceptions,10
+seaboard_gmp_1v5,hold_slack_ns,0.069587
+seaboard_gmp_1v5,max_delays_ns,27.39
+seaboard_gmp_1v5,period_ns,8.695
+seaboard_gmp_1v5,power_mw,66.6167
+seaboard_gmp_1v5,setup_slack_ns,1.12004
+seaboard_gmp_1v5,synth_cells,37774
+seaboard_gmp_1v5,timed_endpoints,36752
+seaboard_gmp_1v5,wire_length_um,2.79225e+06
 seaboard_gmp_eco,bench_drain_cycles,2102
 seaboard_gmp_eco,bench_dwell_cycles,2048
 seaboard_gmp_eco,cell_area_um2,927403
