@@ -532,3 +532,30 @@ folder.
      - 0
      - 0
      - 117 of 117 steps passed in 2 h 11 min; SIGNOFF PASS for all six; release 1.4 byte for byte run ``lp1`` (``release.rst``)
+   * - ``r15-layouts``
+     - da99d07 and the layouts before it
+     - release 1.5 routed, filled, with the fixes of each try (``release_1v5.rst``)
+     - +1.433 to +1.144 (flow)
+     - 0
+     - +0.072 to +0.096 (flow)
+     - 0
+     - 0
+     - nine layouts: floorplan check (copy_hold gated, settle register), clock stage stops on SRAM taps, shift hold on three crossings (-0.032 ns), bank logic past its macro, port skew 0.607 ns, spare reach and area; each fixed before the next (``release_1v5.rst``)
+   * - ``r15_record``
+     - da99d07
+     - release 1.5 routed, filled; whole sign-off run with ``--record`` and the kit's extra DRC rules
+     - +1.120
+     - 0
+     - +0.070
+     - 0
+     - 0 (862 extra rules)
+     - SIGNOFF PASS, 31 passed; ``power_mw`` 66.62 mW; coverage 99.8%, 98.7%; mutants 96.7%, 95.0%; 49,913 cells, 1,848 of them spares (``release_1v5.rst``)
+   * - ``release-1.5``
+     - 1b83bed
+     - ``make signoff`` of release 1.5 in a clean clone beside the lock, empty build and ``HOME``
+     - +1.120
+     - 0
+     - +0.070
+     - 0
+     - 0
+     - 32 of 32 steps passed in 42 min; SIGNOFF PASS with ``--release``; layout byte for byte run ``r15_record`` (``release.rst``)

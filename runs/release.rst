@@ -662,3 +662,57 @@ chain-end check failed only on its listed fault, as ``signoff/pending`` holds.
 
 An earlier start on commit 26422e9 (run ``release-1.4a``) was stopped during its sign-off runs,
 after those of releases 1.4, 2.0 and 1.0 had passed, once the glitch steps joined ``make signoff``.
+
+Release 1.5
+-----------
+
+Release 1.5 is commit 1b83bed. ``make signoff`` ran in a clean clone of it beside the locked
+limits, with an empty build folder and an empty ``HOME`` (run ``release-1.5``). From this release on
+``make signoff`` builds and judges release 1.5 alone, with release 1.4's layout for its frozen
+table. It passed every one of its 32 steps in 42 minutes (2,508 s), exit status 0, on a machine of 15 cores
+and 47 GB:
+
+.. code-block:: text
+
+   == r15-fill passed, 207 s
+   == r15-views passed, 47 s
+   == lp-fill passed, 205 s
+   == r15-signoff-run passed, 826 s
+   ...
+   == r15-worst-paths passed, 280 s
+   == r15-bench-extra passed, 102 s
+   == r15-mutants passed, 193 s
+   32 passed, 0 failed
+
+The sign-off run, in part:
+
+.. code-block:: text
+
+   PASS  lock         2 of 2 items passed, 2 s
+   PASS  slack        36 of 36 items passed, 91 s
+   PASS  frozen       4 of 4 items passed, 192 s
+   PASS  lvs          11 of 11 items passed, 662 s
+   PASS  drc          3 of 3 items passed, 710 s
+           note: the kit's extra rules were not run: this is a release of over 10,000 cells
+   PASS  mutants      2 of 2 items passed, 798 s
+   PASS  ir           2 of 2 items passed, 820 s
+   PASS  record       18 of 18 items passed, 0 s
+   figures: ... power_mw=66.617 period_ns=8.695 setup_slack_ns=1.12 hold_slack_ns=0.069587 ...
+   SIGNOFF PASS seaboard_gmp_1v5: 32 passed; not applicable: levels, faults
+
+The extra DRC rules are left out at a release of this size; run ``r15_record`` ran them on the same
+layout, whose DEF, netlist, filled GDS and SPEFs the clone rebuilt byte for byte (SHA-256, first 16
+hex digits):
+
+.. code-block:: text
+
+   3097afe8e28ccaee  6_final_filled.gds
+   f0f6c0456cf96aea  6_final.v
+   6cb7882a65171465  6_final.def
+   bc26a111d58b0b4f  slow_1p08V_125C.spef
+   dddc9e454c5aa53e  typ_1p20V_25C.spef
+   aa77d8a5f97b721d  fast_1p32V_m40C.spef
+
+The project's checks gave the figures of ``release_1v5.rst`` again, and each planted case failed as
+it must (for example a layout without cluster c00, a chain cut after 500 elements, and the drop in
+scan shift held to 0.001%).
