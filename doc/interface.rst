@@ -484,4 +484,5 @@ Requests that meet
    * - ``hresetn`` after a FLUSH write (release 1.3 on)
      - A FLUSH still held behind three waiting tiles (FLUSH_BUSY 1) is discarded. Any other
        FLUSH completed at least 40 ns before ``hresetn`` falls has been taken, and its tile drains
-       and shows in DRAIN_BUSY after the release. One completed later may be taken or dropped.
+       and shows in DRAIN_BUSY after the release. One completed later may be taken or dropped, and
+       from release 1.5 on it is taken whole or dropped whole.
