@@ -70,10 +70,11 @@ cover. Each of these answers a failure of the first layouts, given with its figu
 record. Its sign-off configuration holds ports, pins, pin order and outline to release 1.4 in a
 `[frozen]` table. The layout is pictured above.
 
-Release 1.5 is commit 1b83bed. The whole run `r15_record`, with `--record` and the kit's extra
-DRC rules, gave SIGNOFF PASS, with no marker from the 862 extra rules, and `make signoff` in a clean clone of 1b83bed, beside the locked
-limits, with an empty build folder and an empty `HOME`, passed all 32 steps in 42 minutes, with SIGNOFF PASS from the sign-off command with `--release` and the lock check passing (run `release-1.5`,
-`runs/release.rst`).
+Release 1.5 is commit 1b83bed. The whole run `r15_record`, with `--record` and the kit's extra DRC
+rules, gave SIGNOFF PASS, with no marker from the 862 extra rules, and `make signoff` in a clean
+clone of 1b83bed, beside the locked limits, with an empty build folder and an empty `HOME`, passed
+all 32 steps in 42 minutes, with SIGNOFF PASS from the sign-off command with `--release` and the
+lock check passing (run `release-1.5`, `runs/release.rst`).
 
 ## Targets and results
 
