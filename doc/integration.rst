@@ -247,9 +247,11 @@ Back-to-back dwells of one tile are taken in exactly 2,048 cycles apart, one sam
 tile end the first dwell of the next tile is held at the south port (``pc_ready`` low before its
 first sample) while the 512-beat drain runs, so that its first sample is taken no earlier than
 565 + ``DOPPLER_BINS`` cycles after the previous tile's last sample (573 as built). The pulse
-compressor must buffer or stall for that gap. With ``md_ready`` high, the first drain beat follows
-the tile's last sample by 2,102 cycles in the workload run, against the map controller's bound of
-2,150. If ``md_ready`` falls during a drain, the next tile's read waits for it.
+compressor must buffer or stall for that gap. A marked sample that cuts the previous dwell short is
+taken at once and waits in the block through the fill and the hold (see the interface's Samples
+section). With ``md_ready`` high, the first drain beat follows the tile's last sample by 2,102
+cycles in the workload run, against the map controller's bound of 2,150. If ``md_ready`` falls
+during a drain, the next tile's read waits for it.
 
 After ``proc_rst_n`` the block fetches the committed configuration before ``pc_ready`` rises, and drops
 samples until the next dwell marker. It also clears its map, which takes 512 cycles. No read of a

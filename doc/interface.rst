@@ -190,8 +190,9 @@ With ``md_ready`` high the first beat follows the tile's last sample by at most 
 the 512 beats leave in 512 consecutive cycles. The first dwell of the next tile is held at the
 south port, so that its first sample is taken no earlier than 565 + ``DOPPLER_BINS`` cycles after
 the previous tile's last sample (573 as built), and its own read starts as soon as its last sample
-arrives. When ``md_ready`` is low the drain waits, and the next tile's read waits for the drain to
-end.
+arrives. A marked sample that cuts the previous dwell short is taken at once and waits in the block
+through the fill and the hold (see Samples). When ``md_ready`` is low the drain waits, and the next
+tile's read waits for the drain to end.
 
 Registers
 ---------
@@ -267,10 +268,10 @@ Read-write registers reset to 0 on ``hresetn``, and unused bits read 0.
      - [23:0] NCO word of the newest dwell begun. A read whose address phase ends less than 114 ns
        after the edge that takes a dwell's first sample shows the previous word, and one that ends
        155 ns or more after it shows the dwell's word. That is up to 250 ns when the previous word
-       is still crossing, and up to 0.5 us for a dwell whose marker cuts short a dwell of fewer
-       than 64 samples, while the lock decision three dwells back finishes. It reads 0 from the
-       first read that shows PROC_IN_RESET until a dwell begins. After ``hresetn`` it reads 0 for up
-       to eight hclk cycles, then the newest word.
+       is still crossing, and up to 0.5 us (0.7 us with ``DOPPLER_BINS`` = 16 or 32) for a dwell
+       whose marker cuts short a dwell of fewer than 64 samples, while the lock decision three
+       dwells back finishes. It reads 0 from the first read that shows PROC_IN_RESET until a dwell
+       begins. After ``hresetn`` it reads 0 for up to eight hclk cycles, then the newest word.
    * - 0x038
      - DWELL_COUNT
      - RO
