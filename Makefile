@@ -149,6 +149,9 @@ check-floorplan-bad:
 # Release 1.5, release 1.3's function with the intake and reset repairs
 -include flow/release_1v5.mk
 
+# Release 1.6, release 1.5 with the flush order repair
+-include flow/release_1v6.mk
+
 # Glitch power of releases 1.3 and 1.4, after the includes that name their folders
 -include tests/power/glitch.mk
 
@@ -209,16 +212,16 @@ define run_steps
 endef
 
 # Full sign-off
-# Release 1.5 is rebuilt through GDS and its views, wherever its inputs
-# changed, and release 1.4's layout as far as the frozen table reads it. The
-# sign-off command and the project's own checks then judge release 1.5. The
+# Release 1.6 is rebuilt through GDS and its views, wherever its inputs
+# changed, and release 1.5's layout as far as the frozen table reads it. The
+# sign-off command and the project's own checks then judge release 1.6. The
 # earlier releases keep their own targets, which this run leaves out.
 .PHONY: signoff signoff-run signoff-fourstate-netlist signoff-scan-sim signoff-check-floorplan
 # A release run holds every bar; set SIGNOFF_FLAGS=--record to renew runs/signoff.csv instead.
 SIGNOFF_FLAGS ?= --release
 
 signoff:
-	$(call run_steps,r15-fill,$(R15_LAYOUT_STEPS) r15-signoff-run $(R15_SIGNOFF_STEPS),r15-bench-extra r15-mutants)
+	$(call run_steps,r16-fill,$(R16_LAYOUT_STEPS) r16-signoff-run $(R16_SIGNOFF_STEPS),r16-bench-extra r16-mutants)
 
 signoff-run: $(FLOW_DIR)/6_final_filled.gds
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/full
@@ -261,11 +264,11 @@ signoff-check-floorplan: $(FLOW_DIR)/2_1_floorplan.def $(FLOW_DIR)/6_final.def
 	python3 scripts/check_floorplan.py --floorplan $(FLOW_DIR)/2_1_floorplan.def --placed $(FLOW_DIR)/6_final.def
 
 # Continuous integration
-# Release 1.5 alone: its bench, its synthesis and placement with their checks
+# Release 1.6 alone: its bench, its synthesis and placement with their checks
 # and its early sign-off run.
-CI_CHECKS := $(R15_CI_CHECKS)
-CI_STEPS := $(R15_CI_STEPS)
+CI_CHECKS := $(R16_CI_CHECKS)
+CI_STEPS := $(R16_CI_STEPS)
 
 .PHONY: ci
 ci:
-	$(call run_steps,r15-place,$(CI_CHECKS),$(CI_STEPS))
+	$(call run_steps,r16-place,$(CI_CHECKS),$(CI_STEPS))

@@ -443,8 +443,8 @@ and that feed logic which it does not clear.
      - Serious
      - The dwell is announced at the edge that takes its marker: the configuration sets keep a
        copy of the pending set, the tile control marks the close for DRAIN_BUSY, the clutter lock
-       works out the word for NCO_CURRENT, and the crossing holds a FLUSH back until the dwell
-       begins inside the block.
+       works out the word for NCO_CURRENT, and the crossing holds back a FLUSH that reaches it
+       from that edge on until the dwell begins inside the block (G1).
      - ``short_dwell_order`` and ``short_dwell_status``, which fail on the RTL of releases 1.3
        and 1.4.
    * - F2
@@ -475,3 +475,29 @@ and that feed logic which it does not clear.
        makes reaches an hclk register in mid-cycle.
      - ``make r15-reset-reach`` (no cross reach under ``proc_rst_n``) and the reset runs of the
        bench.
+
+Release 1.6 repair
+------------------
+
+Release 1.5's repair of F1 brought in a defect of its own, which releases 1.0 to 1.4 and 2.0 do not
+have. Release 1.6 repairs it and is laid out again with release 1.5's settings.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - G1
+     - The crossing held every FLUSH while a dwell marker waited in the intake, also one that had
+       been waiting for room behind three closed tiles before the marker was taken. That FLUSH
+       was then taken after the held dwell had begun and ended a tile after it, so every later
+       tile boundary moved by one or two dwells.
+     - Serious
+     - A flop in the crossing records a FLUSH that the processing side saw before the marker's
+       edge, and that FLUSH keeps its place ahead of the held dwell. The tile control judges the
+       held dwell's close for DRAIN_BUSY on the count after such a FLUSH.
+     - ``queue_flush_order``, which fails on release 1.5's RTL (``make r16-flush-order-1v5``).

@@ -168,8 +168,11 @@ that takes its marker (release 1.5 on). The cycle after that edge the intake rai
 the configuration sets keep a copy of the pending set for the dwell, the tile control marks
 DRAIN_BUSY if the dwell closes its tile, and the clutter lock works out the dwell's NCO word for
 NCO_CURRENT once the step it applies has been decided. Until the dwell's own ``dwell_begin`` the
-crossing holds a FLUSH back, so that it ends the tile after that dwell. No other dwell can begin in
-between, so the count, the held set and the NCO word stay as they were at the marker.
+crossing holds back a FLUSH that reaches the processing side from the edge that took the marker on,
+so that it ends the tile after that dwell. A FLUSH seen there before that edge, while it waits for
+room in the queue, keeps its place ahead of the held dwell, and the tile control judges the dwell's
+close on the count as it stands after that FLUSH. No other dwell can begin in between, so the held
+set and the NCO word stay as they were at the marker.
 
 The drain starts once the tile's last map write has landed. It reads word b of all four banks
 for beat b, offers the beats through a skid buffer, and clears each word on port B at least one
