@@ -47,6 +47,22 @@ seaboard_gmp_1v5,setup_slack_ns,1.12004
 seaboard_gmp_1v5,synth_cells,37774
 seaboard_gmp_1v5,timed_endpoints,36752
 seaboard_gmp_1v5,wire_length_um,2.79225e+06
+seaboard_gmp_1v6,bench_drain_cycles,2102
+seaboard_gmp_1v6,bench_dwell_cycles,2048
+seaboard_gmp_1v6,cell_area_um2,941449
+seaboard_gmp_1v6,core_area_um2,3.85728e+06
+seaboard_gmp_1v6,die_area_um2,3.9966e+06
+seaboard_gmp_1v6,die_aspect,3.00682
+seaboard_gmp_1v6,excepted_endpoints,454
+seaboard_gmp_1v6,exceptions,10
+seaboard_gmp_1v6,hold_slack_ns,0.06655
+seaboard_gmp_1v6,max_delays_ns,27.39
+seaboard_gmp_1v6,period_ns,8.695
+seaboard_gmp_1v6,power_mw,67.4888
+seaboard_gmp_1v6,setup_slack_ns,1.14514
+seaboard_gmp_1v6,synth_cells,37890
+seaboard_gmp_1v6,timed_endpoints,36757
+seaboard_gmp_1v6,wire_length_um,2.78287e+06
 seaboard_gmp_eco,bench_drain_cycles,2102
 seaboard_gmp_eco,bench_dwell_cycles,2048
 seaboard_gmp_eco,cell_area_um2,927403

@@ -66,7 +66,3 @@ reason = "unchanged since release 1.5, whose sign-off drew mutants from it"
 [[mutants.keep]]
 module = "gmp_config_sets"
 reason = "unchanged since release 1.5, whose sign-off drew mutants from it"
-
-[[mutants.keep]]
-module = "seaboard_gmp"
-reason = "unchanged since release 1.5, whose sign-off drew mutants from it"
