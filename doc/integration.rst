@@ -63,6 +63,14 @@ that takes its marker, a FLUSH written while such a dwell waits behind the fill 
 it, and an event made before a processing reset still reaches EVENTS. ``make r15-views`` writes its
 views under ``build/r15/final/views/``, and its text views are kept under ``views_1v5/``.
 
+Release 1.6 repairs a defect that release 1.5 brought in, and is laid out again with release 1.5's
+settings in the same outline, pins shape for shape, pin order, supply straps and SRAM places. A chip
+changes every mask to take it, and its test program takes release 1.6's netlist and chains, eight of
+1,038 to 1,055 flops. Its software sees one change against release 1.5: a FLUSH that waits behind
+three closed tiles keeps its place ahead of a dwell marker taken after it, as releases 1.0 to 1.4
+do (interface, "Requests that meet"). ``make r16-views`` writes its views under
+``build/r16/final/views/``, and its text views are kept under ``views_1v6/``.
+
 .. list-table::
    :header-rows: 1
 
@@ -211,7 +219,10 @@ Release 1.5's proc_clk registers are clocked 2.20 ns after the pin on average at
 0.96 ns at the fast one (``make r15-check-clocks``). Its timing model asks the inputs to hold for up
 to 2.20 ns after ``proc_clk`` at the slow corner (``pc_data[16]``) and up to 2.38 ns after
 ``hclk`` (``hresetn``, and 2.31 ns for ``ahb_hwdata[28]``), against 2.40 and 1.97 ns for release
-1.4. A chip times its ports with release 1.5's views.
+1.4. Release 1.6's proc_clk registers are clocked 2.34 ns after the pin on average at the slow corner
+and 1.03 ns at the fast one (``make r16-check-clocks``), and its timing model asks for up to 2.27 ns
+of hold after ``proc_clk`` (``md_ready``) and 2.40 ns after ``hclk`` (``ahb_hwdata[31]``). A chip
+times its ports with the views of the release that it takes.
 
 .. list-table::
    :header-rows: 1

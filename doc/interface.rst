@@ -408,10 +408,11 @@ Requests that meet
      - The write gets wait states until the previous FLUSH has been acknowledged, and then acts as
        a FLUSH of its own.
    * - FLUSH while three closed tiles already wait behind a stalled drain
-     - The flush stays pending, with FLUSH_BUSY set, until a tile has drained. A further FLUSH
-       write gets wait states meanwhile. ``pc_ready`` also stays low for the first sample of a new
-       dwell while three tiles wait. The one dwell whose marker cuts a running dwell short takes
-       the fourth place at the edge that takes the marker.
+     - The flush stays pending, with FLUSH_BUSY set, until a tile has drained, and keeps its place
+       ahead of a dwell whose marker is taken meanwhile. A further FLUSH write gets wait states
+       until then. ``pc_ready`` also stays low for the first sample of a new dwell while three
+       tiles wait. The one dwell whose marker cuts a running dwell short takes the fourth place at
+       the edge that takes the marker.
    * - LOAD_NCO in a set while clutter-lock steps are pending
      - The loaded word takes priority at its dwell, and every step decided by an earlier dwell is
        cancelled, including steps whose sums are not finished yet.

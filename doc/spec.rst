@@ -504,7 +504,12 @@ stops the flow if a pin ends more than 0.6 ns from the target, since the tap buf
      - mean 2.20 ns, latest 2.34 ns
      - mean 0.96 ns, latest 1.05 ns
 
-Placement holds each SRAM bank's own logic in a strip 120 um deep beside its macro's pin edge during
+Release 1.6 is laid out with the same settings. On its routed layout (``make r16-check-clocks``) the
+dwell banks' taps are 0.72 to 0.81 ns ahead at the slow corner and 0.30 to 0.32 ns at the fast one,
+the map banks' 0.72 to 0.84 ns and 0.28 to 0.34 ns, and the other flops are clocked 2.34 ns after
+the pin on average (latest 2.46 ns) at the slow corner and 1.03 ns (latest 1.09 ns) at the fast one.
+
+Placement holds each SRAM bank's own logic in a strip 60 um deep beside its macro's pin edge during
 global placement, and removes the strips once the placement is legal, because the repaired netlist
 let the placer pull map bank 0's logic past the end of its macro. In scan shift both clocks come
 from one source, so the crossings are timed for hold, which the functional constraints cut. The
