@@ -559,3 +559,30 @@ folder.
      - 0
      - 0
      - 32 of 32 steps passed in 42 min; SIGNOFF PASS with ``--release``; layout byte for byte run ``r15_record`` (``release.rst``)
+   * - ``r16-layout``
+     - 57d9915
+     - release 1.6 routed, filled, with release 1.5's settings (``release_1v6.rst``)
+     - +1.166 (flow)
+     - 0
+     - +0.078 (flow)
+     - 0
+     - 0
+     - one layout; 76 spare clusters, 2.85%, reach 198.3 um (``release_1v6.rst``)
+   * - ``r16_record``
+     - 57d9915
+     - release 1.6 routed, filled; whole sign-off run with ``--record`` and the kit's extra DRC rules
+     - +1.145
+     - 0
+     - +0.067
+     - 0
+     - 0 (862 rules with the extra ones)
+     - SIGNOFF PASS, 31 passed; ``power_mw`` 67.49 mW; coverage 99.8%, 98.7%; mutants 100.0%, 95.0%; 50,039 cells, 1,824 of them spares (``release_1v6.rst``)
+   * - ``release-1.6``
+     - b703dcd
+     - ``make signoff`` of release 1.6 in a clean clone beside the lock, empty build and ``HOME``
+     - +1.145
+     - 0
+     - +0.067
+     - 0
+     - 0
+     - 33 of 33 steps passed in 41 min; SIGNOFF PASS with ``--release``; layout byte for byte run ``r16_record`` (``release.rst``)

@@ -716,3 +716,59 @@ hex digits):
 The project's checks gave the figures of ``release_1v5.rst`` again, and each planted case failed as
 it must (for example a layout without cluster c00, a chain cut after 500 elements, and the drop in
 scan shift held to 0.001%).
+
+Release 1.6
+-----------
+
+Release 1.6 is commit b703dcd. ``make signoff`` ran in a clean clone of it beside the locked limits,
+with an empty build folder and an empty ``HOME`` (run ``release-1.6``). From this release on ``make
+signoff`` builds and judges release 1.6 alone, with release 1.5's layout for its frozen table. It
+passed every one of its 33 steps in 41 minutes (2,467 s), exit status 0, on a machine of 15 cores
+and 47 GB, and left 7.4 GB in the build folder:
+
+.. code-block:: text
+
+   == r16-fill passed, 155 s
+   == r16-views passed, 35 s
+   == r15-fill passed, 185 s
+   == r16-signoff-run passed, 874 s
+   ...
+   == r16-worst-paths passed, 260 s
+   == r16-flush-order-1v5 passed, 2 s
+   == r16-bench-extra passed, 105 s
+   == r16-mutants passed, 188 s
+   33 passed, 0 failed
+
+The sign-off run, in part:
+
+.. code-block:: text
+
+   PASS  lock         2 of 2 items passed, 2 s
+   PASS  frozen       4 of 4 items passed, 178 s
+   PASS  slack        36 of 36 items passed, 253 s
+   PASS  lvs          11 of 11 items passed, 704 s
+   PASS  drc          3 of 3 items passed, 720 s
+           note: the kit's extra rules were not run: this is a release of over 10,000 cells
+   PASS  mutants      2 of 2 items passed, 837 s
+   PASS  ir           2 of 2 items passed, 866 s
+   PASS  record       18 of 18 items passed, 0 s
+   figures: ... power_mw=67.489 period_ns=8.695 setup_slack_ns=1.1451 hold_slack_ns=0.06655 ...
+   SIGNOFF PASS seaboard_gmp_1v6: 32 passed; not applicable: levels, faults
+
+The extra DRC rules are left out at a release of this size; run ``r16_record`` ran them on the same
+layout. The clone rebuilt its DEF, netlist and filled GDS byte for byte, and the sign-off command's
+SPEFs differ from those of ``r16_record`` only in their ``*DATE`` line (SHA-256, first 16 hex
+digits, of the clone's files):
+
+.. code-block:: text
+
+   767fa78e0b0d1ace  6_final_filled.gds
+   5274046d6c38f115  6_final.v
+   870a9c77c7aa3e29  6_final.def
+   2472367d440d5824  slow_1p08V_125C.spef
+   addf7197a3309968  typ_1p20V_25C.spef
+   217dcefeb29bb94d  fast_1p32V_m40C.spef
+
+Release 1.5's filled GDS, built for the frozen table, came out as release 1.5's release run built it
+(``3097afe8e28ccaee``). The project's checks gave the figures of ``release_1v6.rst`` again, each
+planted case failed as it must, and ``queue_flush_order`` failed on release 1.5's RTL as it must.
